@@ -1,0 +1,238 @@
+Kabale-MFE plan
+===============
+
+Kabale-MFE is the multicast reply fan-out engine of one GPU L2 slice. It takes
+64-byte replies as two 256-bit beats on one valid/ready port, writes each reply
+once into a banked reply buffer, and sends a copy to every graphics processing
+cluster named in the reply's 8-bit destination mask, over eight credit-based
+egress links. The die carries 80 slices, so 80 engines sit on one register
+ring. The block is one flat level, ``mfe``, built on ASAP7 with the approved
+cell list at 1.067 GHz. What is visible at the ports and registers is specified
+in :doc:`interface`. This page gives the structure, the clocking and the
+derivation of the main sizes and margins.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Storage
+   * - ``mfe_ingress``
+     - capture flops at the south pins, framing, the ``in_ready`` flop
+     - about 290 flops
+   * - ``mfe_line_alloc``
+     - free bitmap, next-line register, free count
+     - one bit per line
+   * - ``mfe_mask_table``
+     - pending mask per line, set on allocation, cleared per destination on
+       its last beat's grant
+     - 8 flops per line
+   * - ``mfe_bank``
+     - write-stage flops, port control, read-data flops
+     - one ``fakeram7_64x256`` per bank
+   * - ``mfe_ptr_queue``
+     - per-destination queue of {tag, line}, head and next registers, head
+       bypass
+     - one ``fakeram7_64x21`` per destination
+   * - ``mfe_alloc``
+     - per-bank pick, multicast grant, head advance
+     -
+   * - ``mfe_credit``
+     - per-link credit counters and limits
+     -
+   * - ``mfe_xbar``
+     - ``NUM_BANKS``-to-8 selection of read data per egress bit
+     -
+   * - ``mfe_egress``
+     - egress flops at the north pins
+     -
+   * - ``mfe_events``
+     - 16 event counters of 32 bits, their snapshot copy, the core side of the
+       ring handshakes
+     -
+   * - ``mfe_ring``
+     - ring node on ``ring_clk``, credit-limit registers, the ring side of the
+       handshakes
+     -
+
+Wrappers keep every macro, clock gate and synchronizer behind one module:
+``mfe_sram_64x256``, ``mfe_sram_64x21``, ``mfe_clock_gate`` (an LVT ICG),
+``mfe_sync`` and ``mfe_reset_sync``.
+
+Pipeline
+--------
+
+Edges are counted from the edge that accepts a reply's first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - I
+     - beat captured at the south pins; the next-line register already names a
+       free line
+   * - 1
+     - P, W
+     - mask row written, pointer pushed to each masked queue (straight into an
+       empty queue's head), beat registered beside its bank
+   * - 2
+     - M, A
+     - beat written into its bank; grant flops loaded from the allocation cycle
+       [1, 2), mask cleared, head advanced, credit taken
+   * - 3
+     - R
+     - bank read from the grant flops
+   * - 4
+     - D
+     - read-data flops at the macro pins
+   * - 5
+     - E
+     - crossbar into the egress flops at the north pins
+
+The uncontended latency is therefore 5 cycles, against the limit of 8. The
+second beat follows one cycle later on every link.
+
+The beats rotate through the banks, so that beat ``n`` of the ingress stream
+lands in bank ``n mod NUM_BANKS`` whenever a line is free there. With an even
+bank count a line is {pair, 6-bit slot}; beat 0 lives in bank ``2p`` and beat 1
+in bank ``2p + 1``. With an odd count a line is {base bank, 5-bit slot}, beat
+``k`` lives in bank ``(b + k) mod NUM_BANKS`` and the next base prefers
+``b + 2``. All 32 x ``NUM_BANKS`` lines are usable.
+
+Each bank has one port. In every cycle the allocator knows which bank the beat
+in the capture flops will write two edges later and gives that bank to the
+write, so one write and up to ``NUM_BANKS - 1`` reads happen per cycle. A read
+serves every destination whose head points at the beat read and that holds a
+credit. With the links in step, steady traffic needs one read per cycle.
+
+Links that have fallen behind by different amounts need different beats. Each
+bank then serves first the destination with the most replies waiting. Links
+that are ahead wait, and merge with the link behind them once their heads meet,
+after which one read serves both again. A rotating pick would keep the gaps:
+with 4 banks, links 9 beats apart would need 8 reads and a write per cycle from
+4 ports, which holds ingress at 4/9 of a beat per cycle. The waiting counts are
+registered, so the order is taken from the previous cycle and stays out of the
+allocation loop.
+
+Buffers and credits
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - lines
+     - 32 x ``NUM_BANKS`` (128 at 4 banks)
+     - two beats a line in 64-entry banks
+   * - destination queue
+     - 64 in the macro, plus the next and head registers
+     - one 64x21 macro per destination
+   * - queue entry
+     - {tag 12 bits, line 7 or 8 bits}, 20 bits
+     - bit 20 of the macro is written 0 and not read
+   * - credit limit
+     - 0 to 255 per link, 16 after a ring reset
+     - a beat is committed three cycles before it leaves, and a credit is
+       usable one cycle after it returns, so a link with a receiver that
+       returns each credit within 12 cycles runs at one beat per cycle with the
+       reset value
+   * - event counters
+     - 16 of 32 bits
+     - at 1.067 GHz a counter that steps every cycle wraps after 4 s
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 0.937 ns
+     - core clock, one sixth of the 6.4 Gb/s HBM3 pin rate
+   * - ``ring_clk``
+     - 5.0 ns
+     - ring clock, asynchronous to ``clk``
+   * - both, in ``shift``
+     - 10 ns
+     - scan shift with ``scan_en`` = 1 and ``test_mode`` = 1
+
+Each reset is asserted asynchronously and released by a two-stage reset
+synchronizer in its own domain. In ``shift`` the synchronizers are bypassed by
+``test_mode``. Every other register uses a synchronous reset, because the
+ASAP7 scan flops (SDFH) have none, and data registers have no reset.
+
+Three things cross between the domains, each with a four-phase request and
+acknowledge through ``mfe_sync``:
+
+- the limit load, core to ring and back, with the eight held limits as
+  qualified data (``limit_hold``, no reset);
+- the snapshot, ring to core and back, with the 512-bit snapshot copy as
+  qualified data (no reset, written at one edge per request);
+- the ring node's synchronized reset, into the core, so that a limit load that
+  meets a ring reset is repeated.
+
+The ``in_ready`` pin is the ``in_ready`` flop ANDed with the core's
+synchronized reset, so it falls as ``rst_n`` falls. That asynchronous path is
+timed with a bounded maximum delay.
+
+Scan is full scan with 16 chains, 15 on ``clk`` and 1 on ``ring_clk``,
+stitched by placement and balanced. Synchronizer and reset synchronizer stages
+stay out of the chains. Clock gates are opened in ``shift`` through their test
+enable, which is ``scan_en``.
+
+Timing budgets
+--------------
+
+All budgets are at SS (0.63 V, 100 C) with the 28 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Consequence
+   * - ingress pin to capture flop
+     - 937 - 610 - 28 = 299 ps
+     - no logic before the capture flops
+   * - ``in_ready`` flop to pin
+     - 937 - 610 - 28 = 299 ps
+     - ``in_ready`` comes from a flop at the south edge
+   * - egress flop to pin
+     - 937 - 420 - 28 = 489 ps
+     - no logic after the egress flops
+   * - ``eg_credit`` pin to counter
+     - 937 - 375 - 28 = 534 ps
+     - a returned credit is usable in the next cycle
+   * - ring pin to flop, flop to pin
+     - 5000 - 2500 - 28 = 2472 ps
+     - ring ports go straight to and from flops
+   * - bank clock to read-data flop
+     - 218 ps plus 10% for the typical-only view
+     - read-data flops at the macro pins
+   * - allocation loop
+     - about 760 ps of logic and wire with LVT flops
+     - head match, credit check, pick, grant, mask clear, head advance and
+       credit decrement in one cycle
+
+The macros need 50 ps of hold at every corner (typical-only view) plus the
+8 ps hold uncertainty. Their clock pins are placed on the register tree about
+60 ps ahead of the flops that drive them, which the read path also gains from,
+and whatever hold remains is repaired with BUFx2 in a strip about 1 um deep in
+front of each pin edge.
+
+Floorplan and power
+-------------------
+
+The floorplan, pin plan, power grid and their derivation are in
+:doc:`floorplan`.
