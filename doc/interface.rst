@@ -253,9 +253,10 @@ Order and requests that meet
    * - last copy of a line sent and a new first beat in one cycle
      - the freed line is counted free at the next edge and may raise
        ``in_ready`` one cycle later
-   * - event and snapshot at one edge
-     - the snapshot holds the counts up to the edge before; the event is in
-       the live counter
+   * - event and snapshot within a few cycles
+     - events reach the counters through pipeline registers, so an event in
+       the last few cycles before the snapshot edge may be in the next
+       snapshot instead; with the engine idle the snapshot is exact
    * - ring write to a credit limit during a limit load
      - the register takes the new value; the load delivers the value that the
        ring held when it saw the load request
@@ -427,13 +428,14 @@ Core reset (``rst_n`` low) alone:
   ``in_last`` is 1, dropped and counted.
 - The ring registers keep their values, and ring traffic goes on.
 - After ``rst_n`` rises, the core requests the credit limits from the ring node
-  and ``in_ready`` stays 0 until they are loaded. The load takes about two
-  ``ring_clk`` cycles plus three ``clk`` cycles. ``in_ready`` may rise at the
-  edge after the counters are loaded, and a beat offered at the first edge with
-  ``in_ready`` 1 is accepted.
-- A snapshot pending in the ring node when the core is reset is completed after
-  the core leaves reset. It then holds the counts since that reset.
-- The snapshot copy itself has no reset, so a counter read during a core reset
+  and ``in_ready`` stays 0 until they are loaded. The four-phase handshake
+  crosses a synchronizer four times, so the load ends about 40 ns (eight
+  ``ring_clk`` cycles) after ``rst_n`` rises. A beat offered at the first edge
+  with ``in_ready`` 1 is accepted.
+- The snapshot handshake and the snapshot copy have no core reset. A snapshot
+  pending in the ring node when the core is reset is completed as usual, and
+  holds the counts of the one edge at which the core took it, which may be
+  before, during or after the reset. A counter read during a core reset
   returns the last snapshot.
 
 Ring reset (``ring_rst_n`` low) alone:

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each row below is a fault shown with a
+failing case, its severity, the fix taken into :doc:`plan` and
+:doc:`interface`, and the test or run that covers it. Bench runs are named by
+their plusargs (``test=NAME``) in ``tb/mfe_tb.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a lowest-free picker and "next base is not base + 1", every line
+       gets base 0, so beats use banks 0 and 1 only. A link one beat behind
+       never finds a free bank, its queue fills and ``in_ready`` falls.
+     - high
+     - Beat ``n`` lands in bank ``n mod NUM_BANKS``: banks are paired for an
+       even count, the base steps by 2 for an odd count, and every line is
+       usable.
+     - COVER_R1
+   * - R2
+     - The head bypass covered only an empty queue. A destination still on
+       line L0's second beat at the edge that pushes L1 reads L1 two cycles
+       late, shared lines are read twice, and steady traffic needs 1.5 reads
+       a cycle.
+     - medium
+     - The head takes the pushed pointer whenever it leaves its line at that
+       edge and the next register and the macro are empty.
+     - COVER_R2
+   * - R3
+     - The kit's 64x21 model ORs a write into the old word, so the 65th push
+       returns line 5 | line 10, and the 64x256 has only an empty stub.
+     - medium
+     - Own overwrite models of both macros, read data valid only in the
+       cycle after a read, named for every RTL and netlist simulation.
+     - COVER_R3
+   * - R4
+     - Request vectors built in the previous cycle from the head as it was
+       still name beat 0 after beat 0 was granted, so the allocator grants it
+       twice or holds the destination out every other cycle.
+     - medium
+     - Any precomputation covers the current head and its successor and is
+       selected with this cycle's grant.
+     - COVER_R4
+   * - R5
+     - A core reset between the two beats of a reply: the source presents the
+       second beat, the engine takes it as a first beat, and every later reply
+       is off by one.
+     - high
+     - Framing realigns on ``in_last``. A first beat with ``in_last`` = 1 is
+       dropped and counted.
+     - COVER_R5
+   * - R6
+     - A core reset alone reloaded full credits while receivers still held
+       beats, so a stalled link overran its receiver.
+     - high
+     - ``rst_n`` resets the egress receivers too (integration notes), and a
+       counter never exceeds its limit: an extra return is dropped and
+       counted.
+     - COVER_R6
+   * - R7
+     - The target node forwarded its frame with hop count 0, so every later
+       node also acted on it and a read returned the last node's value.
+     - high
+     - Every request is forwarded with its hop count less one; the acting
+       node turns it into a response that no node acts on.
+     - COVER_R7
+   * - R8
+     - A ring reset during the limit load switched the limit flops inside the
+       core's sampling window, and a core reset cleared the snapshot while a
+       ring read sampled it.
+     - medium
+     - The snapshot copy has no reset and is written only on a request. The
+       held limits have no reset. The core repeats a load that met a ring
+       reset and raises ``in_ready`` only after a clean load.
+     - COVER_R8
+   * - R9
+     - With synchronous resets, ``rst_n`` falls 200 ps before an edge at
+       which ``in_ready`` and ``in_valid`` are 1, and the beat captured there
+       is cleared.
+     - medium
+     - The ``in_ready`` pin is the flop ANDed with the synchronized reset,
+       which falls as the reset is asserted, with a bounded maximum delay on
+       that asynchronous path.
+     - COVER_R9
+   * - R10
+     - At 6 banks, six macros with their channels need about 290 um in a
+       die about 245 um wide.
+     - medium
+     - Up to 4 banks in one row, 5 or 6 in two rows; channels derived from
+       the cells they hold.
+     - COVER_R10
+   * - R11
+     - The macros need 50 ps of hold at every corner, the kit's hold buffers
+       are fractional and banned, and five BUFx2 per input would add about
+       6,400 instances with no room planned for them.
+     - medium
+     - Macros clocked about 60 ps ahead of their driving flops; the rest
+       repaired with BUFx2 in a 1 um strip in front of each pin edge; the
+       buffers counted in the size.
+     - COVER_R11
+   * - R12
+     - The allocation loop had 800 ps where about 760 remain, and the mask
+       table in the south band put 180 to 240 ps of wire into the loop.
+     - medium
+     - LVT flops for the loop's registers, and the mask table beside the
+       allocator in the centre.
+     - COVER_R12
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With 4 banks, all masks 0xFF and links paused so that they end up 0,
+       9, 18 ... 63 beats behind, every link needs a different beat. A
+       rotating pick serves them equally, the gaps stay, and ingress is held
+       at 4/9 of a beat per cycle after the credits return.
+     - high
+     - Each bank serves first the link with the most replies waiting, taken
+       from registered counts. Links ahead wait and merge with those behind.
+     - COVER_S1
+   * - S2
+     - A counter read in the frame after a snapshot request must be answered
+       before the core's acknowledge is synchronized, so it could sample the
+       copy while the core writes it, for example when the core leaves reset
+       during the request.
+     - medium
+     - The ring node keeps a pending flag from the request to the
+       synchronized acknowledge, and counter reads while it is set answer
+       ``BUSY`` with no data.
+     - COVER_S2
