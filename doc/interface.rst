@@ -206,8 +206,9 @@ commits to the link, and rises by one for every cycle in which
 ``eg_credit[d]`` is 1. A beat is committed three cycles before it appears, so at any edge the beats sent on link ``d`` and not yet returned
 never exceed the limit. The next count is ``count - committed + returned``;
 a return that would take it above the limit is dropped and counted in
-``CREDIT_OVERFLOW``. A link whose limit is 0 carries nothing, and replies for
-it wait in its queue.
+``CREDIT_OVERFLOW``. A link whose limit is 0 carries nothing. Replies for it
+wait in its queue, and once that queue is full ``in_ready`` stays 0 for every
+link, so a mask must never name a link whose limit is 0.
 
 Latency and throughput
 ----------------------
@@ -422,7 +423,9 @@ Core reset (``rst_n`` low) alone:
   buffers must be flushed with it, because the credit counters restart from
   their limits.
 - Credit returns are ignored from the assertion of ``rst_n`` until the limit
-  load ends.
+  load ends. Every credit that a receiver sends before ``rst_n`` is asserted
+  must arrive before the load ends; a return that arrives after it would be
+  counted and let the link overrun its receiver.
 - The framing state returns to "first beat". If the source presents the second
   beat of a reply after the reset, it is taken as a first beat and, since
   ``in_last`` is 1, dropped and counted.
@@ -446,6 +449,8 @@ Ring reset (``ring_rst_n`` low) alone:
   ``ring_rst_n`` rises. The frame sampled at that edge is acted on normally.
 - Traffic through the core is not disturbed: the core keeps the credit limits it
   loaded.
-- If the ring reset meets a limit load in flight, the core discards that load
-  and repeats it once the ring node is out of reset, so it loads the reset
-  values. ``in_ready`` stays 0 until the repeated load has ended.
+- If the ring reset meets a limit load in flight, the load ends in one of two
+  ways. If the core has already sampled the held limits, it keeps them.
+  Otherwise it discards the load and repeats it once the ring node is out of
+  reset, so it loads the reset values. Either way ``in_ready`` rises only
+  after one complete load.

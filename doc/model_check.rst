@@ -1,0 +1,338 @@
+Protocol model check
+====================
+
+Line ownership, per-link order and credit flow are the engine's main job, so
+they are checked in two small Murphi models before the allocator, pointer
+queue and mask table RTL. The reply message model (``mfe_message.m``) follows
+replies, pointers, credits, the limit load and both resets as messages that
+may come in any order. The allocation pipeline model (``mfe_pipeline.m``)
+steps the allocation path edge by edge with all of its tables. Both live in
+``model/murphi``. Each has the smallest size at which requests collide, with
+two links and two banks (one pair, so beat 0 of every line is in bank 0 and
+beat 1 in bank 1).
+
+Running the models
+------------------
+
+You need the Debian package ``rumur`` (``apt-get install rumur``). Then run
+``make model``. It turns each model into C with ``rumur``, compiles it with
+``gcc -O2 -mcx16``, runs it with 4 threads and fails on the first finding.
+Logs and checkers go to ``build/model``. The run is not part of CI.
+
+``make model-bad`` plants each known bug of the table below through the
+model's ``BUG`` constant and passes only if every checker reports the
+expected finding. ``make model-free-pick`` reruns the pipeline model with
+the per-bank pick left open, so that its safety results hold for any pick
+rule.
+
+Every model reaches a list of ``cover`` states (two heads on different lines
+of one bank, one read granted to both links, a head held off by the write or
+by the open line, a full queue, every line in use, and in the message model
+a ring reset under traffic and in a limit load). A cover that is never
+reached fails the run, so that no check passes for want of a collision.
+
+Results
+-------
+
+Measured on the project machine with 4 threads, rumur 2025.02.02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Rules fired
+     - Run time
+   * - ``mfe_message``
+     - 2 links, 2 banks, 3 lines, queue depth 2, credit limit 1 or 2, 4 tags
+     - 448,480
+     - 3,881,872
+     - 70 s
+   * - ``mfe_pipeline``
+     - 2 links, 2 banks, 5 lines, head, next and 2 macro entries per link,
+       2 credits per link
+     - 116,452
+     - 1,311,572
+     - 71 s
+   * - ``mfe_pipeline``, free pick
+     - as above
+     - 119,398
+     - 2,332,908
+     - 107 s
+
+Generating and compiling each checker takes about 10 s more, and each model
+stays well within the five minutes allowed for one. Lines and tags
+are scalarsets, so that states that differ only in their numbering are
+stored once. Most of each run is the liveness proof.
+
+Reply message model
+-------------------
+
+A source offers replies of two beats with any mask, and after a core reset
+it may present the rest of an interrupted reply with ``in_last`` set. A first
+beat takes a free line, writes the mask row, and pushes {line, tag} to every
+masked link in arrival order. Each beat waits in its bank's write stage, and
+a bank with a pending write does no read in that step. A bank read picks the
+oldest waiting reply among the heads on that bank that hold a credit, and
+serves every head on that beat at once. A link's last beat of a line clears
+its mask bit, and the line is freed when the row is clear. Receivers hold
+beats against the loaded limit and send returns that arrive later. The core
+loads its limits from the ring through a four-phase handshake whose levels
+pass through synchronizers, and the ring may write a limit or be reset at
+any time.
+
+Any message that the receiving state does not expect stops the run: a beat
+out of framing, a write to a free line, a read of a beat not yet written,
+data whose tag differs from the queue entry, a beat that the receiver's own
+sequence does not expect, a beat without a credit, a push into a full queue,
+or a limit sample without a stable acknowledge. The invariants hold the queue
+and the receiver's sequence in step and keep the credits in use (counter,
+receiver, returns in flight) within the limit. The liveness check requires
+that from every state, with resets stopped for good, the core can reach
+running with every owed copy delivered and every credit home. This is the
+deadlock check.
+
+Allocation pipeline model
+-------------------------
+
+One rule is one clock edge. Its parameters are the ingress beat (none,
+``in_last`` 0 or 1), the mask, an ``eg_credit`` pulse per link, the answer of
+a stale order compare and the line that the next-line register loads. The
+state holds every table of the allocation path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Modelled as
+   * - capture flops, framing, open-line register
+     - beat kind, mask, line of a second beat, and whether the open line's
+       second beat has been captured
+   * - write stage, banks
+     - one beat written two edges after capture, a written flag per beat
+   * - free bitmap, next-line register, free count
+     - free bits, the register, and the count taken from both
+   * - mask table
+     - 2 bits per line, set at edge 1, cleared on a last-beat grant
+   * - arrival order
+     - an older-than bit per pair of lines, one cycle stale for the line
+       pushed at the last edge
+   * - pointer queues
+     - head (line, beat), next register, macro of 2 entries, read in flight
+   * - grant flops, credit counters, ``in_ready``
+     - as in the architecture, section Pipeline
+
+The receivers take each beat at its read edge and check it against their own
+sequence of lines. The run stops on a bank read and write at one edge, a read
+of a beat not yet written, a line allocated while a copy or a read of it is
+owed, a mask bit cleared twice, a beat out of order or repeated, a beat
+without a credit, a first beat without a free line, or a push into a full
+queue. The liveness check is the same as in the message model.
+
+Five lines is the smallest count at which the queue room (4 per link), and
+not the line count, stops ingress. The bypass counterexample below needs 4.
+
+Decisions taken in the models
+-----------------------------
+
+Where the architecture leaves a choice, the models take the one below. The
+RTL must take the same or show that it is equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Decision
+   * - queue refill
+     - The macro is read one cycle ahead whenever the next register is empty
+       or the head is on its second beat, and never in a cycle with a push or
+       in the cycle in which the previous read lands. The read pointer moves
+       only when the next register takes the data. Read data that lands on a
+       full next register is dropped and read again later.
+   * - queue push
+     - A push goes into the head (empty queue, or the bypass), else into the
+       next register when that is free and the macro is empty, else into the
+       macro. The head takes pointers only from the next register and the
+       push.
+   * - macro empty
+     - No entry stored and no read in flight (see the first counterexample).
+   * - next-line register
+     - Consumed at edge 1 by a stored first beat, and reloaded at that edge
+       from the free bits registered before it. A zero-mask reply and a
+       dropped beat take no line.
+   * - retirement
+     - A line whose mask row clears at an edge is free from that edge, one
+       edge before its last read is issued. The model checks that no read of
+       it is pending when it is allocated again and that no write reaches
+       its bank at a read edge.
+   * - ``in_ready``
+     - Loaded with ``free + next-line - c - r >= 1`` and, for every link,
+       ``occupancy + c(link) + r + 1 <= 66`` (4 in the model), all from
+       registered state. ``c`` is a stored first beat in the capture flops,
+       ``r`` is ``in_ready`` itself (a first beat assumed at the next edge).
+   * - pick
+     - Oldest line by arrival order, with the order of the line pushed at
+       the last edge unknown for one cycle. Every head on the chosen beat is
+       granted.
+   * - framing
+     - Decided when the beat is captured. The model checks the same outcome
+       that the capture flops give one edge later.
+   * - credit counter
+     - ``count - grant + return``. A pulse before edge ``e`` is usable in the
+       allocation cycle that starts at ``e``.
+   * - limit load
+     - Four-phase levels through synchronizers. The ring node copies the
+       limits when it sees the request and raises its acknowledge, and holds
+       the copy, which has no reset. The core samples at the edge where it
+       first sees the acknowledge and repeats the load if it sees the ring's
+       reset before the load ends.
+   * - credit returns around a core reset
+     - Ignored from the assertion of ``rst_n`` until the load ends. Every
+       return sent before the reset must arrive before the load ends.
+   * - source after a core reset
+     - Reset with the core, or presents the rest of its reply with
+       ``in_last`` set, which is dropped as a first beat.
+
+The ``r`` term of ``in_ready`` is not needed for safety, because framing
+never accepts two stored first beats at consecutive edges. A run of the
+pipeline model with the term removed also passed (159,559 states, 161 s).
+That run is not kept as a target. The term stays as decided, and it costs
+one line of margin out of 128.
+
+Counterexamples
+---------------
+
+Each was found in the plan as stated. The first four are kept in the models
+as planted bugs, so that ``make model-bad`` shows them again. The fifth shows
+as two covers of the message model that are both reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Found by
+     - Rule that followed
+     - Test
+   * - The head bypass sees the next register and the macro empty while the
+       macro's last entry is being read. A pointer pushed at that edge goes
+       into the head ahead of it and the link carries the replies out of
+       order.
+     - pipeline, bug 4
+     - The macro counts as empty only with no entry and no read in flight.
+     - ``model_bypass_read_in_flight.txt``
+   * - A credit return sent just before a core reset arrives after the load
+       has ended and the counter has fallen below the limit. It is counted,
+       and the receiver gets more beats than it has room for. The drop at the
+       limit does not catch it.
+     - message, bug 5
+     - Returns are ignored until the load ends, and the integration holds
+       ``rst_n`` until every return sent before it has arrived.
+     - ``model_credit_return_across_reset.txt``
+   * - The core samples the ring's limit register itself. A ring write (or
+       reset) between the acknowledge and the core's sample changes the data
+       that the core is sampling.
+     - message, bug 2
+     - The ring node copies the limits when it sees the request. The copy
+       has no reset, and a limit written during a load takes effect at the
+       next core reset.
+     - ``model_limit_write_during_load.txt``
+   * - A link with limit 0, which the interface specification (section
+       Egress links) allows, never releases its lines and queue entries.
+       Once its queue is full, ``in_ready`` stays 0 for every link.
+     - message, bug 6
+     - Open. The specification must either state the stall or make a mask
+       that names such a link a usage error.
+     - ``model_limit_zero_link.txt``
+   * - A ring reset during the limit load ends either with the limits sampled
+       before it or with a repeated load of the reset values. The interface
+       specification (section Resets) names only the second.
+     - message, covers
+     - The specification names both outcomes. ``in_ready`` rises after one
+       complete load.
+     - ``model_ring_reset_during_load.txt``
+
+The tests are in ``tests/cases``. Each gives the model's sequence, the
+replay as a sweep around it (the RTL's timing differs from the model's by a
+few edges), and what the testbench must observe.
+
+Planted bugs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model, bug
+     - Change
+     - Finding
+   * - pipeline, 1
+     - bank given to a read in the cycle it is written
+     - bank read and written at one edge
+   * - pipeline, 2
+     - no open-line rule
+     - beat read before it was written
+   * - pipeline, 3
+     - line freed when any link takes its last beat
+     - line reused while a copy is owed
+   * - pipeline, 4
+     - macro read pointer moves at the read, bypass tests the pointers only
+     - copy out of order or duplicated
+   * - pipeline, 5
+     - ``in_ready`` without the queue room term
+     - push into a full queue
+   * - message, 1
+     - no open-line rule
+     - beat read before it was written
+   * - message, 2
+     - core samples the live limit register
+     - limit changed while the core sampled it
+   * - message, 3
+     - no framing realignment on ``in_last``
+     - first beat while the engine expects a second
+   * - message, 4
+     - a return beyond the limit is counted
+     - credits in use never exceed the limit
+   * - message, 5
+     - load may end with a return still in flight
+     - credits in use never exceed the limit
+   * - message, 6
+     - ring may write a limit of 0
+     - liveness violated
+
+The last ``make model-bad`` caught all eleven in 4 minutes. Message bug 6
+takes 110 s of that, because a liveness finding needs the whole state space.
+The other findings come within 10 s.
+
+What the models leave out
+-------------------------
+
+- Bank counts other than one pair. The pair preference, the odd-count base
+  rule and the one-cycle delay of base ``b + 1`` are not modelled.
+- More than two links, and real data and tag values. A line number (pipeline)
+  or a tag (message) stands for the data.
+- Throughput. Neither model measures one beat per cycle. The workload run of
+  the testbench does.
+- The pipeline model has no resets, no ring and no event counters. It folds
+  the read-data and egress stages into the read edge, so a receiver takes
+  each beat two edges early.
+- The message model has no cycle timing. A bank grants and reads in one step,
+  so reads in flight are the pipeline model's part. The write stage holds
+  the next beat for its bank until written.
+- The ring frames (hop counts, opcodes), the event counters and the snapshot
+  handshake. The snapshot shares nothing with traffic but the core reset,
+  so it would only multiply the state count.
+- Metastability. A sample of changing data shows only as the finding above.
+  The crossings themselves are for the clock-domain crossing check of
+  sign-off.
+- One credit limit is shared by both links, and the receivers always free
+  their beats in the end.
+
+Pick rule of the RTL
+--------------------
+
+The RTL serves first, in each bank, the link with the most replies waiting
+(:doc:`interface`, section Latency and throughput). The models use the
+oldest waiting reply first. The free-pick run shows that every safety check
+holds whatever the pick, so the RTL's rule is covered for safety. The drain
+was proved with the oldest-first pick only. For the RTL's rule, drain and
+throughput rest on the testbench runs, not on a proof.

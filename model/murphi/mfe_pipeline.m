@@ -1,0 +1,656 @@
+-- Kabale-MFE allocation pipeline
+
+const
+  DESTS: 2;
+  LINES: 5;
+  QUEUE_DEPTH: 2;
+  LIMIT: 2;
+  -- planted bug for make model-bad, 0 for none
+  BUG: 0;
+  -- open pick for make model-free-pick
+  FREE_PICK: false;
+
+type
+  dest_t: 0..DESTS - 1;
+  line_t: scalarset(LINES);
+  bank_t: 0..1;
+  beat_t: 0..1;
+  credit_t: 0..LIMIT;
+  depth_t: 0..QUEUE_DEPTH;
+  owed_t: 0..LINES;
+  kind_t: enum { EMPTY, FIRST, SECOND };
+  mask_t: array [dest_t] of boolean;
+
+  slot_t: record
+    valid: boolean;
+    line: line_t;
+  end;
+
+  head_t: record
+    valid: boolean;
+    line: line_t;
+    beat: beat_t;
+  end;
+
+  -- pointer queue: head and next registers, then the macro
+  queue_t: record
+    head: head_t;
+    next: slot_t;
+    count: depth_t;
+    entry: array [0..QUEUE_DEPTH - 1] of line_t;
+    reading: boolean;
+    landing: line_t;
+  end;
+
+  capture_t: record
+    kind: kind_t;
+    line: line_t;
+    mask: mask_t;
+  end;
+
+  open_t: record
+    valid: boolean;
+    line: line_t;
+    captured: boolean;
+  end;
+
+  write_t: record
+    valid: boolean;
+    bank: bank_t;
+    line: line_t;
+  end;
+
+  grant_t: record
+    valid: boolean;
+    line: line_t;
+    dest: mask_t;
+  end;
+
+  -- receiver scoreboard: replies owed, oldest first
+  expect_t: record
+    count: owed_t;
+    line: array [0..LINES - 1] of line_t;
+    beat: beat_t;
+  end;
+
+  state_t: record
+    ready: boolean;
+    second: boolean;
+    capture: capture_t;
+    open: open_t;
+    write: write_t;
+    next_line: slot_t;
+    free: array [line_t] of boolean;
+    mask: array [line_t] of mask_t;
+    written: array [bank_t] of array [line_t] of boolean;
+    older: array [line_t] of array [line_t] of boolean;
+    fresh: slot_t;
+    queue: array [dest_t] of queue_t;
+    grant: array [bank_t] of grant_t;
+    credit: array [dest_t] of credit_t;
+    held: array [dest_t] of credit_t;
+    expect: array [dest_t] of expect_t;
+  end;
+
+var
+  s: state_t;
+
+function any(m: mask_t): boolean;
+begin
+  return exists d: dest_t do m[d] end;
+end;
+
+function owes(e: expect_t; l: line_t): boolean;
+begin
+  for i := 0 to LINES - 1 do
+    if i < e.count then
+      if e.line[i] = l then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Order is one cycle stale for the line pushed at the last edge, so either
+-- answer is possible for it. FREE_PICK leaves every pick open.
+function older(x: line_t; y: line_t; stale: boolean): boolean;
+begin
+  if FREE_PICK then
+    return stale;
+  end;
+  if s.fresh.valid then
+    if s.fresh.line = x | s.fresh.line = y then
+      return stale;
+    end;
+  end;
+  return s.older[x][y];
+end;
+
+function pick_ok(p: line_t): boolean;
+begin
+  if s.next_line.valid & s.capture.kind != FIRST then
+    return p = s.next_line.line;
+  end;
+  if exists l: line_t do s.free[l] end then
+    return s.free[p];
+  end;
+  return true;
+end;
+
+procedure deliver(var n: state_t; d: dest_t; l: line_t; beat: beat_t);
+begin
+  if n.expect[d].count = 0 then
+    error "copy delivered that is not owed";
+  end;
+  if n.expect[d].line[0] != l | n.expect[d].beat != beat then
+    error "copy out of order or duplicated";
+  end;
+  if n.held[d] = LIMIT then
+    error "beat sent without a credit";
+  end;
+  n.held[d] := n.held[d] + 1;
+
+  if beat = 0 then
+    n.expect[d].beat := 1;
+  else
+    n.expect[d].beat := 0;
+    for i := 0 to LINES - 1 do
+      if i + 1 < n.expect[d].count then
+        n.expect[d].line[i] := n.expect[d].line[i + 1];
+      else
+        undefine n.expect[d].line[i];
+      end;
+    end;
+    n.expect[d].count := n.expect[d].count - 1;
+  end;
+end;
+
+ruleset offer: 0..2; mask0: boolean; mask1: boolean;
+        return0: boolean; return1: boolean; stale: boolean; pick: line_t do
+rule "clock edge"
+  (s.ready | offer = 0) &
+  ((offer = 1 & !s.second) | (!mask0 & !mask1)) &
+  (!return0 | s.held[0] > 0) &
+  (!return1 | s.held[1] > 0) &
+  (!stale | s.fresh.valid | FREE_PICK) &
+  pick_ok(pick)
+==>
+var
+  n: state_t;
+  in_mask: mask_t;
+  returned: mask_t;
+  blocked: array [bank_t] of boolean;
+  eligible: mask_t;
+  granted: mask_t;
+  found: boolean;
+  chosen: line_t;
+  count: -1..LIMIT + 1;
+  pushing: boolean;
+  pushed: line_t;
+  push: boolean;
+  placed: boolean;
+  vacant: boolean;
+  available: 0..LINES + 1;
+  occupied: 0..QUEUE_DEPTH + 2;
+  margin: -2..LINES + 1;
+begin
+  n := s;
+  in_mask[0] := mask0;
+  in_mask[1] := mask1;
+  returned[0] := return0;
+  returned[1] := return1;
+
+  -- take credit returns at the receivers
+  for d: dest_t do
+    if returned[d] then
+      n.held[d] := s.held[d] - 1;
+    end;
+  end;
+
+  -- read the banks named by the grant flops
+  for b: bank_t do
+    if s.grant[b].valid then
+      if s.write.valid & s.write.bank = b then
+        error "bank read and written at one edge";
+      end;
+      if !s.written[b][s.grant[b].line] then
+        error "beat read before it was written";
+      end;
+      for d: dest_t do
+        if s.grant[b].dest[d] then
+          deliver(n, d, s.grant[b].line, b);
+        end;
+      end;
+    end;
+  end;
+
+  -- write the beat in the write stage
+  if s.write.valid then
+    if s.free[s.write.line] then
+      error "beat written into a free line";
+    end;
+    n.written[s.write.bank][s.write.line] := true;
+  end;
+
+  -- block the bank that is written at the read edge
+  blocked[0] := s.capture.kind = FIRST;
+  blocked[1] := s.capture.kind = SECOND;
+  if BUG = 1 then
+    blocked[0] := false;
+    blocked[1] := false;
+  end;
+
+  -- find the eligible heads
+  for d: dest_t do
+    eligible[d] := false;
+    if s.queue[d].head.valid & s.credit[d] > 0 then
+      if !blocked[s.queue[d].head.beat] then
+        eligible[d] := true;
+        if s.queue[d].head.beat = 1 & s.open.valid & !s.open.captured & BUG != 2 then
+          if s.open.line = s.queue[d].head.line then
+            eligible[d] := false;
+          end;
+        end;
+      end;
+    end;
+    granted[d] := false;
+  end;
+
+  -- pick the oldest line per bank and grant every head on that beat
+  for b: bank_t do
+    found := false;
+    for d: dest_t do
+      if eligible[d] & s.queue[d].head.beat = b then
+        if !found then
+          chosen := s.queue[d].head.line;
+          found := true;
+        elsif s.queue[d].head.line != chosen then
+          if older(s.queue[d].head.line, chosen, stale) then
+            chosen := s.queue[d].head.line;
+          end;
+        end;
+      end;
+    end;
+
+    if found then
+      n.grant[b].valid := true;
+      n.grant[b].line := chosen;
+      for d: dest_t do
+        n.grant[b].dest[d] := false;
+        if eligible[d] & s.queue[d].head.beat = b then
+          if s.queue[d].head.line = chosen then
+            n.grant[b].dest[d] := true;
+            granted[d] := true;
+            if b = 1 then
+              if !s.mask[chosen][d] then
+                error "mask bit cleared twice";
+              end;
+              n.mask[chosen][d] := false;
+            end;
+          end;
+        end;
+      end;
+    else
+      n.grant[b].valid := false;
+      undefine n.grant[b].line;
+      undefine n.grant[b].dest;
+    end;
+  end;
+
+  -- update the credit counters
+  for d: dest_t do
+    count := s.credit[d];
+    if granted[d] then
+      count := count - 1;
+    end;
+    if returned[d] then
+      count := count + 1;
+    end;
+    if count > LIMIT then
+      error "credit counter above its limit";
+    end;
+    n.credit[d] := count;
+  end;
+
+  -- retire lines whose mask cleared
+  for l: line_t do
+    if any(s.mask[l]) & (!any(n.mask[l]) | (BUG = 3 & n.mask[l] != s.mask[l])) then
+      n.free[l] := true;
+      for x: line_t do
+        undefine n.older[l][x];
+        undefine n.older[x][l];
+      end;
+    end;
+  end;
+
+  -- write the mask row, push the pointer, open the line
+  pushing := false;
+  undefine n.fresh.line;
+  n.fresh.valid := false;
+  if s.capture.kind = FIRST then
+    if !s.next_line.valid then
+      error "first beat accepted without a free line";
+    end;
+    pushed := s.next_line.line;
+    pushing := true;
+
+    for d: dest_t do
+      if owes(s.expect[d], pushed) then
+        error "line reused while a copy is owed";
+      end;
+    end;
+    for b: bank_t do
+      if s.grant[b].valid then
+        if s.grant[b].line = pushed then
+          error "line reused while a read is in flight";
+        end;
+      end;
+    end;
+
+    n.mask[pushed] := s.capture.mask;
+    n.written[0][pushed] := false;
+    n.written[1][pushed] := false;
+    for x: line_t do
+      if x != pushed & any(n.mask[x]) then
+        n.older[x][pushed] := true;
+        n.older[pushed][x] := false;
+      end;
+    end;
+    n.fresh.valid := true;
+    n.fresh.line := pushed;
+
+    n.open.valid := true;
+    n.open.line := pushed;
+    n.open.captured := false;
+
+    n.write.valid := true;
+    n.write.bank := 0;
+    n.write.line := pushed;
+
+    for d: dest_t do
+      if s.capture.mask[d] then
+        if n.expect[d].count = LINES then
+          error "scoreboard overflow";
+        end;
+        n.expect[d].line[n.expect[d].count] := pushed;
+        n.expect[d].count := n.expect[d].count + 1;
+      end;
+    end;
+  elsif s.capture.kind = SECOND then
+    n.write.valid := true;
+    n.write.bank := 1;
+    n.write.line := s.capture.line;
+    n.open.valid := false;
+    undefine n.open.line;
+    undefine n.open.captured;
+  else
+    n.write.valid := false;
+    undefine n.write.bank;
+    undefine n.write.line;
+  end;
+
+  -- capture the ingress beat and apply the framing rule
+  n.capture.kind := EMPTY;
+  undefine n.capture.line;
+  undefine n.capture.mask;
+  if offer != 0 then
+    if !s.second then
+      if offer = 1 then
+        n.second := true;
+        if any(in_mask) then
+          n.capture.kind := FIRST;
+          n.capture.mask := in_mask;
+        end;
+      end;
+    else
+      n.second := false;
+      if s.capture.kind = FIRST then
+        n.capture.kind := SECOND;
+        n.capture.line := pushed;
+        n.open.captured := true;
+      elsif s.open.valid then
+        n.capture.kind := SECOND;
+        n.capture.line := s.open.line;
+        n.open.captured := true;
+      end;
+    end;
+  end;
+
+  -- reload the next-line register
+  if pushing | !s.next_line.valid then
+    if exists l: line_t do s.free[l] end then
+      n.next_line.valid := true;
+      n.next_line.line := pick;
+      n.free[pick] := false;
+
+    else
+      n.next_line.valid := false;
+      undefine n.next_line.line;
+    end;
+  end;
+
+  -- advance the pointer queues
+  for d: dest_t do
+    alias q: s.queue[d]; nq: n.queue[d] do
+      push := pushing & s.capture.mask[d];
+      placed := false;
+      vacant := !q.head.valid | (granted[d] & q.head.beat = 1);
+
+      if granted[d] & q.head.beat = 0 then
+        nq.head.beat := 1;
+      elsif vacant then
+        if q.next.valid then
+          nq.head.valid := true;
+          nq.head.line := q.next.line;
+          nq.head.beat := 0;
+        elsif push & q.count = 0 then
+          nq.head.valid := true;
+          nq.head.line := pushed;
+          nq.head.beat := 0;
+          placed := true;
+        else
+          nq.head.valid := false;
+          undefine nq.head.line;
+          undefine nq.head.beat;
+        end;
+      end;
+
+      if !q.next.valid | vacant then
+        if q.reading & BUG = 4 then
+          nq.next.valid := true;
+          nq.next.line := q.landing;
+          undefine nq.landing;
+        elsif q.reading then
+          nq.next.valid := true;
+          nq.next.line := q.entry[0];
+          for i := 0 to QUEUE_DEPTH - 1 do
+            if i + 1 < q.count then
+              nq.entry[i] := q.entry[i + 1];
+            else
+              undefine nq.entry[i];
+            end;
+          end;
+          nq.count := q.count - 1;
+        elsif push & !placed & q.count = 0 then
+          nq.next.valid := true;
+          nq.next.line := pushed;
+          placed := true;
+        else
+          nq.next.valid := false;
+          undefine nq.next.line;
+        end;
+      end;
+
+      if push & !placed then
+        if nq.count = QUEUE_DEPTH then
+          error "push into a full queue";
+        end;
+        nq.entry[nq.count] := pushed;
+        nq.count := nq.count + 1;
+      end;
+
+      -- Read the macro ahead when the next register may empty at the
+      -- coming edge. A read that lands on a full next register is dropped
+      -- and the entry stays in the macro, because the read pointer only
+      -- moves when the data is taken.
+      nq.reading := !q.reading & !push & q.count > 0 &
+                    (!q.next.valid | (q.head.valid & q.head.beat = 1));
+
+      if BUG = 4 then
+        if q.reading & q.next.valid & !vacant then
+          error "macro read data lost";
+        end;
+        nq.reading := !q.reading & !push & q.count > 0 & !q.next.valid;
+        if nq.reading then
+          nq.landing := nq.entry[0];
+          for i := 0 to QUEUE_DEPTH - 1 do
+            if i + 1 < nq.count then
+              nq.entry[i] := nq.entry[i + 1];
+            else
+              undefine nq.entry[i];
+            end;
+          end;
+          nq.count := nq.count - 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- load in_ready from registered state only
+  available := 0;
+  if s.next_line.valid then
+    available := 1;
+  end;
+  for l: line_t do
+    if s.free[l] then
+      available := available + 1;
+    end;
+  end;
+  margin := available;
+  if s.capture.kind = FIRST then
+    margin := margin - 1;
+  end;
+  if s.ready then
+    margin := margin - 1;
+  end;
+  n.ready := margin >= 1;
+  for d: dest_t do
+    occupied := s.queue[d].count;
+    if s.queue[d].head.valid then
+      occupied := occupied + 1;
+    end;
+    if s.queue[d].next.valid then
+      occupied := occupied + 1;
+    end;
+    if BUG = 4 & s.queue[d].reading then
+      occupied := occupied + 1;
+    end;
+    margin := QUEUE_DEPTH + 2 - occupied;
+    if s.capture.kind = FIRST then
+      if s.capture.mask[d] then
+        margin := margin - 1;
+      end;
+    end;
+    if s.ready then
+      margin := margin - 1;
+    end;
+    if margin < 1 & BUG != 5 then
+      n.ready := false;
+    end;
+  end;
+
+  s := n;
+end;
+end;
+
+startstate "idle after the limit load"
+begin
+  s.ready := false;
+  s.second := false;
+  s.capture.kind := EMPTY;
+  undefine s.capture.line;
+  undefine s.capture.mask;
+  s.open.valid := false;
+  undefine s.open.line;
+  undefine s.open.captured;
+  s.write.valid := false;
+  undefine s.write.bank;
+  undefine s.write.line;
+  s.next_line.valid := false;
+  undefine s.next_line.line;
+  s.fresh.valid := false;
+  undefine s.fresh.line;
+  for l: line_t do
+    s.free[l] := true;
+    for d: dest_t do
+      s.mask[l][d] := false;
+    end;
+    for b: bank_t do
+      s.written[b][l] := true;
+    end;
+    for x: line_t do
+      undefine s.older[l][x];
+    end;
+  end;
+  for d: dest_t do
+    s.queue[d].head.valid := false;
+    undefine s.queue[d].head.line;
+    undefine s.queue[d].head.beat;
+    s.queue[d].next.valid := false;
+    undefine s.queue[d].next.line;
+    s.queue[d].count := 0;
+    undefine s.queue[d].entry;
+    s.queue[d].reading := false;
+    undefine s.queue[d].landing;
+    s.credit[d] := LIMIT;
+    s.held[d] := 0;
+    s.expect[d].count := 0;
+    undefine s.expect[d].line;
+    s.expect[d].beat := 0;
+  end;
+  for b: bank_t do
+    s.grant[b].valid := false;
+    undefine s.grant[b].line;
+    undefine s.grant[b].dest;
+  end;
+end;
+
+liveness "every owed copy can be delivered"
+  forall d: dest_t do s.expect[d].count = 0 end;
+
+-- collisions the model must reach
+cover "two heads on different lines of one bank"
+  s.queue[0].head.valid & s.queue[1].head.valid &
+  s.queue[0].head.beat = s.queue[1].head.beat &
+  s.queue[0].head.line != s.queue[1].head.line &
+  s.credit[0] > 0 & s.credit[1] > 0;
+
+cover "one read granted to both links"
+  exists b: bank_t do s.grant[b].valid & s.grant[b].dest[0] & s.grant[b].dest[1] end;
+
+cover "both banks read at one edge"
+  s.grant[0].valid & s.grant[1].valid;
+
+cover "head waits on the open line"
+  exists d: dest_t do
+    s.queue[d].head.valid & s.queue[d].head.beat = 1 & s.open.valid &
+    !s.open.captured & s.credit[d] > 0
+  end &
+  exists d: dest_t do s.queue[d].head.valid & s.queue[d].head.line = s.open.line end;
+
+cover "head blocked by the write"
+  s.capture.kind = FIRST &
+  exists d: dest_t do
+    s.queue[d].head.valid & s.queue[d].head.beat = 0 & s.credit[d] > 0
+  end;
+
+cover "pointer held in the macro"
+  exists d: dest_t do s.queue[d].count = QUEUE_DEPTH end;
+
+cover "every line in use"
+  !s.next_line.valid & forall l: line_t do !s.free[l] end;
+
+cover "in_ready low for queue room"
+  !s.ready & s.next_line.valid &
+  exists l: line_t do s.free[l] end;
