@@ -1,0 +1,174 @@
+// Bank allocator
+
+module mfe_alloc #(
+  parameter int NUM_BANKS = 4
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // queue heads
+  input  logic [7:0]                        head_valid,
+  input  logic [7:0]                        head_blocked,
+  input  logic [7:0][NUM_BANKS-1:0]         head_bank,
+  input  logic [7:0][5:0]                   head_addr,
+  input  logic [7:0]                        head_last,
+  input  logic [7:0][11:0]                  head_tag,
+  input  logic [7:0][6:0]                   occupancy,
+
+  // credits, and the banks kept for the write of the captured beat
+  input  logic [7:0]                        credit_ok,
+  input  logic [NUM_BANKS-1:0]              write_block,
+
+  // grants of this cycle
+  output logic [7:0]                        grant,
+  output logic [7:0]                        last_grant,
+
+  // bank reads for the port flops
+  output logic [NUM_BANKS-1:0]              bank_read,
+  output logic [NUM_BANKS-1:0][5:0]         bank_read_addr,
+
+  // grant flops, per link
+  output logic [7:0]                        grant_valid,
+  output logic [7:0][NUM_BANKS-1:0]         grant_bank,
+  output logic [7:0]                        grant_last,
+  output logic [7:0][11:0]                  grant_tag
+);
+
+  logic [NUM_BANKS-1:0]      bank [8];
+  logic [5:0]                addr [8];
+  logic [6:0]                waiting [8];
+  logic [7:0]                ahead_q [8];
+  logic [7:0]                ahead_next [8];
+  logic [7:0]                same_bank [8];
+  logic [7:0]                same_beat [8];
+  logic [7:0]                request;
+  logic [7:0]                win;
+  logic [7:0]                grant_valid_q;
+  logic [7:0][NUM_BANKS-1:0] grant_bank_q;
+  logic [7:0]                grant_last_q;
+  logic [7:0][11:0]          grant_tag_q;
+
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      bank[d] = head_bank[d];
+      addr[d] = head_addr[d];
+      waiting[d] = occupancy[d];
+    end
+  end
+
+  // Order the links by replies waiting, lowest index first on a tie. The
+  // order is registered, so it lags the counts by one cycle and stays out of
+  // the allocation loop.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      for (int d = 0; d < 8; d++) begin
+        if (j == d) begin
+          ahead_next[j][d] = 1'b0;
+        end else if (j < d) begin
+          ahead_next[j][d] = waiting[j] >= waiting[d];
+        end else begin
+          ahead_next[j][d] = waiting[j] > waiting[d];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      ahead_q[j] <= ahead_next[j];
+    end
+  end
+
+  // Request the head's bank unless the captured beat writes it
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      request[d] = head_valid[d] & !head_blocked[d] & credit_ok[d] &
+                   !(|(bank[d] & write_block));
+    end
+  end
+
+  // Match the heads that point at one bank and at one beat
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      for (int d = 0; d < 8; d++) begin
+        same_bank[j][d] = |(bank[j] & bank[d]);
+        same_beat[j][d] = same_bank[j][d] & (addr[j] == addr[d]);
+      end
+    end
+  end
+
+  // Pick per bank the requester that no other requester of the bank is ahead of
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      logic beaten;
+      beaten = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        if (j != d) begin
+          beaten = beaten | (request[j] & same_bank[j][d] & ahead_q[j][d]);
+        end
+      end
+      win[d] = request[d] & !beaten;
+    end
+  end
+
+  // Grant every requester on the winner's beat
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      logic joined;
+      joined = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        joined = joined | (win[j] & same_beat[j][d]);
+      end
+      grant[d] = request[d] & joined;
+    end
+  end
+
+  assign last_grant = grant & head_last;
+
+  // Address each bank from its winner
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_read[b] = 1'b0;
+      bank_read_addr[b] = '0;
+      for (int d = 0; d < 8; d++) begin
+        bank_read[b] = bank_read[b] | (win[d] & bank[d][b]);
+        bank_read_addr[b] = bank_read_addr[b] | ({6{win[d] & bank[d][b]}} & addr[d]);
+      end
+    end
+  end
+
+  // Load the grant flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid_q <= '0;
+    end else begin
+      grant_valid_q <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_bank_q <= head_bank;
+    grant_last_q <= head_last;
+    grant_tag_q <= head_tag;
+  end
+
+  assign grant_valid = grant_valid_q;
+  assign grant_bank = grant_bank_q;
+  assign grant_last = grant_last_q;
+  assign grant_tag = grant_tag_q;
+
+  // Check one winner per bank and one beat per bank read
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int d = 0; d < 8; d++) begin
+          if (j != d) begin
+            assert (!(win[j] && win[d] && same_bank[j][d]));
+            assert (!(grant[j] && grant[d] && same_bank[j][d] && !same_beat[j][d]));
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+// Egress link flops
+
+module mfe_egress (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // beat from the crossbar
+  input  logic         beat_valid,
+  input  logic [255:0] beat_data,
+  input  logic [11:0]  beat_tag,
+  input  logic         beat_last,
+
+  // link pins
+  output logic         eg_valid,
+  output logic [255:0] eg_data,
+  output logic [11:0]  eg_tag,
+  output logic         eg_last
+);
+
+  logic         valid_q;
+  logic [255:0] data_q;
+  logic [11:0]  tag_q;
+  logic         last_q;
+  logic         beat_clk;
+
+  // Keep valid and last known from reset on, as both are control outputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      last_q <= 1'b0;
+    end else begin
+      valid_q <= beat_valid;
+      if (beat_valid) begin
+        last_q <= beat_last;
+      end
+    end
+  end
+
+  // Load the beat only when one is sent
+  mfe_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    data_q <= beat_data;
+    tag_q <= beat_tag;
+  end
+
+  // Gate valid with the synchronized reset, which is asserted asynchronously,
+  // so that the link is quiet from the moment rst_n falls
+  assign eg_valid = valid_q & rst_n;
+  assign eg_data = data_q;
+  assign eg_tag = tag_q;
+  assign eg_last = last_q;
+
+endmodule
