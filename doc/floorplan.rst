@@ -1,0 +1,247 @@
+Floorplan and clocking
+======================
+
+The block is a 214.27 by 135.54 um rectangle. The four bank macros stand in
+one row across the middle, in two mirrored pairs, with the eight queue macros
+in two columns between the pairs. The egress flops and the crossbar fill the
+band above the row, and the ingress capture flops, the line allocator, the
+ring node and the event counters fill the band below it. Every size below is
+derived by ``flow/floorplan.tcl`` from the synthesized netlist, so the figures
+follow the RTL. Those quoted here come from the run recorded in
+``runs/place_4_banks.rst``.
+
+Die size
+--------
+
+The core is sized so that the synthesized standard cells and the macros
+together fill 46% of it, as a rectangle 1.6 times as wide as it is tall. The
+rows (0.27 um) and sites (0.054 um) then round it. A margin of 2.16 um on each
+side keeps the power straps, which end at the core, clear of the pins on the
+die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells, synthesized
+     - 5,935 um2
+   * - macros, 4 x 64x256 and 8 x 64x21
+     - 6,718 um2
+   * - core at 46%
+     - 209.95 x 131.22 um
+   * - die
+     - 214.27 x 135.54 um
+
+Scan, taps, tie cells and timing repair then take the utilization of the core
+to 49% after detailed placement.
+
+Macro row
+---------
+
+The macros' pins are all on their left edge on M4, so they are never rotated.
+Each pair is a bank mirrored about its vertical axis (MY, pins on the east
+edge) on the west and a bank in R0 (pins on the west edge) on the east. The
+two pin edges face a shared channel that holds the write-stage flops, the
+read-data flops and the macros' hold buffers, so the write data, the address
+and the read data cross no more than half a channel.
+
+A channel's width is the area of the cells it holds, filled to the global
+placement's target density of 0.60 over the bank height, plus a keep-out
+strip on each side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contents of one channel
+     - Area
+   * - flops and control of two ``mfe_bank`` units, grown by 1.25 to SDFH
+     - 446 um2
+   * - one BUFx2 hold buffer for each of the 2 x 264 macro inputs
+     - 38 um2
+   * - width: 485 / (0.60 x 46.8 um) + 2 x 1 um
+     - 19.28 um
+
+The banks stand flush with the west and east edges of the core. The centre,
+38.40 um wide, gets the rest of the width, because it holds the allocation
+loop: the allocator, the mask table, the queue heads and the credit counters.
+The queue macros stand there in two columns of four, link 0 to 3 (MY) on the
+west and 4 to 7 (R0) on the east, with their pin edges facing the 27.32 um
+between them. About 30% of the centre's logic fits between the columns, and
+the placer spreads the rest above and below. The queues are stacked at
+11.232 um, a whole number of M4 tracks, because ``place_macro`` puts the pins
+on track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Origin (um)
+   * - bank 0
+     - MY
+     - (2.160, 28.890)
+   * - bank 1
+     - R0
+     - (54.688, 28.890)
+   * - queues 0 to 3, top to bottom
+     - MY
+     - x = 87.938
+   * - queues 4 to 7, top to bottom
+     - R0
+     - x = 120.824
+   * - bank 2
+     - MY
+     - (126.334, 28.890)
+   * - bank 3
+     - R0
+     - (178.862, 28.890)
+
+Keep-outs
+---------
+
+The only hard keep-out is a strip 1 um deep in front of each macro's pin
+edge, for the full height of the macro. It keeps the pins reachable on M4 and
+leaves the hold buffers right behind it. No halo is used on the other edges,
+which have no pins, so cells may stand against them.
+
+Bands
+-----
+
+The height left by the macro row is shared between the bands in proportion to
+the logic that they hold. The north band holds the egress flops and the
+crossbar (2,258 um2), and the south band the ingress flops and the line
+allocator (238 um2) together with the ring node and the event counters
+(812 um2), which sit at its west end beside their pins. The row therefore
+stands 26.73 um above the bottom of the core, and the north band is
+57.69 um tall.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - north
+     - ``eg_*``, link ``d`` in the ``d``-th eighth from the west end (271 pins
+       each)
+     - M5, M7
+   * - south
+     - ``in_*`` (279 pins), along the whole edge
+     - M5, M7
+   * - west
+     - ``ring_*``, ``clk``, ``rst_n``, ``scan_*``, ``test_mode`` (136 pins)
+     - M4
+
+The egress pins are 10 to the um, which M5 and M7 hold at every second
+track. ``scripts/check_floorplan.tcl`` checks the sides, the layers and the
+order of the links.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Purpose
+   * - M1, M2
+     - 0.018 um, on every row edge
+     - followpins
+   * - M5
+     - 0.12 um pairs at 5.4 um; 0.12 um pairs at 2.16 um over the macros
+     - logic, and the macros' M4 supply pins
+   * - M6
+     - 0.288 um pairs at 5.4 um
+     - logic and macros
+   * - M7
+     - 0.544 um pairs at 21.6 um
+     - sparse step to M8
+   * - M8
+     - 1.6 um, one rail every 10 um
+     - wide horizontal straps
+   * - M9
+     - 1.6 um, each rail every 40 um, 20 um from the other rail
+     - the block's supply pins
+
+The macros have a grid of their own on M5, at 2.16 um, because the core's
+5.4 um pitch can miss every pin of one supply on a 5.51 um wide queue macro.
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of
+0.114 um, to meet the cut spacing of V6 and the wide-wire rules of M9. M8 and
+M9 get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm a square) in
+the flow.
+
+The drop is judged with one feed point for each bump, on a 40 um grid for
+each rail, on the M9 straps: VSS at x = 12.16 + 40 k and VDD at
+x = 32.16 + 40 k, both at y = 22.16 + 40 j (five straps and three points a
+strap for each rail at this die size). The macros draw 3.5 mW (64x256) and
+0.6 mW (64x21) in that analysis, which has not been run yet.
+
+Clocking
+--------
+
+The macros need 50 ps of hold at every corner, from a typical-only view. The
+plan is to take their clock pins off the tree before it is built and to hang
+them on the register tree about 60 ps ahead of the flops that drive them, so
+that the write-stage flops meet hold with little repair and the read path
+gains the same 60 ps. What hold remains is repaired with BUFx2 in the strip
+behind each pin edge. The clock tree stage is not written yet, so placement
+is timed with ideal clocks.
+
+Timing budgets at the ports
+---------------------------
+
+Each port budget counts from the mean clock arrival at the registers
+(``at_mean_arrival``), so that it still holds once the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay outside
+     - Left inside at SS
+   * - ``in_*`` inputs
+     - 610 ps
+     - 937 - 610 - 28 = 299 ps, straight into the capture flops
+   * - ``in_ready``
+     - 610 ps
+     - 299 ps, from the ``in_ready`` flop through one gate
+   * - ``eg_*`` outputs
+     - 420 ps
+     - 489 ps, straight from the egress flops
+   * - ``eg_credit``
+     - 375 ps
+     - 534 ps, into the credit counters
+   * - ``ring_in_*``, ``ring_out_*``
+     - 2,500 ps
+     - 2,472 ps
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - half a period of their chain's clock
+     - 441 ps on ``clk``, 2,472 ps on ``ring_clk``
+
+Every port is driven by a BUFx4 and loaded with 4 fF, which stands for one
+slice-level repeater and about 20 um of wire. In the shift mode every port
+gets 2.5 ns each way, a quarter of the 10 ns period, because the resets reach
+``eg_valid`` and ``in_ready`` through the test-mode bypass without a register.
+
+Scan chains
+-----------
+
+Every flop except the synchronizer stages is an SDFH. The chains are stitched
+after global placement: the flops on ``clk`` are cut into 15 bands of equal
+count from south to north, each band is taken east along its lower half and
+back west along its upper half, and the chains take the bands in the order of
+their ``scan_in`` pins on the west edge. The 230 flops on ``ring_clk`` form
+chain 15. SDFH has only QN, so the data inverts at every stage.
+
+Bank count
+----------
+
+The bank count is 4, the one whose placed design comes nearest the estimate
+of 48,000 instances. The choice is recorded in ``runs/bank_count.rst``. An
+instance here is a placed standard cell, the well taps and end caps and the
+12 macros not counted.

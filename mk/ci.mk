@@ -1,0 +1,18 @@
+# Checks on every landing, and the full sign-off
+
+SIGNOFF_OUT := build/signoff
+
+# Sources, bench and mutants, then the flow through placement with its checks
+ci:
+	@echo "ci: sign-off of sources, bench and mutants"
+	signoff run signoff/mfe.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+	@echo "ci: flow through global placement, early sign-off and floorplan checks"
+	$(MAKE) flow-ci
+
+# Every level from a clean checkout to GDS, then the whole sign-off and the
+# project's own checks
+signoff:
+	$(MAKE) final
+	signoff run signoff/mfe.toml --out $(SIGNOFF_OUT)/mfe
+
+.PHONY: ci signoff

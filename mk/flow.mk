@@ -1,0 +1,148 @@
+# Implementation flow
+
+include flow/flow.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_BUILD FLOW_CELLS NUM_BANKS PERIOD_PS CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY MAX_SIGNAL_LAYER
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+KIT_LIBERTY := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*)
+PLACED ?= $(FLOW_BUILD)/7_place.odb
+
+# Rewrite a stage's hash file only when the hash of its inputs changes
+# Make then redoes a stage when the content of an input changes, not its date.
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run a stage with its log and its run time
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	 seconds=$$(( $$(date +%s) - start )); \
+	 echo "$(1) $$seconds" >> $(FLOW_BUILD)/times.txt; \
+	 echo "flow: $(1) took $$seconds s, log in $(FLOW_BUILD)/logs/$(1).log"; \
+	 if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/logs/$(1).log; exit $$status; fi
+endef
+
+OPENROAD := openroad -exit -no_init
+
+# Inputs that every OpenROAD stage reads
+STAGE_INPUTS := flow/load.tcl constraints/mfe_func.sdc $(FLOW_CELLS)/dont_use.txt
+STAGE_SETTINGS := $(MAX_SIGNAL_LAYER)
+
+# Approved cell list
+$(FLOW_CELLS)/cells.hash: FORCE
+	$(call input_hash,scripts/approved_cells.py $(KIT_LIBERTY),)
+
+$(FLOW_CELLS)/approved.txt: $(FLOW_CELLS)/cells.hash
+	python3 scripts/approved_cells.py --macro fakeram7_64x256 --macro fakeram7_64x21 --out $(FLOW_CELLS)
+
+cells: $(FLOW_CELLS)/approved.txt
+
+# Synthesis
+$(FLOW_BUILD)/synth.hash: $(FLOW_CELLS)/approved.txt FORCE
+	$(call input_hash,$(RTL_FILES) flow/synth.tcl $(FLOW_CELLS)/dont_use.txt,NUM_BANKS=$(NUM_BANKS) PERIOD_PS=$(PERIOD_PS))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
+	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
+	cp $(FLOW_BUILD)/synth/mfe.v $@
+	@grep -E 'Chip area|cells$$' $(FLOW_BUILD)/synth/stat.txt
+
+synth: $(FLOW_BUILD)/1_synth.v
+
+# Floorplan
+$(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/1_synth.v FORCE
+	$(call input_hash,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(STAGE_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(PLACE_DENSITY) $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.hash
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+
+# Power grid
+$(FLOW_BUILD)/pdn.hash: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.hash
+	$(call run_stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+pdn: $(FLOW_BUILD)/3_pdn.odb
+
+# Scan replacement
+$(FLOW_BUILD)/scan.hash: $(FLOW_BUILD)/3_pdn.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/3_pdn.odb flow/scan.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/scan.hash
+	$(call run_stage,4_scan,$(OPENROAD) flow/scan.tcl)
+
+scan: $(FLOW_BUILD)/4_scan.odb
+
+# Global placement
+$(FLOW_BUILD)/global_place.hash: $(FLOW_BUILD)/4_scan.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/4_scan.odb flow/global_place.tcl $(STAGE_INPUTS),$(PLACE_DENSITY) $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/5_global_place.odb: $(FLOW_BUILD)/global_place.hash
+	$(call run_stage,5_global_place,$(OPENROAD) flow/global_place.tcl)
+
+global-place: $(FLOW_BUILD)/5_global_place.odb
+
+# Scan stitching
+$(FLOW_BUILD)/stitch.hash: $(FLOW_BUILD)/5_global_place.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/5_global_place.odb flow/stitch.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/6_stitch.odb: $(FLOW_BUILD)/stitch.hash
+	$(call run_stage,6_stitch,$(OPENROAD) flow/stitch.tcl)
+
+stitch: $(FLOW_BUILD)/6_stitch.odb
+
+# Detailed placement with repair
+$(FLOW_BUILD)/detail_place.hash: $(FLOW_BUILD)/6_stitch.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/6_stitch.odb flow/detail_place.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/7_place.odb: $(FLOW_BUILD)/detail_place.hash
+	$(call run_stage,7_place,$(OPENROAD) flow/detail_place.tcl)
+
+place: $(FLOW_BUILD)/7_place.odb
+
+# Cell list check, and its run on a netlist with a banned cell
+check-cells: $(FLOW_CELLS)/approved.txt $(FLOW_BUILD)/1_synth.v
+	@mkdir -p $(FLOW_BUILD)/logs
+	python3 scripts/check_cells.py --cells $(FLOW_CELLS) $(FLOW_BUILD)/1_synth.v
+	@if [ -f $(FLOW_BUILD)/7_place.v ]; then python3 scripts/check_cells.py --cells $(FLOW_CELLS) $(FLOW_BUILD)/7_place.v; fi
+	@echo "check-cells: the banned-cell case must fail"
+	@if python3 scripts/check_cells.py --cells $(FLOW_CELLS) tests/cases/banned_cell.v > $(FLOW_BUILD)/logs/check_banned.log 2>&1; then \
+	   echo "check-cells: FAIL, the banned-cell case passed"; exit 1; fi
+	@grep 'not approved: NAND2xp5_ASAP7_75t_L' $(FLOW_BUILD)/logs/check_banned.log || \
+	 { echo "check-cells: FAIL, the banned-cell case failed for another reason"; exit 1; }
+	@echo "check-cells: the banned-cell case failed, as it must"
+
+# Floorplan and scan check, and its run on a rotated macro
+check-floorplan: $(PLACED)
+	CHECK_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "check-floorplan: the rotated-macro case must fail"
+	IN_DB=$(PLACED) OUT_DB=$(FLOW_BUILD)/rotated_macro.odb $(OPENROAD) tests/cases/rotate_macro.tcl > $(FLOW_BUILD)/logs/rotate_macro.log 2>&1
+	@if CHECK_DB=$(FLOW_BUILD)/rotated_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_rotated.log 2>&1; then \
+	   echo "check-floorplan: FAIL, the rotated-macro case passed"; exit 1; fi
+	@grep 'FAIL .* is R90, not rotated' $(FLOW_BUILD)/logs/check_rotated.log || \
+	 { echo "check-floorplan: FAIL, the rotated-macro case failed for another reason"; exit 1; }
+	@echo "check-floorplan: the rotated-macro case failed, as it must"
+
+# Constraints and taps before routing
+early: $(PLACED)
+	signoff run signoff/mfe.toml --early $(PLACED)
+
+# The part of the flow that runs on every landing
+flow-ci:
+	$(MAKE) check-cells
+	$(MAKE) stitch
+	$(MAKE) check-floorplan PLACED=$(FLOW_BUILD)/6_stitch.odb
+	$(MAKE) early PLACED=$(FLOW_BUILD)/6_stitch.odb
+
+.PHONY: cells synth floorplan pdn scan global-place stitch place check-cells check-floorplan early flow-ci FORCE
+FORCE:

@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS in
+the functional mode with ideal clocks until the clock tree is built. A dash
+means that the stage reached does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Instances
+   * - ``early_constraints`` (allocator, mask table and queues still empty)
+     - scan stitching, early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,963
+     - 32,379
+   * - ``pdn_queue_straps`` (failed)
+     - power grid
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``place_4_banks``, first full RTL
+     - detailed placement
+     - -3.3
+     - -3.3
+     - -
+     - -
+     - -
+     - 13,466
+     - 46,183
+   * - ``place_4_banks``, second
+     - detailed placement
+     - +4.2
+     - 0
+     - -
+     - -
+     - -
+     - 13,462
+     - 46,156
+   * - ``place_4_banks``, ``a6b5f48afd4e``
+     - detailed placement, early sign-off
+     - -1.3
+     - -1.3
+     - -
+     - -
+     - -
+     - 13,465
+     - 46,193
+
+Area is the design area that OpenROAD reports, macros included. Instances are
+placed standard cells, without well taps, end caps and macros.
+``runs/bank_count.rst`` gives the synthesis counts at 3 to 6 banks.
