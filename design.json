@@ -33,7 +33,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=core_reset", "+test=ring", "+test=errors", "+test=merge",
+                 "+test=multicast", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=model_bypass", "+test=model_resets", "+test=model_ring_reset"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mfe_ref.py",

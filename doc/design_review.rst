@@ -27,7 +27,7 @@ First review
      - Beat ``n`` lands in bank ``n mod NUM_BANKS``: banks are paired for an
        even count, the base steps by 2 for an odd count, and every line is
        usable.
-     - COVER_R1
+     - ``test=errors`` (one link held until its queue fills, then 1.000 beats per cycle after release)
    * - R2
      - The head bypass covered only an empty queue. A destination still on
        line L0's second beat at the edge that pushes L1 reads L1 two cycles
@@ -36,14 +36,14 @@ First review
      - medium
      - The head takes the pushed pointer whenever it leaves its line at that
        edge and the next register and the macro are empty.
-     - COVER_R2
+     - ``test=multicast`` (every beat presented exactly 5 cycles after it was accepted)
    * - R3
      - The kit's 64x21 model ORs a write into the old word, so the 65th push
        returns line 5 | line 10, and the 64x256 has only an empty stub.
      - medium
      - Own overwrite models of both macros, read data valid only in the
        cycle after a read, named for every RTL and netlist simulation.
-     - COVER_R3
+     - ``test=errors`` (128 lines in use twice, a queue wrapped past 64 entries)
    * - R4
      - Request vectors built in the previous cycle from the head as it was
        still name beat 0 after beat 0 was granted, so the allocator grants it
@@ -51,7 +51,7 @@ First review
      - medium
      - Any precomputation covers the current head and its successor and is
        selected with this cycle's grant.
-     - COVER_R4
+     - ``test=multicast`` (all-eight masks, 800 of 800 beats on every link in 800 cycles)
    * - R5
      - A core reset between the two beats of a reply: the source presents the
        second beat, the engine takes it as a first beat, and every later reply
@@ -59,7 +59,7 @@ First review
      - high
      - Framing realigns on ``in_last``. A first beat with ``in_last`` = 1 is
        dropped and counted.
-     - COVER_R5
+     - ``test=core_reset`` (reset between the two beats, then exact delivery)
    * - R6
      - A core reset alone reloaded full credits while receivers still held
        beats, so a stalled link overran its receiver.
@@ -67,14 +67,14 @@ First review
      - ``rst_n`` resets the egress receivers too (integration notes), and a
        counter never exceeds its limit: an extra return is dropped and
        counted.
-     - COVER_R6
+     - ``test=core_reset`` and ``test=errors`` (36 extra returns dropped and counted)
    * - R7
      - The target node forwarded its frame with hop count 0, so every later
        node also acted on it and a read returned the last node's value.
      - high
      - Every request is forwarded with its hop count less one; the acting
        node turns it into a response that no node acts on.
-     - COVER_R7
+     - ``test=ring`` (requests for other nodes, upstream responses, requests for this node)
    * - R8
      - A ring reset during the limit load switched the limit flops inside the
        core's sampling window, and a core reset cleared the snapshot while a
@@ -83,7 +83,7 @@ First review
      - The snapshot copy has no reset and is written only on a request. The
        held limits have no reset. The core repeats a load that met a ring
        reset and raises ``in_ready`` only after a clean load.
-     - COVER_R8
+     - ``test=ring``, ``test=core_reset`` and ``test=model_resets``
    * - R9
      - With synchronous resets, ``rst_n`` falls 200 ps before an edge at
        which ``in_ready`` and ``in_valid`` are 1, and the beat captured there
@@ -92,14 +92,14 @@ First review
      - The ``in_ready`` pin is the flop ANDed with the synchronized reset,
        which falls as the reset is asserted, with a bounded maximum delay on
        that asynchronous path.
-     - COVER_R9
+     - ``test=core_reset`` (``in_ready`` checked 0 at every edge with ``rst_n`` low, with a beat offered)
    * - R10
      - At 6 banks, six macros with their channels need about 290 um in a
        die about 245 um wide.
      - medium
      - Up to 4 banks in one row, 5 or 6 in two rows; channels derived from
        the cells they hold.
-     - COVER_R10
+     - placement at 4 banks in one row, ``runs/place_4_banks.rst``; 5 and 6 banks not placed
    * - R11
      - The macros need 50 ps of hold at every corner, the kit's hold buffers
        are fractional and banned, and five BUFx2 per input would add about
@@ -108,14 +108,14 @@ First review
      - Macros clocked about 60 ps ahead of their driving flops; the rest
        repaired with BUFx2 in a 1 um strip in front of each pin edge; the
        buffers counted in the size.
-     - COVER_R11
+     - hold at SS and FF at every macro pin after the clock tree, ``runs/``
    * - R12
      - The allocation loop had 800 ps where about 760 remain, and the mask
        table in the south band put 180 to 240 ps of wire into the loop.
      - medium
      - LVT flops for the loop's registers, and the mask table beside the
        allocator in the centre.
-     - COVER_R12
+     - placed SS timing, worst path through the allocator, ``runs/place_4_banks.rst``; ``test=multicast`` (limit 6 at full rate)
 
 Second review
 -------------
@@ -137,7 +137,7 @@ Second review
      - high
      - Each bank serves first the link with the most replies waiting, taken
        from registered counts. Links ahead wait and merge with those behind.
-     - COVER_S1
+     - ``test=merge`` (lags of 0, 9 ... 63 beats, then 1.000 beats per cycle over 600 cycles)
    * - S2
      - A counter read in the frame after a snapshot request must be answered
        before the core's acknowledge is synchronized, so it could sample the
@@ -147,4 +147,4 @@ Second review
      - The ring node keeps a pending flag from the request to the
        synchronized acknowledge, and counter reads while it is set answer
        ``BUSY`` with no data.
-     - COVER_S2
+     - ``test=ring`` (counter reads answered ``BUSY`` while a snapshot is pending)
