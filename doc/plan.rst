@@ -113,12 +113,21 @@ credit. With the links in step, steady traffic needs one read per cycle.
 
 Links that have fallen behind by different amounts need different beats. Each
 bank then serves first the destination with the most replies waiting. Links
-that are ahead wait, and merge with the link behind them once their heads meet,
-after which one read serves both again. A rotating pick would keep the gaps:
-with 4 banks, links 9 beats apart would need 8 reads and a write per cycle from
-4 ports, which holds ingress at 4/9 of a beat per cycle. The waiting counts are
-registered, so the order is taken from the previous cycle and stays out of the
-allocation loop.
+that are ahead wait, and join the link behind them once their heads meet,
+after which one read serves both again. They do so until the distinct beats
+still needed fit into the read ports that the write leaves free. A rotating
+pick would keep the gaps: with 4 banks, links 9 beats apart would need 8 reads
+and a write per cycle from 4 ports, which holds ingress at 4/9 of a beat per
+cycle. With lags of 0, 9 ... 63 beats the bench sees the links settle in three
+groups and ingress return to one beat per cycle (``test=merge``). The waiting
+counts are registered, so the order is taken from the previous cycle and stays
+out of the allocation loop.
+
+This pick needs at least 4 banks. With 3 banks only two read ports are left
+beside the write, and random masks after unequal pauses recovered to about
+0.6 beats per cycle in a trial run, because the groups no longer fit. An
+oldest-reply-first pick recovered there, but needs the arrival order of every
+line in registers. The block is built with 4 banks.
 
 Buffers and credits
 -------------------
@@ -230,6 +239,17 @@ The macros need 50 ps of hold at every corner (typical-only view) plus the
 60 ps ahead of the flops that drive them, which the read path also gains from,
 and whatever hold remains is repaired with BUFx2 in a strip about 1 um deep in
 front of each pin edge.
+
+Size and bank count
+-------------------
+
+The requirements plan 4 banks and accept 3 to 6 once trial synthesis gives the
+area, taking the count whose placed design comes nearest 48,000 instances. An
+instance is a placed standard cell, scan flops, tie cells and repair buffers
+included, well taps, end caps and macros left out. The full RTL synthesized
+to 39,988, 45,537, 51,677 and 55,804 instances at 3, 4, 5 and 6 banks, and 4
+banks placed at 46,193 (``runs/bank_count.rst``). ``NUM_BANKS`` is therefore
+4, which also keeps the banks in one row of two mirrored pairs.
 
 Floorplan and power
 -------------------
