@@ -1,0 +1,36 @@
+# Project checks beside the sign-off command
+
+CHECK_FINAL_DB ?= build/flow/final.odb
+
+# Placed instance count against the planned 48,000, and its run on an
+# unplaced database, which must fail
+check-size:
+	CHECK_DB=$(CHECK_FINAL_DB) openroad -exit -no_init scripts/check_size.tcl
+
+check-size-bad: build/flow/2_floorplan.odb
+	@echo "check-size: the unplaced floorplan database must fail"
+	@if CHECK_DB=build/flow/2_floorplan.odb openroad -exit -no_init scripts/check_size.tcl > build/flow/logs/check_size_bad.log 2>&1; then \
+	   echo "check-size: FAIL, the unplaced database passed"; exit 1; \
+	 else grep 'check_size: FAIL' build/flow/logs/check_size_bad.log; \
+	   echo "check-size: the unplaced database failed, as it must"; fi
+
+# Four-state check on a copy of the RTL whose eg_valid is unknown, which must fail
+XCHECK_BAD_DIR := build/bench/xcheck_bad
+
+xcheck-bad:
+	@mkdir -p $(XCHECK_BAD_DIR)
+	@rm -f $(XCHECK_BAD_DIR)/*.sv
+	cp $(BENCH_RTL) $(XCHECK_BAD_DIR)/
+	sed -i "s/assign eg_valid = valid_q & rst_n;/assign eg_valid = 1'bx;/" $(XCHECK_BAD_DIR)/mfe_egress.sv
+	@grep -q "assign eg_valid = 1'bx;" $(XCHECK_BAD_DIR)/mfe_egress.sv || { echo "xcheck-bad: the planted fault did not apply"; exit 1; }
+	iverilog -g2012 -o $(XCHECK_BAD_DIR)/mfe_x_tb.vvp -s mfe_x_tb tb/mfe_x_tb.sv $(BENCH_MODELS) \
+	  $(addprefix $(XCHECK_BAD_DIR)/,$(notdir $(BENCH_RTL))) > $(XCHECK_BAD_DIR)/compile.log 2>&1
+	vvp -n $(XCHECK_BAD_DIR)/mfe_x_tb.vvp > $(XCHECK_BAD_DIR)/run.log 2>&1 || true
+	@if [ "$$(grep '^XCHECK' $(XCHECK_BAD_DIR)/run.log | tail -n 1)" = "XCHECK PASS" ]; then \
+	   echo "xcheck-bad: FAIL, the unknown eg_valid passed"; exit 1; \
+	 else grep '^XCHECK' $(XCHECK_BAD_DIR)/run.log | tail -n 3; \
+	   echo "xcheck-bad: the unknown eg_valid failed, as it must"; fi
+
+own-checks: check-size check-size-bad xcheck xcheck-bad
+
+.PHONY: check-size check-size-bad xcheck-bad own-checks
