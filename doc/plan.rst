@@ -234,6 +234,13 @@ All budgets are at SS (0.63 V, 100 C) with the 28 ps setup uncertainty.
      - head match, credit check, pick, grant, mask clear, head advance and
        credit decrement in one cycle
 
+At placement, with ideal clocks, 5% OCV and the setup uncertainty, the
+allocation loop is the worst path of the block: 16 gates from a credit flop
+through the allocator's pick and grant into a queue's head register, with
+-1.3 ps of slack (``runs/place_4_banks.rst``). Half of its delay is the grant's
+fan-out into the queues, which the clock tree stage and the repair after it
+are expected to recover.
+
 The macros need 50 ps of hold at every corner (typical-only view) plus the
 8 ps hold uncertainty. Their clock pins are placed on the register tree about
 60 ps ahead of the flops that drive them, which the read path also gains from,
@@ -255,4 +262,7 @@ Floorplan and power
 -------------------
 
 The floorplan, pin plan, power grid and their derivation are in
-:doc:`floorplan`.
+:doc:`floorplan`. The block is one flat level fed from bumps on its M9
+straps, so the whole static drop limit of 3% per rail (21 mV of the 0.7 V
+supply) is its own, judged with one feed point per bump at a 40 um pitch for
+each rail.
