@@ -4,8 +4,8 @@ SIGNOFF_OUT := build/signoff
 
 # Sources, bench and mutants, then the flow through placement with its checks
 ci:
-	@echo "ci: sign-off of sources, bench and mutants"
-	signoff run signoff/mfe.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+	@echo "ci: sign-off of sources, bench, coverage and mutants"
+	signoff run signoff/mfe.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 	@echo "ci: flow through global placement, early sign-off and floorplan checks"
 	$(MAKE) flow-ci
 

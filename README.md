@@ -40,7 +40,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/mfe.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/mfe.toml --only lock,design,bench,coverage,mutants`, the
 flow through scan stitching after global placement with the approved-cell and
 floorplan checks (each also shown failing on a bad input), and
 `signoff run --early` on the placed database.
