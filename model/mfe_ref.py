@@ -435,10 +435,36 @@ def case_model_ring_reset():
     return case
 
 
+def case_lines():
+    case = Case("lines", 11)
+
+    # segments 0 to 3: links 0 to 3 and then 4 to 7 free every line of a
+    # partial fill that the other four hold, and then the buffer is filled
+    # with every link held
+    for running in (0x0F, 0xF0):
+        if running != 0x0F:
+            case.next_segment()
+        held = [link for link in range(LINKS) if not running >> link & 1]
+        for number in range(110):
+            case.reply(running | 1 << held[number % len(held)])
+        case.next_segment()
+        case.stream(200, "rotate")
+
+    # segments 4 and 5: every other reply held on links 0 to 3, so that one
+    # bank pair fills while the other recycles, and then the other way round
+    for held_parity in (0, 1):
+        case.next_segment()
+        for number in range(340):
+            base = 0 if number % 2 == held_parity else 4
+            case.reply(1 << (base + number // 2 % 4))
+    return case
+
+
 def build_cases():
     return [case_workload(), case_core_reset(), case_ring(), case_errors(),
             case_merge(), case_multicast(), case_random(1), case_random(2),
-            case_model_bypass(), case_model_resets(), case_model_ring_reset()]
+            case_model_bypass(), case_model_resets(), case_model_ring_reset(),
+            case_lines()]
 
 
 def main():

@@ -13,7 +13,12 @@ module mfe_tb;
   localparam int LIMIT_RESET = 16;
   localparam int HISTORY = 32;
   localparam int COUNT_LAG = 16;
-  localparam int MIN_LINES = 128;
+  localparam int BUFFER_LINES = 128;
+
+  // Take each bank pair a little past half its 64 slots, so that a partial
+  // fill uses a line whose neighbours a few slots above stay unused.
+  localparam int PARTIAL_LINES = 67;
+
   localparam real ACTION_NS = 0.2;
   localparam real RING_PERIOD_NS = 5.0;
   localparam real RING_PHASE_NS = 1.313;
@@ -1781,7 +1786,7 @@ module mfe_tb;
       send(2 + fill);
       wait_steady_stall("full line buffer");
       note($sformatf("in_ready fell with %0d lines holding replies", lines_open));
-      if (lines_open < MIN_LINES) begin
+      if (lines_open < BUFFER_LINES) begin
         fail($sformatf("in_ready fell with only %0d lines in use", lines_open));
       end
       hold_all(0);
@@ -2335,6 +2340,84 @@ module mfe_tb;
     check_counters();
   endtask
 
+  // Offer a segment until the bench counts the given number of lines
+  // holding replies, and stop the source at the end of that reply.
+  task automatic fill_lines(input int segment, input int lines);
+    send(segment);
+    for (int waited = 0; lines_open < lines; waited++) begin
+      if (waited > 5000 || stim_next >= send_until) begin
+        fail($sformatf("only %0d of %0d lines filled from segment %0d", lines_open, lines, segment));
+      end
+      tick();
+    end
+    send_until = stim_outcome(stim_next) inside {SECOND, SECOND_NO_LAST} ? stim_next + 1 : stim_next;
+    wait_sent();
+    for (int waited = 0; egress_quiet < 32; waited++) begin
+      if (waited > 5000) begin
+        fail("egress never went quiet after a partial fill");
+      end
+      tick();
+    end
+  endtask
+
+  // Wait for in_ready to fall for good, which it may do only once every line
+  // holds a reply.
+  task automatic check_full(input string what);
+    wait_steady_stall(what);
+    if (lines_open != BUFFER_LINES) begin
+      fail($sformatf("%s: in_ready fell for good with %0d lines holding replies, expected %0d", what, lines_open,
+                     BUFFER_LINES));
+    end else begin
+      note($sformatf("%s: in_ready fell with all %0d lines holding replies", what, lines_open));
+    end
+  endtask
+
+  // Every line freed by each link in turn, and both bank pairs filled while
+  // the other recycles; each time the whole buffer must be usable again.
+  task automatic run_lines();
+    set_delays(2, 6);
+
+    for (int half = 0; half < 2; half++) begin
+      note($sformatf("links %0d to %0d running, the others holding %0d lines", 4 * half, 4 * half + 3,
+                     PARTIAL_LINES));
+      for (int link = 0; link < LINKS; link++) begin
+        credit_hold[link] = link / 4 != half;
+      end
+      fill_lines(2 * half, PARTIAL_LINES);
+      note($sformatf("partial fill stopped with %0d lines holding replies", lines_open));
+      hold_all(0);
+      wait_idle();
+      send_until = segment_end[2 * half];
+      wait_sent();
+      wait_idle();
+
+      hold_all(1);
+      send(2 * half + 1);
+      check_full($sformatf("full buffer after links %0d to %0d freed the partial fill", 4 * half, 4 * half + 3));
+      hold_all(0);
+      wait_sent();
+      wait_idle();
+    end
+
+    for (int parity = 0; parity < 2; parity++) begin
+      string held;
+      held = "even";
+      if (parity == 1) begin
+        held = "odd";
+      end
+      note($sformatf("%s replies held on links 0 to 3, the others running on links 4 to 7", held));
+      for (int link = 0; link < LINKS; link++) begin
+        credit_hold[link] = link < 4;
+      end
+      send(4 + parity);
+      check_full($sformatf("full buffer with the %s replies held", held));
+      hold_all(0);
+      wait_sent();
+      wait_idle();
+    end
+    check_counters();
+  endtask
+
   // main
 
   initial begin
@@ -2389,6 +2472,7 @@ module mfe_tb;
       "model_bypass": run_model_bypass();
       "model_resets": run_model_resets();
       "model_ring_reset": run_model_ring_reset();
+      "lines": run_lines();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
