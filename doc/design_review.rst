@@ -27,7 +27,7 @@ First review
      - Beat ``n`` lands in bank ``n mod NUM_BANKS``: banks are paired for an
        even count, the base steps by 2 for an odd count, and every line is
        usable.
-     - ``test=errors`` (one link held until its queue fills, then 1.000 beats per cycle after release)
+     - ``test=errors`` (one link held until its queue fills, then 1.000 beats per cycle after release) and ``test=lines`` (every line of both bank pairs in use in turn)
    * - R2
      - The head bypass covered only an empty queue. A destination still on
        line L0's second beat at the edge that pushes L1 reads L1 two cycles
