@@ -83,6 +83,11 @@ set_false_path -hold -from [get_ports rst_n]
 # 299 ps inside the block, as for the in_ready flop.
 set_max_delay -ignore_clock_latency 909 -from [get_cells {u_core_reset.sync_q*}] -to [get_ports in_ready]
 
+# eg_valid is gated by the synchronized core reset in the same way, so each
+# link's valid gets the same bound. The 420 ps output delay is inside it,
+# which leaves the pin's own 489 ps, as for the egress flops.
+set_max_delay -ignore_clock_latency 909 -from [get_cells {u_core_reset.sync_q*}] -to [get_ports {eg_valid[*]}]
+
 # Ring reset
 # ring_rst_n is asserted asynchronously and released through the ring's
 # reset synchronizer, so it has no input delay. Its paths to the

@@ -184,13 +184,85 @@ strap for each rail at this die size). The macros draw 3.5 mW (64x256) and
 Clocking
 --------
 
-The macros need 50 ps of hold at every corner, from a typical-only view. The
-plan is to take their clock pins off the tree before it is built and to hang
-them on the register tree about 60 ps ahead of the flops that drive them, so
-that the write-stage flops meet hold with little repair and the read path
-gains the same 60 ps. What hold remains is repaired with BUFx2 in the strip
-behind each pin edge. The clock tree stage is not written yet, so placement
-is timed with ideal clocks.
+The tree is built by ``flow/cts.tcl`` from LVT buffers of whole drives
+(BUFx4, BUFx8 and BUFx12, the last at the root), through the clock gates,
+with the clock wires timed on M5. Placement is timed with ideal clocks, and
+every stage from the tree on is timed at SS and FF together.
+
+The macros need 50 ps of hold at every corner, from a typical-only view.
+Their clock pins are taken off the clock before the tree is built, because
+the tree builder would otherwise put them on a tree of their own. Once the
+register tree stands, each macro gets a BUFx4 of its own beside its clock
+pin, fed from the tree net within 60 um whose arrival puts the macro about
+60 ps ahead of the flops that drive its inputs. The write-stage flops then
+meet hold without repair, and the read data gains the same 60 ps. The buffer's
+delay is first guessed and then measured, and the feeding net is picked again
+with the measured figure. Each macro's lead is printed in the stage's log.
+
+The constraints are read again after the tree with ``::clock_tree_built``
+set, so that the port budgets count from the built tree's mean arrival, and
+setup and then hold are repaired at both corners. The hold repair frees
+``scan_en``, so that the paths from each scan flop to the next get their
+buffers too. Hold buffers are BUFx2 and the other whole drives on the
+approved list. The kit's delay cells are fractional and never used.
+
+Routing and the final database
+------------------------------
+
+Signals are routed on M2 to M7, and clock nets on M4 to M7. M8 and M9 carry
+only the supply. Global routing derates each layer's capacity by 12%, which
+is the most that leaves no overflow in the channels between the queue macros
+(``runs/global_route.rst``). Detailed routing stops after 40 rounds, with its
+markers in ``build/flow/reports/route_drc.rpt``.
+
+An ECO round (``flow/eco.tcl``) extracts the routed wires, and only where
+setup, hold or slew still miss at SS or FF does it repair them, take the wires
+off every net whose pins changed or moved, and route those nets again. The
+final stage starts from the ECO's database, unless ``ECO=0`` is given to make.
+It fills the rows with decap and then filler cells of the neighbours' implant,
+connects their supply pins, and writes ``final.odb``, ``final.def``,
+``final.v`` and ``final.gds`` under ``build/flow``. The GDS is streamed by
+KLayout with the platform's layer map, from a technology file written beside
+the DEF, because KLayout finds the LEFs relative to the DEF's folder.
+
+The stages and their targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Database
+   * - ``make cts``
+     - ``flow/cts.tcl``
+     - ``8_cts.odb``
+   * - ``make global-route``
+     - ``flow/global_route.tcl``
+     - ``9_global_route.odb``
+   * - ``make route``
+     - ``flow/detail_route.tcl``
+     - ``10_route.odb``
+   * - ``make eco``
+     - ``flow/eco.tcl``
+     - ``11_eco.odb``
+   * - ``make final``
+     - ``flow/final.tcl``
+     - ``final.odb``, with the DEF, netlist and GDS
+   * - ``make views``
+     - ``flow/views.tcl``
+     - ``build/views``: GDS, LEF abstract, Liberty and SPEF for SS and FF,
+       netlist and both SDC files
+
+Each stage redoes itself only when the content of its inputs changes, so a
+change to one script restarts the flow from that stage. ``make signoff``
+builds every result, the views and the project's own checks
+(``own-checks``), and then runs the whole sign-off.
+
+Each Liberty view is written in an openroad session of its own, with only
+that corner's cells loaded and from a copy of the functional constraints
+without ``set_driving_cell``. With both corners loaded, the fast view would
+get the slow clock-to-output, and the driving cell would be counted into
+every arc.
 
 Timing budgets at the ports
 ---------------------------

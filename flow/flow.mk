@@ -19,3 +19,6 @@ PLACE_DENSITY := 0.60
 # Build folders
 FLOW_BUILD := build/flow
 FLOW_CELLS := build/cells
+
+# Run the ECO round on the routed database, ahead of the final stage
+ECO ?= 1

@@ -5,10 +5,15 @@ set_thread_count 8
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
 
-# Read the slow corner
+# Read the slow corner, and the fast one from the clock tree on
 # The standard cells come first, so that the constraints read in ps and fF.
 # SLVT logic is there for timing repair, and its flops, latches and clock
-# gates are on the dont-use list.
+# gates are on the dont-use list. The macros have one view for both corners.
+# A timing view reads the one corner that it is written for.
+if {[info exists fast_corner]} {
+  define_corners slow fast
+}
+set corner_map [expr {[info exists view_corner] && $view_corner eq "fast" ? {_SS_ _FF_} : {}}]
 foreach library {
   asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
   asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
@@ -23,7 +28,12 @@ foreach library {
   fakeram7_64x256.lib
   fakeram7_64x21.lib
 } {
-  read_liberty $platform/lib/NLDM/$library
+  if {[info exists fast_corner]} {
+    read_liberty -corner slow $platform/lib/NLDM/$library
+    read_liberty -corner fast $platform/lib/NLDM/[string map {_SS_ _FF_} $library]
+  } else {
+    read_liberty $platform/lib/NLDM/[string map $corner_map $library]
+  }
 }
 
 # Read the netlist with the technology, or the previous stage's database
@@ -38,7 +48,12 @@ if {[info exists netlist]} {
 } else {
   read_db $database
 }
-read_sdc constraints/mfe_func.sdc
+
+# Read the functional constraints, or those that the stage names
+if {![info exists sdc_file]} {
+  set sdc_file constraints/mfe_func.sdc
+}
+read_sdc $sdc_file
 
 # Keep to the approved list
 set stream [open $::env(FLOW_CELLS)/dont_use.txt]

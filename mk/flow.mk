@@ -110,6 +110,95 @@ $(FLOW_BUILD)/7_place.odb: $(FLOW_BUILD)/detail_place.hash
 
 place: $(FLOW_BUILD)/7_place.odb
 
+# Clock tree with setup and hold repair
+$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/7_place.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/7_place.odb flow/cts.tcl flow/report.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/cts.hash
+	$(call run_stage,8_cts,$(OPENROAD) flow/cts.tcl)
+
+cts: $(FLOW_BUILD)/8_cts.odb
+
+# Global route with repair on its estimates
+$(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/8_cts.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/8_cts.odb flow/global_route.tcl flow/report.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/global_route.hash
+	$(call run_stage,9_global_route,$(OPENROAD) flow/global_route.tcl)
+
+global-route: $(FLOW_BUILD)/9_global_route.odb
+
+# Detailed route
+$(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/9_global_route.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/detail_route.hash
+	$(call run_stage,10_route,$(OPENROAD) flow/detail_route.tcl)
+
+route: $(FLOW_BUILD)/10_route.odb
+
+# ECO round on the routed database
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/10_route.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/10_route.odb flow/eco.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/eco.hash
+	$(call run_stage,11_eco,$(OPENROAD) flow/eco.tcl)
+
+eco: $(FLOW_BUILD)/11_eco.odb
+
+# Final database, DEF and netlist, from the ECO's database when it runs
+ROUTED_DB := $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/11_eco.odb,$(FLOW_BUILD)/10_route.odb)
+export ROUTED_DB
+
+$(FLOW_BUILD)/final.hash: $(ROUTED_DB) FORCE
+	$(call input_hash,$(ROUTED_DB) flow/final.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.hash
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+
+# Stream the GDS with the platform's layer map
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file
+# is written there. A GDS streamed from elsewhere loses its vias.
+KLAYOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_64x21.lef)
+KIT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+	$(call run_stage,gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mfe \
+	  -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+final: $(FLOW_BUILD)/final.gds
+
+# Picture of the routed layout for the run records
+picture: $(FLOW_BUILD)/final.gds
+	klayout -zz -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd out=runs/mfe_routed.png -r flow/picture.py
+
+# Views for integration, one session a corner
+VIEWS := build/views
+VIEW_INPUTS := flow/views.tcl $(FLOW_BUILD)/final.odb constraints/mfe_func.sdc
+
+$(VIEWS)/views.hash: $(FLOW_BUILD)/final.gds FORCE
+	$(call input_hash,$(VIEW_INPUTS) $(FLOW_BUILD)/final.gds flow/load.tcl,)
+
+$(VIEWS)/mfe.lef: $(VIEWS)/views.hash
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' constraints/mfe_func.sdc > $(VIEWS)/mfe_views.sdc
+	$(call run_stage,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	cp $(FLOW_BUILD)/final.gds $(VIEWS)/mfe.gds
+	cp $(FLOW_BUILD)/final.v $(VIEWS)/mfe.v
+	cp constraints/mfe_func.sdc constraints/mfe_shift.sdc $(VIEWS)/
+	@ls -l $(VIEWS)
+
+views: $(VIEWS)/mfe.lef
+
 # Cell list check, and its run on a netlist with a banned cell
 check-cells: $(FLOW_CELLS)/approved.txt $(FLOW_BUILD)/1_synth.v
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -133,6 +222,21 @@ check-floorplan: $(PLACED)
 	 { echo "check-floorplan: FAIL, the rotated-macro case failed for another reason"; exit 1; }
 	@echo "check-floorplan: the rotated-macro case failed, as it must"
 
+# Cell list and floorplan checks on the routed results
+check-cells-final: $(FLOW_CELLS)/approved.txt $(FLOW_BUILD)/final.gds
+	python3 scripts/check_cells.py --cells $(FLOW_CELLS) $(FLOW_BUILD)/final.v
+
+check-floorplan-final: $(FLOW_BUILD)/final.gds
+	CHECK_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The project's own checks of the final results
+# Other checks join with 'own-checks: TARGET' lines in their own files.
+own-checks: check-cells-final check-floorplan-final
+
+# Every result from a clean checkout, the views and the own checks, ahead of
+# the sign-off run
+signoff: final views own-checks
+
 # Constraints and taps before routing
 early: $(PLACED)
 	signoff run signoff/mfe.toml --early $(PLACED)
@@ -144,5 +248,6 @@ flow-ci:
 	$(MAKE) check-floorplan PLACED=$(FLOW_BUILD)/6_stitch.odb
 	$(MAKE) early PLACED=$(FLOW_BUILD)/6_stitch.odb
 
-.PHONY: cells synth floorplan pdn scan global-place stitch place check-cells check-floorplan early flow-ci FORCE
+.PHONY: cells synth floorplan pdn scan global-place stitch place cts global-route route eco final views picture \
+  check-cells check-floorplan check-cells-final check-floorplan-final own-checks early flow-ci FORCE
 FORCE:

@@ -63,6 +63,44 @@ means that the stage reached does not give the figure.
      - 13,465
      - 46,193
 
+   * - ``clock_tree``, buffered macro clocks
+     - clock tree, setup and hold repair
+     - +6.9
+     - 0
+     - +2.7 (FF)
+     - -
+     - -
+     - 14,191
+     - 53,871
+   * - ``global_route``, 25% derate (stopped)
+     - global route
+     - -
+     - -
+     - -
+     - 141 after 10 rounds
+     - -
+     - -
+     - -
+   * - ``global_route``, 12% derate
+     - global route
+     - -16.5
+     - -356.4
+     - -32.0 (FF)
+     - 0
+     - -
+     - -
+     - -
+   * - ``route``, detailed route and final stage (sign-off's timing)
+     - final database and GDS, full sign-off (FAIL: ir, slack, clocks,
+       electrical, record; rtl open)
+     - -28.9
+     - -570.7
+     - -34.8 (SS), -52.8 (FF)
+     - 0
+     - 0 router markers
+     - 14,324
+     - 54,199
+
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.
 ``runs/bank_count.rst`` gives the synthesis counts at 3 to 6 banks.

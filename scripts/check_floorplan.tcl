@@ -187,19 +187,31 @@ for {set link 1} {$link < 8} {incr link} {
 check {$ordered && [dict size $link_spans] == 8} "egress links 0 to 7 in order from the west end"
 
 # Check that M8 and M9 carry only the supply
+# The wires are read from a DEF of the database, because dbWire has no
+# shape list in Tcl. Only the NETS section holds signal wiring.
 set upper_signal 0
+set routed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    incr routed
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[scan [[$shape getTechLayer] getName] M%d number] == 1 && $number > 7} {
-        incr upper_signal
-      }
+}
+if {$routed} {
+  set def_file [file join $build check_floorplan_wires.def]
+  write_def $def_file
+  set stream [open $def_file]
+  set in_nets 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$in_nets && [regexp {(ROUTED|NEW) M(8|9) } $line]} {
+      incr upper_signal
     }
   }
+  close $stream
+  file delete $def_file
 }
 set supply_layers {}
 foreach net [$block getNets] {

@@ -3,10 +3,13 @@
 include = "signoff/mfe.limits.toml"
 design = "design.json"
 
+# a flat block of 46,000 cells runs past the default time-outs
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # functional mode
 [[mode]]
@@ -53,3 +56,75 @@ output_ns = [0.0, 2.5]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# workload run, between the figures the bench prints around its window
+# Feed points stand on the M9 straps at the 40 um bump pitch of each rail.
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+sources.VSS = [
+  ["M9", 12.16, 22.16], ["M9", 12.16, 62.16], ["M9", 12.16, 102.16],
+  ["M9", 52.16, 22.16], ["M9", 52.16, 62.16], ["M9", 52.16, 102.16],
+  ["M9", 92.16, 22.16], ["M9", 92.16, 62.16], ["M9", 92.16, 102.16],
+  ["M9", 132.16, 22.16], ["M9", 132.16, 62.16], ["M9", 132.16, 102.16],
+  ["M9", 172.16, 22.16], ["M9", 172.16, 62.16], ["M9", 172.16, 102.16],
+]
+sources.VDD = [
+  ["M9", 32.16, 22.16], ["M9", 32.16, 62.16], ["M9", 32.16, 102.16],
+  ["M9", 72.16, 22.16], ["M9", 72.16, 62.16], ["M9", 72.16, 102.16],
+  ["M9", 112.16, 22.16], ["M9", 112.16, 62.16], ["M9", 112.16, 102.16],
+  ["M9", 152.16, 22.16], ["M9", 152.16, 62.16], ["M9", 152.16, 102.16],
+  ["M9", 192.16, 22.16], ["M9", 192.16, 62.16], ["M9", 192.16, 102.16],
+]
+
+# test mode bypasses both reset synchronizers, so the tester drives the
+# registers' resets straight from the pins
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode selects the reset pins past u_core_reset and u_ring.u_reset_sync, and the tester holds them steady through each shift"
+
+# handshakes between the core and the ring, each into a two-stage
+# synchronizer (u_ring.u_limit_req_sync, u_ring.u_snap_ack_sync,
+# u_events.u_limit_ack_sync, u_events.u_snap_req_sync, u_events.u_ring_rst_sync)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_events.limit_req", "u_events.snap_ack", "u_ring.limit_ack", "u_ring.snap_req", "u_ring.u_reset_sync.sync_q"]
+reason = "level handshakes and the released ring reset, each held until the far side answers"
+
+# resets, asserted at once and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta_q", "u_core_reset.sync_q"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released on the second clk edge by u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_reset_sync.meta_q", "u_ring.u_reset_sync.sync_q"]
+modes = ["func"]
+reason = "ring_rst_n is asserted asynchronously and released on the second ring_clk edge by u_ring.u_reset_sync"
+
+# limits held by the ring from before the request until after the
+# acknowledge, loaded by the core once u_events.u_limit_ack_sync has seen it
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.limit_hold"]
+reason = "stable while the synchronized acknowledge enables the load of the credit limits"
+
+# snapshot copy held from one request to the next, read by the ring once
+# u_ring.u_snap_ack_sync has seen the acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_events.snapshot"]
+reason = "written once per request and stable while the ring reads it after the synchronized acknowledge"
+
+# reset synchronizer bypass, used only in scan shift
+[[coverage.exclude]]
+module = "mfe_reset_sync"
+text = ["assign rst_out_n = test_mode ? rst_in_n : sync_q;"]
+reason = "test_mode is 1 only in scan shift, where it bypasses the reset synchronizer so that scan controls the reset from its pin. The interface requires test_mode at 0 in functional mode, and the scan shift simulation on the netlist runs with test_mode held at 1."
