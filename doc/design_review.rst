@@ -108,7 +108,7 @@ First review
      - Macros clocked about 60 ps ahead of their driving flops; the rest
        repaired with BUFx2 in a 1 um strip in front of each pin edge; the
        buffers counted in the size.
-     - hold at SS and FF at every macro pin after the clock tree, ``runs/``
+     - clock tree run, ``runs/clock_tree.rst`` (each macro clocked 55 to 72 ps ahead of its driving flops, no hold buffer needed on a macro pin); sign-off hold of the routed layout, ``runs/signoff.rst``
    * - R12
      - The allocation loop had 800 ps where about 760 remain, and the mask
        table in the south band put 180 to 240 ps of wire into the loop.

@@ -10,9 +10,11 @@ ci:
 	$(MAKE) flow-ci
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks
+# project's own checks, all of them run even when one fails
 signoff:
-	$(MAKE) final
-	signoff run signoff/mfe.toml --out $(SIGNOFF_OUT)/mfe
+	@status=0; \
+	signoff run signoff/mfe.toml --out $(SIGNOFF_OUT)/mfe || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 .PHONY: ci signoff

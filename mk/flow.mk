@@ -233,9 +233,8 @@ check-floorplan-final: $(FLOW_BUILD)/final.gds
 # Other checks join with 'own-checks: TARGET' lines in their own files.
 own-checks: check-cells-final check-floorplan-final
 
-# Every result from a clean checkout, the views and the own checks, ahead of
-# the sign-off run
-signoff: final views own-checks
+# Every result from a clean checkout and the views, ahead of the sign-off run
+signoff: final views
 
 # Constraints and taps before routing
 early: $(PLACED)

@@ -9,24 +9,40 @@ and a register ring on its own 200 MHz clock sets credit limits and reads event
 counters. The block is one flat level, `mfe`, built on ASAP7 with an approved
 cell list at 1.067 GHz (0.937 ns).
 
-![Placed layout](runs/mfe_layout.png)
+![Routed layout](runs/mfe_routed.png)
 
-The design is not signed off. It is signed off only when one `make signoff`
-run from a clean checkout gives SIGNOFF PASS and the project's own checks pass.
+The design is not signed off. The first full sign-off of the routed layout
+ended SIGNOFF FAIL, with 23 checks passed and the misses below, each listed
+with its figure in `signoff/pending`. The design is signed off only when one
+`make signoff` run from a clean checkout gives SIGNOFF PASS and the project's
+own checks pass. The RTL is not frozen yet.
 
 ## Targets and results
 
-| Target | Limit | Measured | Commit, run |
+Figures from the routed layout come from the full sign-off run recorded in
+`runs/signoff.rst` (flow and RTL of commit aa07f83); bench figures from the
+same run.
+
+| Target | Limit | Measured | Status |
 |---|---|---|---|
-| Sustained ingress throughput | 1.0 beat per cycle | 1.000 (`bench_beats_per_cycle`) | RESULT_COMMIT, signoff `--only bench` |
-| Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`bench_latency_cycles`) | RESULT_COMMIT, signoff `--only bench` |
-| Core clock | 0.937 ns at SS with OCV | placed WNS -1.3 ps, ideal clocks | 6052893, `runs/place_4_banks.rst` |
-| Placed instances | about 48,000 | 46,193 standard cells and 12 macros | 6052893, `runs/place_4_banks.rst` |
-| SLVT share | at most 28% | 0.0% (9 cells), placed | 6052893, `runs/place_4_banks.rst` |
-| Utilization at the floorplan, aspect | 46%, 1.6:1 | 46%, 1.6:1 (214.27 x 135.54 um die) | 6052893, `doc/floorplan.rst` |
-| Hold at SS and FF | 0 ps | not yet measured (no clock tree) | |
-| Static IR drop per rail | 3% | not yet measured | |
-| DRC, LVS | clean | not yet run | |
+| Sustained ingress throughput | 1.0 beat per cycle | 1.000 (`bench_beats_per_cycle`, `test=workload`) | met |
+| Throughput after unequal link pauses | 1.0 beat per cycle | 1.000 (`test=merge`) | met |
+| Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`bench_latency_cycles`) | met |
+| Setup at SS with 5% OCV, func | 0 ps | -28.9 ps on 67 endpoints (allocation loop); `in_ready` port -2.7 ps | missed |
+| Hold at SS and FF | 0 ps | -34.8 ps (SS), -52.8 ps (FF), mostly scan paths into egress link 1 | missed |
+| Slew at SS | 320 ps | 925 pins over, worst 529 ps (crossbar) | missed |
+| Port registers' clock skew | 46.9 ps | 78.4 ps, egress link 1's gated branch | missed |
+| Static IR drop per rail | 3% | VDD 10.06%, VSS 6.13%, at a queue macro | missed |
+| DRC, LVS, routing | clean | clean (sign-off drc, lvs, routing) | met |
+| Approved cells only | no other cell | check-cells passed on the routed netlist | met |
+| SLVT share | at most 28% | 0.5% | met |
+| Utilization at the floorplan, aspect | 46%, 1.6:1 | 46%, 1.6:1 (214.27 x 135.54 um die) | met |
+| Placed instances | about 48,000 | 54,199 standard cells and 12 macros (46,193 before the clock tree) | +12.9%, listed |
+| Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains of 538, 539 and 230 flops, shift simulation passes on the routed netlist | met |
+| Power, workload | | 87.0 mW (estimate: typical-only SRAM views) | |
+
+The figures that rest on the SRAMs' typical-only timing views or on the
+macros' stated power are estimates.
 
 ## Building and testing
 
@@ -52,6 +68,7 @@ Other targets:
 | `make bench` | every testbench run, with the project's SRAM and clock-gate models |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make place` | synthesis to detailed placement |
+| `make own-checks` | the project's own checks: approved cells and SLVT share, floorplan and scan targets, placed size, scan shift simulation, four-state simulation, each with its bad-input run |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off and the project's own checks |
 
 ## Documents
