@@ -78,4 +78,5 @@ Other targets:
 - `doc/floorplan.rst`: floorplan, pins, power grid and their derivation
 - `doc/design_review.rst`: review findings with their fixes and tests
 - `doc/model_check.rst`: the protocol model check
+- `doc/verification.rst`: testbench runs, coverage, mutants and the project checks
 - `runs/`: the table of runs and a record of each run that decided something
