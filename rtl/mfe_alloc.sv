@@ -37,8 +37,8 @@ module mfe_alloc #(
   logic [NUM_BANKS-1:0]      bank [8];
   logic [5:0]                addr [8];
   logic [6:0]                waiting [8];
-  logic [7:0]                ahead_q [8];
-  logic [7:0]                ahead_next [8];
+  logic [7:0][7:0]           ahead_q;
+  logic [7:0][7:0]           ahead_next;
   logic [7:0]                same_bank [8];
   logic [7:0]                same_beat [8];
   logic [7:0]                request;
