@@ -21,7 +21,9 @@ own checks pass. The RTL is not frozen yet.
 
 Figures from the routed layout come from the full sign-off run recorded in
 `runs/signoff.rst` (flow and RTL of commit aa07f83); bench figures from the
-same run.
+same run. Commit e03ce0a changed one register array of the allocator from
+unpacked to packed so that the sign-off rtl check can pair its flops; the
+layout has not been rebuilt since, and the bench passes unchanged on it.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
