@@ -290,7 +290,7 @@ module mfe_tb;
   int          ring_frames_checked;
   logic [31:0] snap_values [COUNTERS];
 
-  // helpers
+  // common tasks
 
   function automatic int unsigned next_random();
     rng_state ^= rng_state << 13;
@@ -1188,7 +1188,7 @@ module mfe_tb;
     end
   endtask
 
-  // sequencing helpers
+  // sequencing tasks
 
   task automatic send(input int segment);
     if (segment >= segment_count) begin
