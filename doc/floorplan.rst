@@ -159,27 +159,41 @@ Power grid
      - 0.288 um pairs at 5.4 um
      - logic and macros
    * - M7
-     - 0.544 um pairs at 21.6 um
-     - sparse step to M8
+     - 0.544 um pairs at 21.6 um; two 0.544 um pairs over each queue macro
+     - step to M8, and the queue macros' current
    * - M8
-     - 1.6 um, one rail every 10 um
+     - 2 um, each rail every 10 um
      - wide horizontal straps
    * - M9
-     - 1.6 um, each rail every 40 um, 20 um from the other rail
+     - 2 um, three straps 6 um apart under each bump column of their rail
      - the block's supply pins
 
-The macros have a grid of their own on M5, at 2.16 um, because the core's
-5.4 um pitch can miss every pin of one supply on a 5.51 um wide queue macro.
+The bumps of each rail stand on a 40 um grid, VSS at x = 12.16 + 40 k and
+VDD at x = 32.16 + 40 k, both at y = 22.16 + 40 j (five columns and three
+rows for each rail at this die size). Each bump lands on a pad about 16 um
+wide, and the three M9 straps of its rail lie under that pad, at the column
+and 6 um to either side. M8 and M9 straps are 2 um wide, the widest that the
+layers allow. At that width the spacing rule asks for 1 um, and the straps
+keep 3 um (M8) and 4 um (M9).
+
+A queue macro draws over ten times the power density of the logic around
+it. Its current reaches M8 through two M7 pairs over the macro itself, so
+that it does not run along M6 to the sparse core M7. The core's M7 straps
+stop at the queue macros, and no other M7 is added, since M7 also carries
+signals. The macros have a grid of their own on M5, at 2.16 um, because the
+core's 5.4 um pitch can miss every pin of one supply on a 5.51 um wide queue
+macro.
+
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias one of
 0.114 um, to meet the cut spacing of V6 and the wide-wire rules of M9. M8 and
 M9 get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm a square) in
 the flow.
 
-The drop is judged with one feed point for each bump, on a 40 um grid for
-each rail, on the M9 straps: VSS at x = 12.16 + 40 k and VDD at
-x = 32.16 + 40 k, both at y = 22.16 + 40 j (five straps and three points a
-strap for each rail at this die size). The macros draw 3.5 mW (64x256) and
-0.6 mW (64x21) in that analysis, which has not been run yet.
+The drop is judged with nine feed points for each bump, three on each of the
+straps under its pad, 6 um apart. The macros draw 3.5 mW (64x256) and
+0.6 mW (64x21) on top of their Liberty power in that analysis. The figures
+before and after this grid are in the run record *Static IR drop on the bump
+grid*.
 
 Clocking
 --------

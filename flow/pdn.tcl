@@ -20,12 +20,23 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Add sparse M7 and wide M8 and M9 straps
-# M9 carries one VDD and one VSS strap every 40 um, under the bump pitch of
-# each rail.
+# Add sparse M7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+
+# Spread the supply on M8
+# Each rail gets a 2 um strap, the layer's maximum width, every 10 um. With
+# one every 20 um the worst drop was 25 mV, against 14 mV.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5
+
+# Put three M9 straps of each rail under every bump column
+# A bump lands on a pad about 16 um wide, and the three 2 um straps 6 um
+# apart all lie under the pad of their rail. One strap a column gave 18 mV
+# of drop. The offsets place the VSS columns at x = 12.16 + 40 k um and the
+# VDD columns 20 um east of them.
+foreach offset {4.0 10.0 16.0} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 40.0 -offset $offset -nets VSS
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 40.0 -offset [expr {$offset + 20.0}] -nets VDD
+}
 
 # Join the layers
 # The V6 and V8 arrays get wider cut pitches than pdngen's defaults, which
@@ -37,19 +48,41 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Strap each macro's M4 supply pins on M5 and join them to M6
-# The macro grid has its own M5 straps at 2.16 um, because the core's 5.4 um
-# pitch can miss a 5.5 um wide queue macro's pins of one supply.
-set macro_masters {}
+# Sort the macro masters into banks and queues
+set bank_masters {}
+set queue_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_masters [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[string match *u_queue* [$inst getName]]} {
+    lappend queue_masters [$master getName]
+  } else {
+    lappend bank_masters [$master getName]
   }
 }
-define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -orient {R0 MY} -halo {0 0 0 0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+
+# Strap each bank's M4 supply pins on M5 and join them to M6
+# The macro grids have M5 straps of their own at 2.16 um, because the core's
+# 5.4 um pitch can miss a 5.5 um wide queue macro's pins of one supply.
+define_pdn_grid -name banks -macro -cells [lsort -unique $bank_masters] -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+# Strap each queue macro on M5 and M7, and join M7 to the M8 straps
+# A queue macro draws 3.6 mW on 62 um2 in the sign-off power run, over ten
+# times the density of the logic around it. Two M7 pairs over it take that
+# current straight to M8. Without them it ran along M6 to the sparse core
+# M7, and the worst drop rose from 14 to 22 mV.
+define_pdn_grid -name queues -macro -cells [lsort -unique $queue_masters] -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_stripe -grid queues -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid queues -layer M7 -width 0.544 -spacing 0.16 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid queues -layers {M4 M5}
+add_pdn_connect -grid queues -layers {M5 M6}
+add_pdn_connect -grid queues -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid queues -layers {M7 M8}
 
 pdngen
 

@@ -58,25 +58,106 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # workload run, between the figures the bench prints around its window
-# Feed points stand on the M9 straps at the 40 um bump pitch of each rail.
+# Each bump's pad is about 16 um wide and covers three M9 straps of its rail, so each of them gets three feed points 6 um apart.
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 sources.VSS = [
-  ["M9", 12.16, 22.16], ["M9", 12.16, 62.16], ["M9", 12.16, 102.16],
-  ["M9", 52.16, 22.16], ["M9", 52.16, 62.16], ["M9", 52.16, 102.16],
-  ["M9", 92.16, 22.16], ["M9", 92.16, 62.16], ["M9", 92.16, 102.16],
-  ["M9", 132.16, 22.16], ["M9", 132.16, 62.16], ["M9", 132.16, 102.16],
-  ["M9", 172.16, 22.16], ["M9", 172.16, 62.16], ["M9", 172.16, 102.16],
+  ["M9", 6.16, 16.16], ["M9", 6.16, 22.16], ["M9", 6.16, 28.16],
+  ["M9", 12.16, 16.16], ["M9", 12.16, 22.16], ["M9", 12.16, 28.16],
+  ["M9", 18.16, 16.16], ["M9", 18.16, 22.16], ["M9", 18.16, 28.16],
+  ["M9", 6.16, 56.16], ["M9", 6.16, 62.16], ["M9", 6.16, 68.16],
+  ["M9", 12.16, 56.16], ["M9", 12.16, 62.16], ["M9", 12.16, 68.16],
+  ["M9", 18.16, 56.16], ["M9", 18.16, 62.16], ["M9", 18.16, 68.16],
+  ["M9", 6.16, 96.16], ["M9", 6.16, 102.16], ["M9", 6.16, 108.16],
+  ["M9", 12.16, 96.16], ["M9", 12.16, 102.16], ["M9", 12.16, 108.16],
+  ["M9", 18.16, 96.16], ["M9", 18.16, 102.16], ["M9", 18.16, 108.16],
+  ["M9", 46.16, 16.16], ["M9", 46.16, 22.16], ["M9", 46.16, 28.16],
+  ["M9", 52.16, 16.16], ["M9", 52.16, 22.16], ["M9", 52.16, 28.16],
+  ["M9", 58.16, 16.16], ["M9", 58.16, 22.16], ["M9", 58.16, 28.16],
+  ["M9", 46.16, 56.16], ["M9", 46.16, 62.16], ["M9", 46.16, 68.16],
+  ["M9", 52.16, 56.16], ["M9", 52.16, 62.16], ["M9", 52.16, 68.16],
+  ["M9", 58.16, 56.16], ["M9", 58.16, 62.16], ["M9", 58.16, 68.16],
+  ["M9", 46.16, 96.16], ["M9", 46.16, 102.16], ["M9", 46.16, 108.16],
+  ["M9", 52.16, 96.16], ["M9", 52.16, 102.16], ["M9", 52.16, 108.16],
+  ["M9", 58.16, 96.16], ["M9", 58.16, 102.16], ["M9", 58.16, 108.16],
+  ["M9", 86.16, 16.16], ["M9", 86.16, 22.16], ["M9", 86.16, 28.16],
+  ["M9", 92.16, 16.16], ["M9", 92.16, 22.16], ["M9", 92.16, 28.16],
+  ["M9", 98.16, 16.16], ["M9", 98.16, 22.16], ["M9", 98.16, 28.16],
+  ["M9", 86.16, 56.16], ["M9", 86.16, 62.16], ["M9", 86.16, 68.16],
+  ["M9", 92.16, 56.16], ["M9", 92.16, 62.16], ["M9", 92.16, 68.16],
+  ["M9", 98.16, 56.16], ["M9", 98.16, 62.16], ["M9", 98.16, 68.16],
+  ["M9", 86.16, 96.16], ["M9", 86.16, 102.16], ["M9", 86.16, 108.16],
+  ["M9", 92.16, 96.16], ["M9", 92.16, 102.16], ["M9", 92.16, 108.16],
+  ["M9", 98.16, 96.16], ["M9", 98.16, 102.16], ["M9", 98.16, 108.16],
+  ["M9", 126.16, 16.16], ["M9", 126.16, 22.16], ["M9", 126.16, 28.16],
+  ["M9", 132.16, 16.16], ["M9", 132.16, 22.16], ["M9", 132.16, 28.16],
+  ["M9", 138.16, 16.16], ["M9", 138.16, 22.16], ["M9", 138.16, 28.16],
+  ["M9", 126.16, 56.16], ["M9", 126.16, 62.16], ["M9", 126.16, 68.16],
+  ["M9", 132.16, 56.16], ["M9", 132.16, 62.16], ["M9", 132.16, 68.16],
+  ["M9", 138.16, 56.16], ["M9", 138.16, 62.16], ["M9", 138.16, 68.16],
+  ["M9", 126.16, 96.16], ["M9", 126.16, 102.16], ["M9", 126.16, 108.16],
+  ["M9", 132.16, 96.16], ["M9", 132.16, 102.16], ["M9", 132.16, 108.16],
+  ["M9", 138.16, 96.16], ["M9", 138.16, 102.16], ["M9", 138.16, 108.16],
+  ["M9", 166.16, 16.16], ["M9", 166.16, 22.16], ["M9", 166.16, 28.16],
+  ["M9", 172.16, 16.16], ["M9", 172.16, 22.16], ["M9", 172.16, 28.16],
+  ["M9", 178.16, 16.16], ["M9", 178.16, 22.16], ["M9", 178.16, 28.16],
+  ["M9", 166.16, 56.16], ["M9", 166.16, 62.16], ["M9", 166.16, 68.16],
+  ["M9", 172.16, 56.16], ["M9", 172.16, 62.16], ["M9", 172.16, 68.16],
+  ["M9", 178.16, 56.16], ["M9", 178.16, 62.16], ["M9", 178.16, 68.16],
+  ["M9", 166.16, 96.16], ["M9", 166.16, 102.16], ["M9", 166.16, 108.16],
+  ["M9", 172.16, 96.16], ["M9", 172.16, 102.16], ["M9", 172.16, 108.16],
+  ["M9", 178.16, 96.16], ["M9", 178.16, 102.16], ["M9", 178.16, 108.16],
 ]
 sources.VDD = [
-  ["M9", 32.16, 22.16], ["M9", 32.16, 62.16], ["M9", 32.16, 102.16],
-  ["M9", 72.16, 22.16], ["M9", 72.16, 62.16], ["M9", 72.16, 102.16],
-  ["M9", 112.16, 22.16], ["M9", 112.16, 62.16], ["M9", 112.16, 102.16],
-  ["M9", 152.16, 22.16], ["M9", 152.16, 62.16], ["M9", 152.16, 102.16],
-  ["M9", 192.16, 22.16], ["M9", 192.16, 62.16], ["M9", 192.16, 102.16],
+  ["M9", 26.16, 16.16], ["M9", 26.16, 22.16], ["M9", 26.16, 28.16],
+  ["M9", 32.16, 16.16], ["M9", 32.16, 22.16], ["M9", 32.16, 28.16],
+  ["M9", 38.16, 16.16], ["M9", 38.16, 22.16], ["M9", 38.16, 28.16],
+  ["M9", 26.16, 56.16], ["M9", 26.16, 62.16], ["M9", 26.16, 68.16],
+  ["M9", 32.16, 56.16], ["M9", 32.16, 62.16], ["M9", 32.16, 68.16],
+  ["M9", 38.16, 56.16], ["M9", 38.16, 62.16], ["M9", 38.16, 68.16],
+  ["M9", 26.16, 96.16], ["M9", 26.16, 102.16], ["M9", 26.16, 108.16],
+  ["M9", 32.16, 96.16], ["M9", 32.16, 102.16], ["M9", 32.16, 108.16],
+  ["M9", 38.16, 96.16], ["M9", 38.16, 102.16], ["M9", 38.16, 108.16],
+  ["M9", 66.16, 16.16], ["M9", 66.16, 22.16], ["M9", 66.16, 28.16],
+  ["M9", 72.16, 16.16], ["M9", 72.16, 22.16], ["M9", 72.16, 28.16],
+  ["M9", 78.16, 16.16], ["M9", 78.16, 22.16], ["M9", 78.16, 28.16],
+  ["M9", 66.16, 56.16], ["M9", 66.16, 62.16], ["M9", 66.16, 68.16],
+  ["M9", 72.16, 56.16], ["M9", 72.16, 62.16], ["M9", 72.16, 68.16],
+  ["M9", 78.16, 56.16], ["M9", 78.16, 62.16], ["M9", 78.16, 68.16],
+  ["M9", 66.16, 96.16], ["M9", 66.16, 102.16], ["M9", 66.16, 108.16],
+  ["M9", 72.16, 96.16], ["M9", 72.16, 102.16], ["M9", 72.16, 108.16],
+  ["M9", 78.16, 96.16], ["M9", 78.16, 102.16], ["M9", 78.16, 108.16],
+  ["M9", 106.16, 16.16], ["M9", 106.16, 22.16], ["M9", 106.16, 28.16],
+  ["M9", 112.16, 16.16], ["M9", 112.16, 22.16], ["M9", 112.16, 28.16],
+  ["M9", 118.16, 16.16], ["M9", 118.16, 22.16], ["M9", 118.16, 28.16],
+  ["M9", 106.16, 56.16], ["M9", 106.16, 62.16], ["M9", 106.16, 68.16],
+  ["M9", 112.16, 56.16], ["M9", 112.16, 62.16], ["M9", 112.16, 68.16],
+  ["M9", 118.16, 56.16], ["M9", 118.16, 62.16], ["M9", 118.16, 68.16],
+  ["M9", 106.16, 96.16], ["M9", 106.16, 102.16], ["M9", 106.16, 108.16],
+  ["M9", 112.16, 96.16], ["M9", 112.16, 102.16], ["M9", 112.16, 108.16],
+  ["M9", 118.16, 96.16], ["M9", 118.16, 102.16], ["M9", 118.16, 108.16],
+  ["M9", 146.16, 16.16], ["M9", 146.16, 22.16], ["M9", 146.16, 28.16],
+  ["M9", 152.16, 16.16], ["M9", 152.16, 22.16], ["M9", 152.16, 28.16],
+  ["M9", 158.16, 16.16], ["M9", 158.16, 22.16], ["M9", 158.16, 28.16],
+  ["M9", 146.16, 56.16], ["M9", 146.16, 62.16], ["M9", 146.16, 68.16],
+  ["M9", 152.16, 56.16], ["M9", 152.16, 62.16], ["M9", 152.16, 68.16],
+  ["M9", 158.16, 56.16], ["M9", 158.16, 62.16], ["M9", 158.16, 68.16],
+  ["M9", 146.16, 96.16], ["M9", 146.16, 102.16], ["M9", 146.16, 108.16],
+  ["M9", 152.16, 96.16], ["M9", 152.16, 102.16], ["M9", 152.16, 108.16],
+  ["M9", 158.16, 96.16], ["M9", 158.16, 102.16], ["M9", 158.16, 108.16],
+  ["M9", 186.16, 16.16], ["M9", 186.16, 22.16], ["M9", 186.16, 28.16],
+  ["M9", 192.16, 16.16], ["M9", 192.16, 22.16], ["M9", 192.16, 28.16],
+  ["M9", 198.16, 16.16], ["M9", 198.16, 22.16], ["M9", 198.16, 28.16],
+  ["M9", 186.16, 56.16], ["M9", 186.16, 62.16], ["M9", 186.16, 68.16],
+  ["M9", 192.16, 56.16], ["M9", 192.16, 62.16], ["M9", 192.16, 68.16],
+  ["M9", 198.16, 56.16], ["M9", 198.16, 62.16], ["M9", 198.16, 68.16],
+  ["M9", 186.16, 96.16], ["M9", 186.16, 102.16], ["M9", 186.16, 108.16],
+  ["M9", 192.16, 96.16], ["M9", 192.16, 102.16], ["M9", 192.16, 108.16],
+  ["M9", 198.16, 96.16], ["M9", 198.16, 102.16], ["M9", 198.16, 108.16],
 ]
+
 
 # test mode bypasses both reset synchronizers, so the tester drives the
 # registers' resets straight from the pins
