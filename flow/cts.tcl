@@ -171,6 +171,111 @@ foreach macro $macros {
     [$macro getName] [[lindex $source 0] getName] [lindex $source 1] $arrival $drivers($macro) [expr {$drivers($macro) - $arrival}]]
 }
 
+# Order each core chain by clock leaf
+# The stitching stage ordered the chains by place alone, so that about two
+# thirds of the shift paths crossed from one leaf of the tree to another and
+# a tenth had their capture clock over 10 ps later than their launch clock.
+# Each chain now visits the flops of one leaf net after another, the leaf
+# groups and the flops within them in the same loop from the west edge and
+# back, so that only the steps between groups cross a leaf. The chains keep
+# their flops and their pins.
+proc chain_head {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[string match BUF* $master] && [$iterm isInputSignal]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set flops {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {[set iterm [chain_head $net]] ne ""} {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $flops $inst] >= 0} {
+      error "cts: chain $chain loops at [$inst getName]"
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $flops
+}
+
+proc centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc leaf_order {flops} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set placed {}
+  dict for {leaf members} $groups {
+    lappend placed [list {*}[centre $members] $members]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set half [expr {[llength $placed] / 2}]
+  set outward [lsort -integer -index 0 [lrange $placed 0 [expr {$half - 1}]]]
+  set back [lsort -integer -decreasing -index 0 [lrange $placed $half end]]
+  set order {}
+  foreach group $outward {
+    set members [lmap inst [lindex $group 2] {list [lindex [$inst getLocation] 0] $inst}]
+    lappend order {*}[lmap item [lsort -integer -index 0 $members] {lindex $item 1}]
+  }
+  foreach group $back {
+    set members [lmap inst [lindex $group 2] {list [lindex [$inst getLocation] 0] $inst}]
+    lappend order {*}[lmap item [lsort -integer -decreasing -index 0 $members] {lindex $item 1}]
+  }
+  return [list $order [dict size $groups]]
+}
+
+proc restitch {chain flops} {
+  set block [ord::get_db_block]
+  set head [chain_head [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set net [$head getNet]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  $scan_out disconnect
+  $scan_out connect $net
+}
+
+set chain_file [open $build/scan_chains.txt w]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set flops [chain_flops $chain]
+  if {$chain < 15} {
+    lassign [leaf_order $flops] flops leaves
+    restitch $chain $flops
+    puts "cts: chain $chain, [llength $flops] flops on $leaves leaf nets"
+  }
+  set clock [expr {$chain < 15 ? "clk" : "ring_clk"}]
+  puts $chain_file "$chain $clock [llength $flops] [lmap inst $flops {$inst getName}]"
+}
+close $chain_file
+
 # Measure the port budgets on the built tree
 set ::clock_tree_built 1
 read_sdc constraints/mfe_func.sdc
@@ -180,11 +285,14 @@ report_corners "cts, before repair"
 
 # Repair setup, then hold with whole-drive buffers
 # Scan enable is freed for the hold repair, so that the shift paths from
-# each flop to the next get their buffers too.
+# each flop to the next get their buffers too. Hold is repaired without a
+# margin here, because the global route stage repairs it again on routed
+# estimates.
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 0
 set_case_analysis 0 [get_ports scan_en]
+source flow/reset_hold.tcl
 
 # Legalize
 detailed_placement

@@ -3,9 +3,36 @@
 set database $::env(FLOW_BUILD)/6_stitch.odb
 source flow/load.tcl
 
+# Buffer the inputs
+# Each input then drives one cell beside its pin. buffer_ports skips the
+# inputs under case analysis, and insert_buffer crashes on a net that a port
+# drives, so the test controls get their buffers here by hand. The outputs
+# are driven by flops or by one gate already.
+buffer_ports -inputs
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach port {scan_en test_mode} {
+  set pin_net [[$block findBTerm $port] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master ${port}_input_buffer]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  foreach iterm [$pin_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $pin_net
+  [$buffer findITerm Y] connect $buffered
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Repair slew, capacitance and fanout
+# The test controls are freed from their case analysis here, which would
+# hide their 8,300 loads from the repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legalize
 detailed_placement

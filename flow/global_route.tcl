@@ -8,15 +8,6 @@ source flow/report.tcl
 set_wire_rc -clock -layer M5
 file mkdir $build/reports
 
-# Buffer the scan enable
-# Case analysis holds scan_en in the functional constraints, which hides its
-# 8,300 loads from repair, so it is freed here to get a buffer tree.
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-
 # Route the signals on M2 to M7
 # M1 holds the cell pins and rails, and M8 and M9 only the supply. The
 # capacity is derated by 12% only. At 25% the column of queue macros and the
@@ -27,11 +18,31 @@ set_global_routing_layer_adjustment M2-$::env(MAX_SIGNAL_LAYER) 0.12
 global_route -allow_congestion -verbose -congestion_iterations 20 \
   -congestion_report_file $build/reports/congestion.rpt -congestion_report_iter_step 5
 
-# Report timing on the routed estimates
-# What misses is repaired by the ECO round on the extracted wires, since the
-# tree stage left both corners met on the placed estimates.
+# Repair on the routed estimates
+# The tree stage closes both corners on placed wires, which the routed
+# wires then miss by about 20 ps of setup and 30 ps of hold.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+report_corners "global route, before repair"
+repair_design
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 2
+set_case_analysis 0 [get_ports scan_en]
+source flow/reset_hold.tcl
+
+# Legalize the new cells and route their nets
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# Report timing after the repair
+estimate_parasitics -global_routing
+report_design_area
+puts "global route: [llength [get_cells *]] instances"
+report_clock_skew
 report_corners "global route"
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene slow
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene fast
 
 write_db $build/9_global_route.odb

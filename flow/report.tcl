@@ -1,6 +1,8 @@
 # Timing summary of a stage at both corners
 
 # Print setup and hold slack, and the electrical misses, in ps
+# Fanout is not counted, because sta::max_fanout_violation_count crashes
+# OpenSTA (CheckFanouts::check) once the nets have routed parasitics.
 proc report_corners {stage} {
   foreach corner {slow fast} {
     set line "$stage: $corner"
@@ -11,5 +13,5 @@ proc report_corners {stage} {
     }
     puts $line
   }
-  puts "$stage: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout misses"
+  puts "$stage: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
 }

@@ -13,7 +13,7 @@ ci:
 # project's own checks, all of them run even when one fails
 signoff:
 	@status=0; \
-	signoff run signoff/mfe.toml --out $(SIGNOFF_OUT)/mfe || status=1; \
+	signoff run signoff/mfe.toml --record --out $(SIGNOFF_OUT)/mfe || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -112,7 +112,7 @@ place: $(FLOW_BUILD)/7_place.odb
 
 # Clock tree with setup and hold repair
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/7_place.odb FORCE
-	$(call input_hash,$(FLOW_BUILD)/7_place.odb flow/cts.tcl flow/report.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+	$(call input_hash,$(FLOW_BUILD)/7_place.odb flow/cts.tcl flow/report.tcl flow/reset_hold.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/8_cts.odb: $(FLOW_BUILD)/cts.hash
 	$(call run_stage,8_cts,$(OPENROAD) flow/cts.tcl)
@@ -121,7 +121,7 @@ cts: $(FLOW_BUILD)/8_cts.odb
 
 # Global route with repair on its estimates
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/8_cts.odb FORCE
-	$(call input_hash,$(FLOW_BUILD)/8_cts.odb flow/global_route.tcl flow/report.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+	$(call input_hash,$(FLOW_BUILD)/8_cts.odb flow/global_route.tcl flow/report.tcl flow/reset_hold.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/global_route.hash
 	$(call run_stage,9_global_route,$(OPENROAD) flow/global_route.tcl)
