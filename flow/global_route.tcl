@@ -18,23 +18,44 @@ set_global_routing_layer_adjustment M2-$::env(MAX_SIGNAL_LAYER) 0.12
 global_route -allow_congestion -verbose -congestion_iterations 20 \
   -congestion_report_file $build/reports/congestion.rpt -congestion_report_iter_step 5
 
-# Repair on the routed estimates
-# The tree stage closes both corners on placed wires, which the routed
-# wires then miss by about 20 ps of setup and 30 ps of hold.
+# Repair slew and capacitance on the routed estimates
+# The constraints are read again once the routes are estimated, because the
+# ports' reference register is chosen at the mean clock arrival when they
+# are read.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+read_sdc $sdc_file
 report_corners "global route, before repair"
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
+
+# Repair setup, then hold
+# The tree stage closes both corners on placed wires, which the routed
+# wires then miss by about 30 ps of setup and 25 ps of hold.
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 2
 set_case_analysis 0 [get_ports scan_en]
 source flow/reset_hold.tcl
-
-# Legalize the new cells and route their nets
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_timing.rpt
+
+# Repair what the legalized cells and new routes left
+# In the first run of this stage, 53 input and shift paths missed hold by
+# up to 24 ps in a new session on the written database, after the repair
+# had met them.
+estimate_parasitics -global_routing
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 2
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt
 
 # Report timing after the repair
 estimate_parasitics -global_routing
