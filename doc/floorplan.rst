@@ -140,6 +140,27 @@ The egress pins are 10 to the um, which M5 and M7 hold at every second
 track. ``scripts/check_floorplan.tcl`` checks the sides, the layers and the
 order of the links.
 
+Every input except the clocks drives one buffer beside its pin, so that no
+port meets logic directly. The outputs are driven by the egress flops or by
+the reset gates of ``in_ready`` and ``eg_valid``.
+
+Egress fences
+-------------
+
+Each egress link's cells (its 268 flops, their output inverters and its
+clock gate, 547 cells) stand in an exclusive region along the link's eighth
+of the north edge, right under its pins. The region is as deep as the cells
+need at 70% density, 22 rows (5.94 um), or 24 rows for links 0 and 7, whose
+eighths are cut short by the core margin. Global placement runs once
+without the regions, the link cells are moved into them, and the rest of the
+die is placed again around them. The regions themselves are made only then,
+because the global placer diverges with them in place.
+
+Without the fences the placer pulled each link's flops toward the banks and
+the crossbar, so that one link's flops spread over 150 um, and the tree
+behind its clock gate arrived up to 80 ps later than the other port
+registers. The run record *Egress fences and scan order* gives the figures.
+
 Power grid
 ----------
 
@@ -323,6 +344,14 @@ count from south to north, each band is taken east along its lower half and
 back west along its upper half, and the chains take the bands in the order of
 their ``scan_in`` pins on the west edge. The 230 flops on ``ring_clk`` form
 chain 15. SDFH has only QN, so the data inverts at every stage.
+
+Once the clock tree is built, each chain on ``clk`` is ordered again by clock
+leaf. It keeps its flops and pins, and visits the flops of one leaf net after
+another, the groups and the flops within them in the same loop. A shift path
+has almost no wire, and the SI hold time of SDFH at FF is up to 12 ps, so it
+meets hold only where its two flops share a leaf or nearly so. The tree stage
+writes the final order to ``build/flow/scan_chains.txt``, which the scan
+shift simulation reads.
 
 Bank count
 ----------

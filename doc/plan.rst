@@ -264,5 +264,14 @@ Floorplan and power
 The floorplan, pin plan, power grid and their derivation are in
 :doc:`floorplan`. The block is one flat level fed from bumps on its M9
 straps, so the whole static drop limit of 3% per rail (21 mV of the 0.7 V
-supply) is its own, judged with one feed point per bump at a 40 um pitch for
-each rail.
+supply) is its own. The bumps stand at a 40 um pitch for each rail, and the
+drop is judged with nine feed points a bump on the M9 straps under its pad.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e03ce0a, the last change to ``rtl/``. It packed
+the allocator's registered pick order into one vector, so that synthesis
+names those flops as the RTL does and the sign-off rtl check can pair them.
+From this freeze on, an RTL change needs a reason from a report, a review or
+a failing test, and coverage runs in CI.
