@@ -9,29 +9,38 @@ file mkdir $build/reports
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-proc extract {} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-}
-extract
-
-# Return the number of setup, hold and slew misses over both corners
-proc misses {} {
-  set count 0
-  foreach corner {slow fast} {
-    foreach side {max min} {
-      if {[sta::worst_slack_scene $corner $side] < 0} {
-        incr count
-      }
+# Extract the routed wires and annotate both corners
+# extract_parasitics alone leaves the timer on its estimates, so the SPEF is
+# read back at each corner. It also reorders every wire and drops the
+# router's patches, so each wire is kept as its net's global wire meanwhile
+# and put back afterwards, marked unordered for the next extraction.
+proc extract {name} {
+  global block build platform
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      [odb::dbWire_create $net 1] append $wire
     }
   }
-  return [expr {$count + [sta::max_slew_violation_count]}]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/11_eco_$name.spef
+  foreach net [$block getNets] {
+    set copy [$net getGlobalWire]
+    if {$copy ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      [odb::dbWire_create $net] append $copy
+      odb::dbWire_destroy $copy
+      $net setWireOrdered 0
+    }
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/11_eco_$name.spef
+  }
+  read_sdc $::sdc_file
 }
-# Print setup and hold slack at both corners, and the slew misses, in ps
-# The stages before use report_corners, whose fanout count crashes OpenSTA
-# (CheckFanouts::check) on the extracted database, where nothing limits
-# fanout.
+
+# Print setup and hold slack at both corners, and the electrical misses, in ps
+# No fanout count: it crashes OpenSTA in CheckFanouts::check here, with or without parasitics.
 proc report_slack {stage} {
   foreach corner {slow fast} {
     set line "$stage: $corner"
@@ -42,75 +51,224 @@ proc report_slack {stage} {
     }
     puts $line
   }
-  puts "$stage: [sta::max_slew_violation_count] slew misses"
+  puts "$stage: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
 }
+
+# Count the corners that miss setup or hold, and the electrical misses
+proc misses {} {
+  set count 0
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      if {[sta::worst_slack_scene $corner $side] < 0} {
+        incr count
+      }
+    }
+  }
+  return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+set start [clock seconds]
+extract routed
 report_slack "eco, routed"
+puts "eco: extracted in [expr {[clock seconds] - $start}] s"
 
 if {[misses] == 0} {
   puts "eco: nothing to repair"
-} else {
-  # Note each net's pins and each cell's place before the edits
-  set pins_before {}
-  foreach net [$block getNets] {
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  }
-  set places_before {}
-  foreach inst [$block getInsts] {
-    dict set places_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
+  write_db $build/11_eco.odb
+  return
+}
 
-  # Repair on the extracted wires
-  remove_fillers
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -skip_last_gasp
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 3
-  set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
-  check_placement -verbose
+# Note each net's pins and each cell's master and place
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+set places_before {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 
-  # Take the wires off each net whose pins changed or moved
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
+# Repair slew and capacitance, setup, then hold
+# Scan enable is freed for the hold repair, so that the shift paths get their
+# buffers too.
+remove_fillers
+set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
+set_global_routing_layer_adjustment M2-$::env(MAX_SIGNAL_LAYER) 0.12
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 3
+set_case_analysis 0 [get_ports scan_en]
+source flow/reset_hold.tcl
+puts "eco: repaired in [expr {[clock seconds] - $start}] s"
+
+# Legalize only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+      && [dict get $places_before $name] eq $place} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the new, resized and moved cells
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $places_before $name] master x y
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+  if {[$inst getLocation] ne [list $x $y]} {
+    incr moved
+  }
+}
+puts "eco: $added cells added, $resized resized, $moved moved, [expr {[dict size $places_before] + $added - [llength [$block getInsts]]}] removed"
+
+# Take the wires off each net whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins)} {
+    dict set touched $name $net
+  }
+}
+# Take the wires off the nets of every cell beside a changed one too
+# A new or moved cell can leave a neighbour's pin without an access point
+# (DRT-1231), and each stop restarts the router's pin access, which takes
+# about 8 minutes. Cells in the same rows within 0.5 um to either side are
+# taken.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set place [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    lappend changed $inst
+  }
+}
+set bucket 5000
+set cells_near {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+    for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
+      dict lappend cells_near "$x,$y" $inst
+    }
+  }
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - 500}]
+  set x1 [expr {[$box xMax] + 500}]
+  set y0 [expr {[$box yMin] + 1}]
+  set y1 [expr {[$box yMax] - 1}]
+  for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+    for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+      if {![dict exists $cells_near "$x,$y"]} {
+        continue
+      }
+      foreach other [dict get $cells_near "$x,$y"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
         }
       }
     }
   }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins)} {
-      dict set touched $name $net
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $touched] nets to route again"
-
-  # Route the touched nets
-  global_route -end_incremental
-  set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
-  detailed_route \
-    -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter 30 \
-    -verbose 1
-  global_connect
-
-  extract
-  report_slack "eco, after the round"
-  puts "eco: [llength [get_cells *]] instances"
 }
+puts "eco: $neighbours more nets beside the changed cells"
+
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+# Route in detail
+# The router can stop with DRT-1231 on a pin without an access point, also on
+# a net that was not touched. The error carries only its number, so the pins
+# are read from the router's log, their nets' wires are taken off too, and the
+# router runs again.
+set attempts 0
+while {[catch {
+  tee -variable route_log {
+    detailed_route \
+      -output_drc $build/reports/eco_drc.rpt \
+      -droute_end_iter 30 \
+      -verbose 1
+  }
+}]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[incr attempts] > 3 || [llength $pins] == 0} {
+    error "eco: detailed_route failed"
+  }
+  foreach {line pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    puts "eco: DRT-1231 on $pin, taking the wires off [$net getName]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_connect
+puts "eco: routed in [expr {[clock seconds] - $start}] s"
+
+# Report the router's markers
+set markers 0
+if {[file exists $build/reports/eco_drc.rpt]} {
+  set stream [open $build/reports/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+}
+puts "eco: $markers router markers"
+
+# Extract again and report
+extract repaired
+report_slack "eco, after the round"
+puts "eco: [llength [get_cells *]] instances"
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene slow
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene fast
 
 write_db $build/11_eco.odb
+puts "eco: done in [expr {[clock seconds] - $start}] s"
