@@ -99,7 +99,8 @@ Results
      - 51,864
      - -
 
-Instance counts here include the 2,949 well taps and end caps. With one
+Instance counts here include the well taps and end caps (2,949 on the first
+layout, 2,937 now). With one
 placement the crossbar stayed where the links had been, and repair inserted
 2,023 buffers on the longer nets into the fences; placing it again around
 the fences brought that down to 792. The last run's tree stage ended at

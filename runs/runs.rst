@@ -100,6 +100,60 @@ means that the stage reached does not give the figure.
      - 0 router markers
      - 14,324
      - 54,199
+   * - ``egress_fence``, leaf-ordered chains, no fences (new RTL and grid)
+     - clock tree, setup and hold repair
+     - +6.4
+     - 0
+     - -6.4 (FF)
+     - -
+     - -
+     - 13,998
+     - 50,430
+   * - ``egress_fence``, same, global route (stopped at the report)
+     - global route, before repair
+     - -44.0
+     - -4,247.7
+     - -26.3 (FF)
+     - 0
+     - -
+     - -
+     - -
+   * - ``egress_fence``, fences, one placement
+     - clock tree, setup and hold repair
+     - +6.1
+     - 0
+     - -2.0 (FF)
+     - -
+     - -
+     - 14,091
+     - 50,115
+   * - ``egress_fence``, fences, second placement
+     - clock tree, setup and hold repair
+     - +4.6
+     - 0
+     - -1.7 (FF)
+     - -
+     - -
+     - 13,829
+     - 48,927
+   * - ``egress_fence``, same, first global route repair
+     - global route, repair, incremental route
+     - +5.0
+     - 0
+     - -24.0 (FF)
+     - 0
+     - -
+     - 14,027
+     - 50,057
+   * - ``egress_fence``, same, constraints read again, second hold repair
+     - global route, repair, incremental route
+     - +5.2
+     - 0
+     - -11.6 (FF)
+     - 0
+     - -
+     - 14,030
+     - 50,091
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.
