@@ -3,6 +3,7 @@
 set database $::env(FLOW_BUILD)/9_global_route.odb
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/report.tcl
 file mkdir $build/reports
 
 # Route with the guides of the global route
@@ -15,12 +16,6 @@ detailed_route \
   -verbose 1
 
 # Report what is left
-set markers 0
-if {[file exists $build/reports/route_drc.rpt]} {
-  set stream [open $build/reports/route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-}
-puts "detail route: $markers markers"
+puts "detail route: [router_markers $build/reports/route_drc.rpt] markers"
 
 write_db $build/10_route.odb

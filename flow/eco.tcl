@@ -4,6 +4,7 @@ set database $::env(FLOW_BUILD)/10_route.odb
 set fast_corner 1
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/report.tcl
 file mkdir $build/reports
 
 set block [ord::get_db_block]
@@ -255,13 +256,7 @@ global_connect
 puts "eco: routed in [expr {[clock seconds] - $start}] s"
 
 # Report the router's markers
-set markers 0
-if {[file exists $build/reports/eco_drc.rpt]} {
-  set stream [open $build/reports/eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-}
-puts "eco: $markers router markers"
+puts "eco: [router_markers $build/reports/eco_drc.rpt] router markers"
 
 # Extract again and report
 extract repaired

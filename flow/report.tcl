@@ -15,3 +15,14 @@ proc report_corners {stage} {
   }
   puts "$stage: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
 }
+
+# Return the number of markers in a router's report
+proc router_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set markers [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  return $markers
+}

@@ -130,7 +130,7 @@ global-route: $(FLOW_BUILD)/9_global_route.odb
 
 # Detailed route
 $(FLOW_BUILD)/detail_route.hash: $(FLOW_BUILD)/9_global_route.odb FORCE
-	$(call input_hash,$(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+	$(call input_hash,$(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl flow/report.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/detail_route.hash
 	$(call run_stage,10_route,$(OPENROAD) flow/detail_route.tcl)
@@ -139,7 +139,7 @@ route: $(FLOW_BUILD)/10_route.odb
 
 # ECO round on the routed database
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/10_route.odb FORCE
-	$(call input_hash,$(FLOW_BUILD)/10_route.odb flow/eco.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+	$(call input_hash,$(FLOW_BUILD)/10_route.odb flow/eco.tcl flow/report.tcl flow/reset_hold.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/eco.hash
 	$(call run_stage,11_eco,$(OPENROAD) flow/eco.tcl)
