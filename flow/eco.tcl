@@ -40,21 +40,6 @@ proc extract {name} {
   read_sdc $::sdc_file
 }
 
-# Print setup and hold slack at both corners, and the electrical misses, in ps
-# No fanout count: it crashes OpenSTA in CheckFanouts::check here, with or without parasitics.
-proc report_slack {stage} {
-  foreach corner {slow fast} {
-    set line "$stage: $corner"
-    foreach {check side} {setup max hold min} {
-      set worst [expr {[sta::worst_slack_scene $corner $side] * 1e12}]
-      set total [expr {[sta::total_negative_slack_scene_cmd $corner $side] * 1e12}]
-      append line [format ", %s WNS %.1f ps TNS %.1f ps" $check $worst $total]
-    }
-    puts $line
-  }
-  puts "$stage: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
-}
-
 # Count the corners that miss setup or hold, and the electrical misses
 proc misses {} {
   set count 0
@@ -70,7 +55,7 @@ proc misses {} {
 
 set start [clock seconds]
 extract routed
-report_slack "eco, routed"
+report_corners "eco, routed"
 puts "eco: extracted in [expr {[clock seconds] - $start}] s"
 
 if {[misses] == 0} {
@@ -260,7 +245,7 @@ puts "eco: [router_markers $build/reports/eco_drc.rpt] router markers"
 
 # Extract again and report
 extract repaired
-report_slack "eco, after the round"
+report_corners "eco, after the round"
 puts "eco: [llength [get_cells *]] instances"
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene slow
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene fast
