@@ -154,6 +154,15 @@ means that the stage reached does not give the figure.
      - -
      - 14,030
      - 50,091
+   * - ``route_fences``, clean checkout of 2c4e6b1
+     - detailed route, stopped in round 12
+     - +5.2 (global route)
+     - 0
+     - -11.6 (FF, global route)
+     - 0
+     - 257 router violations
+     - 14,030
+     - 50,091
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

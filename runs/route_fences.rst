@@ -1,0 +1,142 @@
+Clean-checkout run with the egress fences
+=========================================
+
+``make signoff`` was started on a clean clone of commit 2c4e6b1, with an
+empty build folder, to take the new flow (egress fences, leaf-ordered
+chains, input buffers, repair on routed estimates, the new power grid and
+the repaired ECO stage) to GDS and the full sign-off. It reached detailed
+routing, which converged too slowly to finish, and it was stopped in the
+twelfth round. No routed database was written, so nothing after global
+route was measured on this layout.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synthesis
+     - 85
+     -
+   * - floorplan, power grid, scan replacement
+     - 18, 99, 20
+     - ``check_power_grid`` passed on VDD and VSS
+   * - global placement (two placements, fences)
+     - 228
+     -
+   * - scan stitching
+     - 37
+     - ``scripts/check_floorplan.tcl`` passed on its database, and so did
+       ``signoff run --early`` (placement, exceptions, constrained, sdc)
+   * - detailed placement
+     - 81
+     - 46,713 instances, WNS -0.2 ps
+   * - clock tree
+     - 458
+     - 513 hold buffers, setup +4.6 ps, hold +3.1 ps (SS), -1.7 ps (FF)
+   * - global route with repair
+     - 1,040
+     - no overflow, setup +5.2 ps, hold -4.7 ps (SS), -11.6 ps (FF),
+       344 slew misses, 50,091 instances
+   * - detailed route
+     - stopped after 2 h 11 min
+     - 257 violations after round 11
+
+The database of each stage up to global route was identical to that of the
+separate runs in ``runs/egress_fence.rst``, the figures digit for digit.
+
+Detailed route
+--------------
+
+The router's rounds, from its log (elapsed time on 8 threads; other jobs
+shared the machine during rounds 0 to 2)::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 27889 violations.
+    [INFO DRT-0267] cpu time = 02:29:44, elapsed time = 00:20:22, memory = 9650.80 (MB), peak = 10402.16 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations, this run
+     - Violations, first layout
+     - Minutes, this run
+   * - 0
+     - 27,889
+     - 14,893
+     - 20.4
+   * - 1
+     - 13,125
+     - 2,949
+     - 20.0
+   * - 2
+     - 12,839
+     - 2,485
+     - 17.5
+   * - 3
+     - 4,276
+     - 50
+     - 11.5
+   * - 4
+     - 2,515
+     - 20
+     - 6.3
+   * - 5
+     - 1,832
+     - 13
+     - 4.5
+   * - 6
+     - 1,402
+     - 13
+     - 3.7
+   * - 7
+     - 1,198
+     - 0
+     - 3.9
+   * - 8
+     - 1,008
+     -
+     - 6.2
+   * - 9
+     - 675
+     -
+     - 7.6
+   * - 10
+     - 373
+     -
+     - 7.6
+   * - 11
+     - 257
+     -
+     - 9.7
+
+The first layout routed clean in 8 rounds. This one started with twice the
+violations and fell by only 15 to 45% a round from round 4 on, while each
+round took longer. At that rate it needed another ten rounds or more, and it
+was stopped. Global route had reported no overflow for either layout, with
+the same 12% derate.
+
+Cause
+-----
+
+Not settled. Three things changed between the two layouts: the egress
+fences put each link's 547 cells at 70% density right under its 271 pins;
+the power grid added two M7 pairs over each queue macro and doubled the M8
+straps (so more V7 arrays stand on the core's M7 straps); and the global
+route stage now repairs, adding 640 slew buffers and about 500 hold
+buffers. The global route wire length fell from 865,141 um to 778,342 um
+with the fences, so the demand as a whole went down, and the trouble is
+local.
+
+What was not run
+----------------
+
+The ECO round, the final stage, GDS, the views, the sign-off run and the
+project's own checks on the final netlist. The sign-off figures of the new
+flow (timing on extracted wires, IR drop, port skew, DRC, LVS) therefore
+do not exist yet, and ``signoff/pending`` keeps the first layout's figures
+with what the new flow measured before routing.

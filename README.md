@@ -15,9 +15,10 @@ The design is not signed off. The only full sign-off so far ran on the first
 routed layout (flow and RTL of commit aa07f83) and ended SIGNOFF FAIL, with
 23 checks passed. The flow has since been changed for each of its misses,
 and `make signoff` was started from a clean checkout of commit 2c4e6b1. That
-run reached detailed routing, whose violations were still falling slowly
-(1,008 after nine rounds) when this page was last written, so no sign-off of
-the new layout exists yet. Every miss stands in `signoff/pending` with its
+run reached detailed routing, whose violations fell too slowly (257 after
+twelve rounds, where the first layout was clean after eight), and it was
+stopped there (`runs/route_fences.rst`). No sign-off of the new layout
+exists yet. Every miss stands in `signoff/pending` with its
 figure. The design is signed off only when one `make signoff` run from a
 clean checkout gives SIGNOFF PASS and the project's own checks pass.
 
@@ -42,7 +43,7 @@ Bench figures come from CI's sign-off run of the bench.
 | Port registers' clock skew | 46.9 ps | 78.4 ps, egress link 1's gated branch | 320 to 369 ps at SS (mean 334), 187 to 230 ps at FF (mean 202), at most 35 ps from the mean (global route estimates, read in a timing session) |
 | Static IR drop per rail | 3% | VDD 10.06%, VSS 6.13%, at a queue macro | VDD 1.96%, VSS 1.88% (sign-off `--only ir` on the old routed layout with the new grid, `runs/ir_drop.rst`) |
 | Input ports with a buffer | every port | 170 without | every input buffered (353 buffers at placement) |
-| DRC, LVS, routing | clean | clean (sign-off drc, lvs, routing) | detailed route not converged, 1,008 violations after nine rounds |
+| DRC, LVS, routing | clean | clean (sign-off drc, lvs, routing) | detailed route stopped with 257 violations after twelve rounds |
 | Approved cells only | no other cell | check-cells passed on the routed netlist | check-cells passed on the synthesized and placed netlists (CI) |
 | SLVT share | at most 28% | 0.5% | not measured |
 | Utilization at the floorplan, aspect | 46%, 1.6:1 | 46%, 1.6:1 (214.27 x 135.54 um die) | unchanged |
