@@ -132,6 +132,40 @@ buffers. The global route wire length fell from 865,141 um to 778,342 um
 with the fences, so the demand as a whole went down, and the trouble is
 local.
 
+Where the violations are
+------------------------
+
+To find them, a separate router session on the same global-route database
+wrote its markers after two rounds (``-droute_end_iter 2``,
+``-drc_report_iter_step 1``, 14 threads), with the same counts as the run
+above (27,889 and 13,125). Its 13,578 markers by place, in tiles of 20 um by
+10 um (rows from north to south, columns from west to east)::
+
+    y (um)  x: 0    20   40   60   80  100  120  140  160  180  200
+    130        126  254   19  203   88   77   35  246  248   15  171
+    120        127  241  560 1462 1314  664  775 1200  831   72   52
+    110          0    9  144  370  399  372  320  342  164    0    0
+    100          0    0   32  304  256  125  117  134   41    0    0
+     90          0    3   38  114  138   31   42   54   68   28    1
+     80 and below: under 110 a tile
+
+Nearly nine in ten lie in the north band, and half in the row of tiles from
+y = 120 to 130 um, which holds the lower edge of the fences (at 127.2 um)
+and the cells packed against it. The cell area in tiles of 20 by 5 um,
+read from the global-route database, shows the same strip: 54 to 74% of the
+area between x = 40 and 180 um and y = 120 and 130 um, against 1 to 16%
+west of x = 40 um and east of x = 180 um at the same height. The second
+global placement pulled the crossbar's last stages and their repair buffers
+against the fences from below, into a strip that the global route's 12%
+derate does not see as full. Most markers are end-of-line keep-outs, shorts
+and spacing on M2 to M4, where the pins of that strip and of the fenced
+flops are reached.
+
+The next run should spread that strip before routing rather than derate
+the router: the candidates are a routability-driven second placement, a
+lower fence density (deeper regions), or a partial blockage along the lower
+edge of the fences. None was tried.
+
 What was not run
 ----------------
 
