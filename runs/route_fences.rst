@@ -149,7 +149,7 @@ above (27,889 and 13,125). Its 13,578 markers by place, in tiles of 20 um by
      90          0    3   38  114  138   31   42   54   68   28    1
      80 and below: under 110 a tile
 
-Nearly nine in ten lie in the north band, and half in the row of tiles from
+Over nine in ten lie from y = 90 um north, and half in the row of tiles from
 y = 120 to 130 um, which holds the lower edge of the fences (at 127.2 um)
 and the cells packed against it. The cell area in tiles of 20 by 5 um,
 read from the global-route database, shows the same strip: 54 to 74% of the
