@@ -44,7 +44,7 @@ Bench figures come from CI's sign-off run of the bench.
 | Static IR drop per rail | 3% | VDD 10.06%, VSS 6.13%, at a queue macro | VDD 1.96%, VSS 1.88% (sign-off `--only ir` on the old routed layout with the new grid, `runs/ir_drop.rst`) |
 | Input ports with a buffer | every port | 170 without | every input buffered (353 buffers at placement) |
 | DRC, LVS, routing | clean | clean (sign-off drc, lvs, routing) | detailed route stopped with 257 violations after twelve rounds |
-| Approved cells only | no other cell | check-cells passed on the routed netlist | check-cells passed on the synthesized and placed netlists (CI) |
+| Approved cells only | no other cell | check-cells passed on the routed netlist | check-cells passed on the synthesized netlist (CI of 2c4e6b1) |
 | SLVT share | at most 28% | 0.5% | not measured |
 | Utilization at the floorplan, aspect | 46%, 1.6:1 | 46%, 1.6:1 (214.27 x 135.54 um die) | unchanged |
 | Placed instances | about 48,000 | 54,199 standard cells and 12 macros (46,193 before the clock tree) | 50,091 after global route repair (46,713 at placement) |
