@@ -162,9 +162,43 @@ and spacing on M2 to M4, where the pins of that strip and of the fenced
 flops are reached.
 
 The next run should spread that strip before routing rather than derate
-the router: the candidates are a routability-driven second placement, a
-lower fence density (deeper regions), or a partial blockage along the lower
-edge of the fences. None was tried.
+the router. Four changes to the second global placement were judged at
+detailed placement only, each from the clean run's scan database in a
+folder of its own, by the cell area in tiles of 20 by 5 um between x = 40
+and 180 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - y = 125 to 130 um
+     - y = 120 to 125 um
+     - Result
+   * - none (the clean run)
+     - 56 to 70%
+     - 50 to 64%
+     - WNS -0.2 ps
+   * - ``-routability_driven``
+     - 56 to 70%
+     - 50 to 64%
+     - the same placement, cell for cell in these figures
+   * - fence density 0.5 (deeper regions)
+     - 18 to 65%
+     - 70 to 91%
+     - the strip only moves south with the fences' edge
+   * - target density 0.53 for the second placement
+     - 54 to 69%
+     - 46 to 54%
+     - some spreading below the strip, WNS -1.9 ps
+   * - partial blockage (35%) 6 um deep under each fence
+     - -
+     - -
+     - legalization failed (DPL-0033, 138 cells off their rows)
+
+None of them clears the strip, so none was taken into the flow. Still
+untried: fences whose lower edge is not one straight line, room for the
+crossbar's last stages inside the regions, and a lower fence density with
+a lower target density together. Only a detailed route tells which helps.
 
 What was not run
 ----------------
