@@ -188,7 +188,7 @@ and 180 um:
      - the strip only moves south with the fences' edge
    * - target density 0.53 for the second placement
      - 54 to 69%
-     - 46 to 54%
+     - 44 to 54%
      - some spreading below the strip, WNS -1.9 ps
    * - partial blockage (35%) 6 um deep under each fence
      - -
