@@ -11,6 +11,9 @@ cell list at 1.067 GHz (0.937 ns).
 
 ![Routed layout](runs/mfe_routed.png)
 
+The picture is the first routed layout (commit aa07f83), before the egress
+fences and the new power grid.
+
 The design is not signed off. The only full sign-off so far ran on the first
 routed layout (flow and RTL of commit aa07f83) and ended SIGNOFF FAIL, with
 23 checks passed. The flow has since been changed for each of its misses,
