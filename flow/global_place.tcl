@@ -44,35 +44,109 @@ for {set link 0} {$link < 8} {incr link} {
   set top [$core yMax]
   set bottom [expr {$top - $rows * $row_height}]
   set members [lmap item [lsort -integer -index 0 $members] {lindex $item 1}]
+
+  # Final places: spread evenly over the region's rows, in the order of
+  # their height as placed, each at its placed x as far as the region allows
   set count [llength $members]
   set index 0
+  set spread {}
   foreach inst $members {
     set width [[$inst getMaster] getWidth]
     set x [expr {min(max([lindex [$inst getLocation] 0], $left), $right - $width)}]
     set y [expr {$bottom + $row_height * int($rows * $index / $count)}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
+    lappend spread [list $inst $x $y]
     incr index
   }
-  lappend fences [list $link $left $bottom $right $top $members]
-  puts [format "global place: egress link %d, %d cells in %d rows from %.2f to %.2f um" \
-    $link $count $rows [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
+
+  # Places for the second global placement: packed without overlap into the
+  # region's top rows, in the same order
+  set packed {}
+  set line {}
+  set line_width 0
+  foreach inst $members {
+    set width [[$inst getMaster] getWidth]
+    if {$line_width + $width > $right - $left} {
+      lappend packed $line
+      set line {}
+      set line_width 0
+    }
+    lappend line $inst
+    incr line_width $width
+  }
+  lappend packed $line
+  set packed_rows [llength $packed]
+  set row 0
+  foreach line $packed {
+    set y [expr {$top - ($packed_rows - $row) * $row_height}]
+    set x $left
+    foreach inst [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $line] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
+    }
+    incr row
+  }
+  lappend fences [list $link $left $bottom $right $top $spread $packed_rows]
+  puts [format "global place: egress link %d, %d cells in %d rows from %.2f to %.2f um (%d rows packed)" \
+    $link $count $rows [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] $packed_rows]
 }
 
 # Place the rest again around the fenced links
 # The crossbar was placed for the links' first places, so it is placed
 # again with the link cells held in their regions. The regions are made
 # only after that, because the placer diverges with them (GPL-0305).
-global_placement -density $::env(PLACE_DENSITY) -skip_io
+# The placer counts held cells only at their own area and fills the room
+# between them to its target density. With the link cells spread over the
+# region at 70%, it put 887 crossbar cells there, which detailed placement
+# then pushed out of the exclusive region into a strip packed at up to 76%
+# right under it, where detailed routing stalled. So the link cells are held
+# packed in the region's top rows meanwhile, a hard blockage covers the rows
+# below them, and they are spread over the region afterwards. A blockage
+# over held cells counts their area twice, and the placer then spread the
+# whole die (three times the wire length).
+set blockages {}
 foreach fence $fences {
-  lassign $fence link left bottom right top members
+  lassign $fence link left bottom right top spread packed_rows
+  set packed_bottom [expr {$top - $packed_rows * $row_height}]
+  if {$packed_bottom > $bottom} {
+    lappend blockages [odb::dbBlockage_create $block $left $bottom $right $packed_bottom]
+  }
+}
+global_placement -density $::env(PLACE_DENSITY) -skip_io
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# Count the other cells that the placer left inside the regions
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach fence $fences {
+    lassign $fence link left bottom right top
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      incr intruders
+    }
+  }
+}
+puts "global place: $intruders other cells placed inside the regions"
+
+# Spread the link cells over their regions and make the regions
+foreach fence $fences {
+  lassign $fence link left bottom right top spread
   set region [odb::dbRegion_create $block egress_$link]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $left $bottom $right $top
   set group [odb::dbGroup_create $region egress_$link]
-  foreach inst $members {
-    $group addInst $inst
+  foreach item $spread {
+    lassign $item inst x y
     $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    $group addInst $inst
   }
 }
 
