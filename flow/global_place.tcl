@@ -13,7 +13,7 @@ global_placement -density $::env(PLACE_DENSITY) -skip_io
 # them, and each link's 268 flops spread over 150 um of the die, so that
 # the tree behind each link's clock gate spanned the die and its leaves
 # arrived up to 80 ps apart. Each link now gets an exclusive region along
-# its eighth of the north edge, deep enough for its cells at 70% density.
+# its eighth of the north edge, deep enough for its cells at 55% density.
 # The link's cells are moved into their region in the order of their height
 # as placed, and detailed placement later legalizes them there and moves
 # other cells out.
@@ -23,7 +23,9 @@ set core [$block getCoreArea]
 set site_width [expr {round(0.054 * $dbu)}]
 set row_height [expr {round(0.270 * $dbu)}]
 set slot [expr {[[$block getDieArea] dx] / 8}]
-set fence_density 0.7
+# At 70% the regions and the crossbar strip packed under them held over
+# half of the first detailed-route markers, mostly M2 to M4 pin access.
+set fence_density 0.55
 set fences {}
 for {set link 0} {$link < 8} {incr link} {
   set prefix "g_egress\\\[$link\\\].u_egress."
@@ -114,7 +116,9 @@ foreach fence $fences {
     lappend blockages [odb::dbBlockage_create $block $left $bottom $right $packed_bottom]
   }
 }
-global_placement -density $::env(PLACE_DENSITY) -skip_io
+# The crossbar's last stages are placed a little looser than the rest of
+# the die, for the wires that enter the regions from below.
+global_placement -density 0.55 -skip_io
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
