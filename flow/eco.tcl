@@ -215,19 +215,17 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # The router can stop with DRT-1231 on a pin without an access point, also on
 # a net that was not touched. The error carries only its number, so the pins
 # are read from the router's log, their nets' wires are taken off too, and the
-# router runs again.
+# router runs again. tee runs its command as a list, without substitution, so
+# the command is built as one.
 set attempts 0
-while {[catch {
-  tee -variable route_log {
-    detailed_route \
-      -output_drc $build/reports/eco_drc.rpt \
-      -droute_end_iter 30 \
-      -verbose 1
-  }
-}]} {
+set route_command [list detailed_route \
+  -output_drc $build/reports/eco_drc.rpt \
+  -droute_end_iter 30 \
+  -verbose 1]
+while {[catch {tee -variable route_log $route_command} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
   if {[incr attempts] > 3 || [llength $pins] == 0} {
-    error "eco: detailed_route failed"
+    error "eco: detailed_route failed: $message"
   }
   foreach {line pin} $pins {
     set net [[$block findITerm $pin] getNet]
