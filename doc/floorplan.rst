@@ -150,11 +150,20 @@ Egress fences
 Each egress link's cells (its 268 flops, their output inverters and its
 clock gate, 547 cells) stand in an exclusive region along the link's eighth
 of the north edge, right under its pins. The region is as deep as the cells
-need at 70% density, 22 rows (5.94 um), or 24 rows for links 0 and 7, whose
+need at 55% density, 28 rows (7.56 um), or 31 rows for links 0 and 7, whose
 eighths are cut short by the core margin. Global placement runs once
 without the regions, the link cells are moved into them, and the rest of the
 die is placed again around them. The regions themselves are made only then,
-because the global placer diverges with them in place.
+because the global placer diverges with them in place. During that second
+placement each link's cells are held packed without overlap in the top rows
+of their region, with a hard blockage over the rows below, and they are
+spread over the whole region afterwards: the placer counts held cells only
+at their own area, and with the link cells held at the region's density it
+filled the room between them with crossbar cells, which detailed placement
+then pushed into a strip packed right under the regions. The second
+placement also runs at a target density of 0.55 rather than 0.60, to leave
+room for the wires that enter the regions from below. The run record
+*Crossbar cells under the egress fences* gives the figures.
 
 Without the fences the placer pulled each link's flops toward the banks and
 the crossbar, so that one link's flops spread over 150 um, and the tree
