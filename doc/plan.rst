@@ -275,3 +275,13 @@ the allocator's registered pick order into one vector, so that synthesis
 names those flops as the RTL does and the sign-off rtl check can pair them.
 From this freeze on, an RTL change needs a reason from a report, a review or
 a failing test, and coverage runs in CI.
+
+Changes after the freeze:
+
+- ``rtl/mfe_alloc.sv``: the pick order ``ahead_q`` and ``ahead_next`` are
+  one 64-bit vector indexed ``8*j+d`` rather than a packed array of 8 by 8.
+  Reason: a failing test. Icarus could not elaborate the packed array's
+  bits indexed by two loop variables, so the project's four-state
+  simulation (``make xcheck``) failed to compile from e03ce0a on. The flop
+  names that synthesis gives (``u_alloc.ahead_q[0]`` to ``[63]``) are the
+  same; the synthesized netlist has 45,527 cells against 45,537 before.

@@ -37,8 +37,8 @@ module mfe_alloc #(
   logic [NUM_BANKS-1:0]      bank [8];
   logic [5:0]                addr [8];
   logic [6:0]                waiting [8];
-  logic [7:0][7:0]           ahead_q;
-  logic [7:0][7:0]           ahead_next;
+  logic [63:0]               ahead_q;      // bit 8*j+d: link j is ahead of link d
+  logic [63:0]               ahead_next;
   logic [7:0]                same_bank [8];
   logic [7:0]                same_beat [8];
   logic [7:0]                request;
@@ -63,20 +63,18 @@ module mfe_alloc #(
     for (int j = 0; j < 8; j++) begin
       for (int d = 0; d < 8; d++) begin
         if (j == d) begin
-          ahead_next[j][d] = 1'b0;
+          ahead_next[8*j+d] = 1'b0;
         end else if (j < d) begin
-          ahead_next[j][d] = waiting[j] >= waiting[d];
+          ahead_next[8*j+d] = waiting[j] >= waiting[d];
         end else begin
-          ahead_next[j][d] = waiting[j] > waiting[d];
+          ahead_next[8*j+d] = waiting[j] > waiting[d];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 8; j++) begin
-      ahead_q[j] <= ahead_next[j];
-    end
+    ahead_q <= ahead_next;
   end
 
   // Request the head's bank unless the captured beat writes it
@@ -104,7 +102,7 @@ module mfe_alloc #(
       beaten = 1'b0;
       for (int j = 0; j < 8; j++) begin
         if (j != d) begin
-          beaten = beaten | (request[j] & same_bank[j][d] & ahead_q[j][d]);
+          beaten = beaten | (request[j] & same_bank[j][d] & ahead_q[8*j+d]);
         end
       end
       win[d] = request[d] & !beaten;

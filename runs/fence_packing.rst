@@ -106,6 +106,6 @@ of each of the router's rounds, from its log:
 
 9c26e53 was stopped in its third round, to leave the machine to 6c6fdf4,
 which had a third fewer violations after each of the first two rounds.
-Both commits had the same global route before it: no overflow,
+Global route before it had no overflow in either, with
 779,555 um (9c26e53) and 744,012 um (6c6fdf4) of wire, setup +3.4 and
 +5.4 ps at SS, hold +0.2 and -16.6 ps at FF on routed estimates.
