@@ -163,6 +163,33 @@ means that the stage reached does not give the figure.
      - 257 router violations
      - 14,030
      - 50,091
+   * - ``fence_packing``, 9c26e53, packed link cells in the second placement
+     - detailed route, stopped in round 2
+     - +3.4 (global route)
+     - 0
+     - +0.2 (FF, global route)
+     - 0
+     - 11,766 router violations after round 1
+     - -
+     - 52,636 (with taps)
+   * - ``signoff_fences``, clean checkout of 6c6fdf4 / bafa205, 55% regions
+     - detailed route
+     - +5.4 (global route)
+     - 0
+     - -16.6 (FF, global route)
+     - 0
+     - 1 router marker (short to VDD)
+     - 13,983
+     - 49,881
+   * - ``signoff_fences``, same routed database, sign-off without the ECO
+     - full sign-off, SIGNOFF FAIL
+     - -12.5 (output), -9.4 (internal)
+     - -57.6 (internal)
+     - -21.7 (FF)
+     - 0
+     - drc pass; 1 short in lvs and routing
+     - 13,983
+     - 49,881
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

@@ -1,0 +1,121 @@
+Sign-off of the fenced layout
+=============================
+
+``make signoff`` was started on a clean clone of commit 6c6fdf4 with an
+empty build folder. Before its ECO stage began, the clone was moved to
+commit bafa205, which changes only ``flow/eco.tcl`` (the router's command
+for ``tee``); every stage before the ECO has the same inputs in both
+commits, and the stages decide by the content of their inputs. The run is
+therefore a run of bafa205.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synthesis
+     - 94
+     - 45,537 cells
+   * - floorplan, power grid, scan replacement
+     - 18, 97, 14
+     -
+   * - global placement (two placements, fences)
+     - 156
+     - 107 other cells left inside the regions
+   * - scan stitching, detailed placement
+     - 28, 86
+     - WNS -3.7 ps
+   * - clock tree
+     - 468
+     - 486 hold buffers; setup +5.4 ps, hold +2.3 ps (SS), -5.4 ps (FF)
+   * - global route with repair
+     - 905
+     - no overflow, 744,012 um; setup +5.4 ps, hold -6.0 ps (SS),
+       -16.6 ps (FF), 120 slew misses
+   * - detailed route
+     - 7,350
+     - 1 marker left after the last round
+   * - ECO round
+     - see below
+     -
+
+Detailed route
+--------------
+
+Violations at the end of each pass, from the router's log::
+
+    21172 7921 7915 2106 1304 933 786 592 449 352 195 133 62 27 18 18
+    4 4 4 3 3 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1 1
+
+It was down to one violation after its 22nd pass and kept it to the end of
+its 40 rounds: a short on M3 between the signal ``_04087_`` and a VDD via
+stack at (170.007, 127.693) um, in egress link 6's region. The wire length
+is 661,022 um.
+
+Sign-off of the routed database without the ECO round
+------------------------------------------------------
+
+While the ECO round ran, ``make signoff ECO=0`` was run in a second clean
+clone of bafa205, given the clean run's databases up to detailed route. It
+made the final database, the GDS and the views from the routed database,
+and ran the whole sign-off and the project's own checks. Its result is
+SIGNOFF FAIL, with 21 checks passed. What it measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - drc
+     - pass (258 rules, 62 windows)
+   * - lvs, routing
+     - fail: the one short, VDD to ``_04087_`` on M3
+   * - setup, func, SS
+     - -9.4 ps, 15 of 17,906 endpoints (``g_link[5].u_queue.head_bank_q[3]``
+       to ``u_mask_table.mask_q[493]``)
+   * - output setup, func, SS
+     - -12.5 ps, ``u_core_reset.sync_q`` to ``eg_valid[1]``
+   * - hold
+     - -14.5 ps at SS (8 endpoints), -15.6 ps at TT (9), -21.7 ps at FF
+       (123), ``in_data`` inputs into ``u_ingress.beat_data_q``, and
+       ``scan_in[9]`` at SS
+   * - slew
+     - 1,688 pins over 320 ps at SS, 289 at TT, 161 at FF; worst
+       ``u_xbar.g9732/A2``, 567 ps at SS
+   * - port buffers
+     - 16 output ports driven by logic: ``in_ready`` and 15 ``scan_out``
+       ports
+   * - port-register clock skew, func
+     - pass: 22.1 ps at SS from the mean of 338.8 ps (limit 46.85 ps)
+   * - IR drop
+     - pass: VDD 1.889% at queue macro ``g_link[2]``, VSS 1.464%
+   * - rtl
+     - pass: 8,350 of 8,352 registers proved, 2 on 20,000 random cycles
+   * - power, workload
+     - 84.15 mW at TT
+   * - removal, record
+     - pass
+
+The project's own checks on the final netlist of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-size
+     - pass: 49,881 placed standard cells, +3.9% on 48,000
+   * - check-cells
+     - pass: approved cells only; SLVT 252 of 49,893 instances (0.5%)
+   * - check-floorplan
+     - pass
+   * - scan-sim
+     - pass: 16 chains, 8,301 flops, 9,987 bits compared, no mismatch
+   * - xcheck
+     - fail: Icarus could not elaborate ``rtl/mfe_alloc.sv`` (the packed
+       pick order of e03ce0a); fixed in d5b9dec, where ``make xcheck``
+       passes, but no layout has been built from d5b9dec

@@ -11,48 +11,52 @@ cell list at 1.067 GHz (0.937 ns).
 
 ![Routed layout](runs/mfe_routed.png)
 
-The picture is the first routed layout (commit aa07f83), before the egress
-fences and the new power grid.
+The picture is the routed layout of commit bafa205 (`runs/signoff_fences.rst`).
 
-The design is not signed off. The only full sign-off so far ran on the first
-routed layout (flow and RTL of commit aa07f83) and ended SIGNOFF FAIL, with
-23 checks passed. The flow has since been changed for each of its misses,
-and `make signoff` was started from a clean checkout of commit 2c4e6b1. That
-run reached detailed routing, whose violations fell too slowly (257 after
-twelve rounds, where the first layout was clean after eight), and it was
-stopped there (`runs/route_fences.rst`). No sign-off of the new layout
-exists yet. Every miss stands in `signoff/pending` with its
-figure. The design is signed off only when one `make signoff` run from a
-clean checkout gives SIGNOFF PASS and the project's own checks pass.
+The design is not signed off. `make signoff` from a clean checkout of commit
+bafa205 routed the layout down to one router marker (a short to VDD) and
+went on to its ECO round, which had not converged when this was written.
+`make signoff ECO=0`, run on that routed database in another clean clone of
+bafa205, made the GDS and the views and ran the whole sign-off in both
+modes: SIGNOFF FAIL, with 21 checks passed (`runs/signoff_fences.rst`). Its
+figures are in `runs/signoff.csv` (written by `signoff run --record`).
+Every miss stands in `signoff/pending` with its figure. The design is
+signed off only when one `make signoff` run from a clean checkout gives
+SIGNOFF PASS and the project's own checks pass.
 
-The RTL is frozen at commit e03ce0a (see `doc/plan.rst`).
+The RTL is frozen at commit e03ce0a; commit d5b9dec changed it after the
+freeze for a failing test (see `doc/plan.rst`), and no layout of d5b9dec
+has been built yet.
 
 ## Targets and results
 
-The first figure column is the full sign-off of the first routed layout
-(`runs/signoff.rst`, commit aa07f83). The second is the flow of commit
-2c4e6b1 in the clean-checkout run, at the last stage it reached, global
-route, on routed estimates (`runs/egress_fence.rst`), or the named check.
-Bench figures come from CI's sign-off run of the bench.
+The figures are the full sign-off of the routed layout of commit bafa205
+without its ECO round (`runs/signoff_fences.rst`), and the project's own
+checks on that run's final netlist. The last column is the first routed
+layout (commit aa07f83, `runs/signoff.rst`), for comparison. Bench figures
+come from the sign-off run of the bench.
 
-| Target | Limit | Layout of aa07f83, sign-off | Flow of 2c4e6b1 |
+| Target | Limit | Layout of bafa205, routed, sign-off | First layout, aa07f83, sign-off |
 |---|---|---|---|
-| Sustained ingress throughput | 1.0 beat per cycle | 1.000 (`bench_beats_per_cycle`, `test=workload`) | same RTL |
-| Throughput after unequal link pauses | 1.0 beat per cycle | 1.000 (`test=merge`) | same RTL |
-| Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`bench_latency_cycles`) | same RTL |
-| Setup at SS with 5% OCV, func | 0 ps | -28.9 ps on 67 endpoints (allocation loop); `in_ready` port -2.7 ps | +5.2 ps (global route estimates) |
-| Hold at SS and FF | 0 ps | -34.8 ps (SS), -52.8 ps (FF), mostly scan paths into egress link 1 | -4.7 ps (SS), -11.6 ps (FF), ingress inputs (global route estimates) |
-| Slew at SS | 320 ps | 925 pins over, worst 529 ps (crossbar) | 344 pins over (global route estimates) |
-| Port registers' clock skew | 46.9 ps | 78.4 ps, egress link 1's gated branch | 320 to 369 ps at SS (mean 334), 187 to 230 ps at FF (mean 202), at most 35 ps from the mean (global route estimates, read in a timing session) |
-| Static IR drop per rail | 3% | VDD 10.06%, VSS 6.13%, at a queue macro | VDD 1.96%, VSS 1.88% (sign-off `--only ir` on the old routed layout with the new grid, `runs/ir_drop.rst`) |
-| Input ports with a buffer | every port | 170 without | every input buffered (353 buffers at placement) |
-| DRC, LVS, routing | clean | clean (sign-off drc, lvs, routing) | detailed route stopped with 257 violations after twelve rounds |
-| Approved cells only | no other cell | check-cells passed on the routed netlist | check-cells passed on the synthesized netlist (CI of 2c4e6b1) |
-| SLVT share | at most 28% | 0.5% | not measured |
-| Utilization at the floorplan, aspect | 46%, 1.6:1 | 46%, 1.6:1 (214.27 x 135.54 um die) | unchanged |
-| Placed instances | about 48,000 | 54,199 standard cells and 12 macros (46,193 before the clock tree) | 50,091 after global route repair (46,713 at placement) |
-| Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains of 538, 539 and 230 flops, shift simulation passes on the routed netlist | same chains, ordered by clock leaf after the tree; shift simulation not run on a new netlist |
-| Power, workload | | 87.0 mW (estimate: typical-only SRAM views) | not measured |
+| Sustained ingress throughput | 1.0 beat per cycle | 1.000 (`bench_beats_per_cycle`, `test=workload`) | 1.000 |
+| Throughput after unequal link pauses | 1.0 beat per cycle | `test=merge` passes in the bench check | 1.000 (`test=merge`) |
+| Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`bench_latency_cycles`) | 5 cycles |
+| Setup at SS with 5% OCV, func | 0 ps | -9.4 ps on 15 endpoints (allocation loop); `eg_valid[1]` output -12.5 ps | -28.9 ps on 67 endpoints; `in_ready` -2.7 ps |
+| Hold at SS, TT and FF | 0 ps | -14.5 ps (SS), -15.6 ps (TT), -21.7 ps (FF, 123 endpoints), `in_data` inputs | -34.8 ps (SS), -52.8 ps (FF) |
+| Slew | 320 ps | 1,688 pins over at SS, worst 567 ps (crossbar); 161 at FF | 925 pins over at SS |
+| Port registers' clock skew | 46.85 ps | 22.1 ps from the mean at SS (pass) | 78.4 ps |
+| Static IR drop per rail | 3% | VDD 1.889%, VSS 1.464% (pass) | VDD 10.06%, VSS 6.13% |
+| Ports with a buffer | every port | every input; 16 outputs driven by logic (`in_ready`, 15 `scan_out`) | 170 inputs without |
+| DRC | clean | clean (258 rules) | clean |
+| LVS, routing | clean | 1 short, VDD to `_04087_` on M3 | clean |
+| RTL equivalence | every register | 8,350 of 8,352 proved, 2 on random cycles (pass) | 1,787 registers differed |
+| Approved cells only | no other cell | check-cells passed on the final netlist | passed |
+| SLVT share | at most 28% | 0.5% (252 of 49,893 instances) | 0.5% |
+| Utilization at the floorplan, aspect | 46%, 1.6:1 | 45.92%, 1.600 (214.27 x 135.54 um die) | 46%, 1.6:1 |
+| Placed instances | about 48,000 (within 10%) | 49,881 standard cells (+3.9%) and 12 macros | 54,199 (+12.9%) |
+| Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains, 8,301 flops; shift simulation passes on the final netlist | passed |
+| Four-state simulation | no unknown control output | did not compile at bafa205; passes at d5b9dec (`make xcheck`) | not recorded |
+| Power, workload | | 84.15 mW at TT (estimate: typical-only SRAM views) | 87.0 mW |
 
 The figures that rest on the SRAMs' typical-only timing views or on the
 macros' stated power are estimates.
