@@ -40,8 +40,8 @@ Stages
      - 7,350
      - 1 marker left after the last round
    * - ECO round
+     - stopped
      - see below
-     -
 
 Detailed route
 --------------
@@ -119,3 +119,30 @@ The project's own checks on the final netlist of that run:
      - fail: Icarus could not elaborate ``rtl/mfe_alloc.sv`` (the packed
        pick order of e03ce0a); fixed in d5b9dec, where ``make xcheck``
        passes, but no layout has been built from d5b9dec
+
+ECO round of the clean run
+--------------------------
+
+On the extracted wires of the routed database the ECO round read::
+
+    eco, routed: slow, setup WNS -12.5 ps TNS -70.1 ps, hold WNS -14.0 ps TNS -41.4 ps
+    eco, routed: fast, setup WNS 135.7 ps TNS 0.0 ps, hold WNS -22.3 ps TNS -267.0 ps
+    eco, routed: 1688 slew, 0 capacitance misses
+
+It inserted 358 slew buffers on 368 nets, resized 17 cells for setup and
+inserted 356 hold buffers (714 cells added, 21 resized, 2 moved), and took
+the wires off 4,176 nets, 2,740 of them beside the changed cells. The
+router then stopped in its first round, 12 minutes in::
+
+    [ERROR DRT-1231] Pin g_egress\[2\].u_egress.data_q\[211\]$_DFF_P_/SE does not have access point
+    eco: DRT-1231 on g_egress\[2\].u_egress.data_q\[211\]$_DFF_P_/SE, taking the wires off net1059
+
+The stage took the wires off that scan-enable net and ran the router again,
+as it is written to. The second run's rounds ended with 37,003, 18,287,
+17,714, 17,229, 17,184, 17,183 and 17,183 violations: after the third
+round it no longer reduced them. On the first layout (aa07f83) a separate
+run of the stage added 956 cells, took the wires off 7,442 nets and routed
+them from 16,563 violations to 0 in seven rounds without a restart; it then
+stopped on the marker file's name, which bafa205 mends. The run was still in
+that state when this record was written, so no ECO database, GDS or
+sign-off of the repaired layout exists.
