@@ -146,3 +146,22 @@ them from 16,563 violations to 0 in seven rounds without a restart; it then
 stopped on the marker file's name, which bafa205 mends. The run was still in
 that state when this record was written, so no ECO database, GDS or
 sign-off of the repaired layout exists.
+
+The restart as the cause
+------------------------
+
+To tell the stuck restart from the layout, the ECO round was run again on
+the clean run's routed database in a separate session, with one change to
+a scratch copy of ``flow/eco.tcl``: the wires of the scan-enable net named
+by the DRT-1231 (``net1059``) were taken off together with the 4,176
+others, before the first router call. The repair was the same (714 cells
+added). The router then ran without a restart, and its first rounds ended
+with 19,850 and 1,125 violations, falling as on the first layout, where
+the clean run's restarted router had stayed at about 17,150. The
+stall therefore comes with the restart after an aborted router call in the
+same OpenROAD session, not with the layout or the repair; only two rounds
+of the second session were seen. The stage should rather write its
+database before routing, and on DRT-1231 run the router again in a fresh
+session from that database with the named nets' wires taken off too. That
+session was stopped at this landing, so it gives no repaired layout or
+sign-off either.
