@@ -190,6 +190,24 @@ means that the stage reached does not give the figure.
      - drc pass; 1 short in lvs and routing
      - 13,983
      - 49,881
+   * - ``signoff_fences``, ECO round of the clean run
+     - ECO detailed route, stalled after a DRT-1231 restart, stopped
+     - -12.5 (extracted, before repair)
+     - -70.1 (extracted, before repair)
+     - -22.3 (FF, extracted, before repair)
+     - -
+     - about 17,150 router violations from round 3 on
+     - -
+     - 50,595 (49,881 + 714)
+   * - ``signoff_fences``, same repair, scan-enable net rerouted at once
+     - ECO detailed route, round 2, stopped
+     - -
+     - -
+     - -
+     - -
+     - 1,125 router violations after round 1
+     - -
+     - 50,595
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.
