@@ -4,7 +4,8 @@ Report excerpts of the fenced layout
 Short excerpts of the reports behind ``runs/signoff_fences.rst``: the
 sign-off of the routed layout of commit bafa205 without its ECO round
 (``make signoff ECO=0``, ``build/signoff/mfe``), and the clean-checkout
-run's own logs (``build/flow/logs``).
+run's own logs (``build/flow/logs``). The clean run's sign-off after its
+ECO round is summed up in ``runs/signoff_fences.rst``.
 
 Worst paths by mode and corner
 ------------------------------

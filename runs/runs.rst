@@ -208,6 +208,15 @@ means that the stage reached does not give the figure.
      - 1,125 router violations after round 1
      - -
      - 50,595
+   * - ``signoff_fences``, clean run of bafa205 after its ECO round
+     - full sign-off, SIGNOFF FAIL
+     - -45.5
+     - -524.0
+     - -0.37 (SS)
+     - 0
+     - drc pass; 1 short in lvs and routing; 17,147 ECO router markers
+     - -
+     - 50,595
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

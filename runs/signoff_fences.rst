@@ -40,8 +40,8 @@ Stages
      - 7,350
      - 1 marker left after the last round
    * - ECO round
-     - stopped
-     - see below
+     - 5,836
+     - 17,147 router markers left, see below
 
 Detailed route
 --------------
@@ -55,6 +55,50 @@ It was down to one violation after its 22nd pass and kept it to the end of
 its 40 rounds: a short on M3 between the signal ``_04087_`` and a VDD via
 stack at (170.007, 127.693) um, in egress link 6's region. The wire length
 is 661,022 um.
+
+Sign-off of the clean run
+-------------------------
+
+After the ECO round the clean run made the final database, the GDS and the
+views, and ran the whole sign-off in both modes at every corner: SIGNOFF
+FAIL, with 21 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - drc
+     - pass (258 rules on 62 of the die's 308 windows), although the ECO
+       router's own report kept 17,147 markers
+   * - lvs, routing
+     - fail: the one short of detailed route, VDD to ``_04087_`` on M3
+   * - setup, func, SS
+     - -45.5 ps, 49 of 17,906 endpoints (``g_link[7].u_queue.head_valid_q``
+       to ``u_mask_table.mask_q[552]``), 0.524 ns in all; outputs pass
+       (+7.4 ps at ``eg_valid[1]``)
+   * - hold
+     - -0.37 ps at SS on one endpoint (``in_valid`` to
+       ``u_ingress.beat_valid_q``); TT and FF pass
+   * - slew
+     - 1,010 pins over 320 ps at SS, 617 at TT, 544 at FF; worst
+       ``u_xbar.g2681/B``, 1.01 ns at SS
+   * - port buffers
+     - 16 output ports driven by logic, as before the ECO round
+   * - port-register clock skew, func
+     - pass: 24.5 ps at SS from the mean of 348.2 ps
+   * - IR drop
+     - pass: VDD 1.890%, VSS 1.469%
+   * - rtl, removal, record
+     - pass
+   * - power, workload
+     - 84.67 mW at TT; wire length 719,750 um
+
+Own checks on its final netlist: check-size passed (50,595 placed standard
+cells, +5.4%), check-cells passed (SLVT 607 of 50,607 instances, 1.2%),
+check-floorplan passed, the scan shift simulation passed (16 chains, 8,301
+flops, 9,987 bits, no mismatch), and xcheck failed to compile as in the
+run below.
 
 Sign-off of the routed database without the ECO round
 ------------------------------------------------------
@@ -143,9 +187,18 @@ as it is written to. The second run's rounds ended with 37,003, 18,287,
 round it no longer reduced them. On the first layout (aa07f83) a separate
 run of the stage added 956 cells, took the wires off 7,442 nets and routed
 them from 16,563 violations to 0 in seven rounds without a restart; it then
-stopped on the marker file's name, which bafa205 mends. The run was still in
-that state when this record was written, so no ECO database, GDS or
-sign-off of the repaired layout exists.
+stopped on the marker file's name, which bafa205 mends. The stage ended
+its 30 rounds with 17,147 markers, 5,713 s after it started routing, and
+wrote its database::
+
+    eco, after the round: slow, setup WNS -45.5 ps TNS -524.0 ps, hold WNS 0.8 ps TNS 0.0 ps
+    eco, after the round: fast, setup WNS 133.9 ps TNS 0.0 ps, hold WNS 0.1 ps TNS 0.0 ps
+    eco, after the round: 1017 slew, 0 capacitance misses
+    eco: 53544 instances
+
+The hold misses were repaired; setup and slew got worse on the rerouted,
+unfinished wires. The clean run then went on to the final database, the
+GDS, the views and the whole sign-off (below).
 
 The restart as the cause
 ------------------------
@@ -163,5 +216,5 @@ same OpenROAD session, not with the layout or the repair; only two rounds
 of the second session were seen. The stage should rather write its
 database before routing, and on DRT-1231 run the router again in a fresh
 session from that database with the named nets' wires taken off too. That
-session was stopped at this landing, so it gives no repaired layout or
-sign-off either.
+session was stopped in its third round, to leave the machine to the clean
+run's sign-off.
