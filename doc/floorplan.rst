@@ -5,17 +5,22 @@ The block is a 214.27 by 135.54 um rectangle. The four bank macros stand in
 one row across the middle, in two mirrored pairs, with the eight queue macros
 in two columns between the pairs. The egress flops and the crossbar fill the
 band above the row, and the ingress capture flops, the line allocator, the
-ring node and the event counters fill the band below it. Every size below is
-derived by ``flow/floorplan.tcl`` from the synthesized netlist, so the figures
-follow the RTL. Those quoted here come from the run recorded in
+ring node and the event counters fill the band below it. The outline is
+frozen with the RTL. The channels and bands below are derived by
+``flow/floorplan.tcl`` from the synthesized netlist, so they follow the RTL
+within that outline. The figures quoted here come from the run recorded in
 ``runs/place_4_banks.rst``.
 
 Die size
 --------
 
-The core is sized so that the synthesized standard cells and the macros
-together fill 46% of it, as a rectangle 1.6 times as wide as it is tall. The
-rows (0.27 um) and sites (0.054 um) then round it. A margin of 2.16 um on each
+The core was sized once, at RTL freeze, so that the synthesized standard
+cells and the macros together fill 46% of it, as a rectangle 1.6 times as
+wide as it is tall. The rows (0.27 um) and sites (0.054 um) then round it.
+The flow takes that core (``CORE_WIDTH`` and ``CORE_HEIGHT`` in
+``flow/flow.mk``) rather than sizing it from each synthesis, so that a later
+netlist change cannot move the outline. The die, 29,042 um2, is within the
+specification's limit of 29,100 um2. A margin of 2.16 um on each
 side keeps the power straps, which end at the core, clear of the pins on the
 die edge.
 

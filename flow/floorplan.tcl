@@ -76,14 +76,13 @@ dict for {group value} $area {
   puts [format "floorplan:   %-8s %7.0f um2" $group $value]
 }
 
-# Size the core at the starting utilization, macros counted
+# Take the core frozen at RTL freeze
+# It was sized once at the starting utilization and aspect, macros counted,
+# so that a later netlist cannot move the outline.
 set site_width 0.054
 set row_height 0.270
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {($std_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($aspect * $core_height / $site_width)}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 
 # Leave a margin for the pins outside the core
 # Pins are 0.5 um deep at most, so 2.16 um (8 rows) keeps the power straps,

@@ -10,6 +10,10 @@ PERIOD_PS := 937
 CORE_UTILIZATION := 0.46
 CORE_ASPECT := 1.6
 
+# Core size frozen at RTL freeze from the settings above, in um
+CORE_WIDTH := 209.952
+CORE_HEIGHT := 131.220
+
 # Signal routing layers, M8 and M9 being only for the supply
 MAX_SIGNAL_LAYER := M7
 
