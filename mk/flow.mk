@@ -3,7 +3,7 @@
 include flow/flow.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
-export FLOW_BUILD FLOW_CELLS NUM_BANKS PERIOD_PS CORE_UTILIZATION CORE_ASPECT PLACE_DENSITY MAX_SIGNAL_LAYER
+export FLOW_BUILD FLOW_CELLS NUM_BANKS PERIOD_PS CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PLACE_DENSITY MAX_SIGNAL_LAYER
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
@@ -58,7 +58,7 @@ synth: $(FLOW_BUILD)/1_synth.v
 
 # Floorplan
 $(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/1_synth.v FORCE
-	$(call input_hash,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(STAGE_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(PLACE_DENSITY) $(STAGE_SETTINGS))
+	$(call input_hash,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(STAGE_INPUTS),$(CORE_WIDTH) $(CORE_HEIGHT) $(PLACE_DENSITY) $(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.hash
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
