@@ -70,23 +70,24 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # Core reset
 # rst_n is asserted asynchronously and released through the core's reset
-# synchronizer, so it has no input delay. Its paths to the synchronizer's
-# reset pins and to the test-mode bypass are bounded to one core cycle.
+# synchronizer, so it has no input delay. Its paths to the reset pins of the
+# synchronizer and of the copies of its last stage, and to their test-mode
+# bypasses, are bounded to one core cycle.
 set_max_delay -ignore_clock_latency 937 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# in_ready is the in_ready flop ANDed with the synchronized core reset. The
-# synchronizer's last stage also falls asynchronously with rst_n, through a
-# preset arc that the timer does not follow, so its path to the pin is bounded
-# as an asynchronous one. The bound of one cycle less the setup uncertainty
-# (909 ps) includes the 610 ps output delay, so it leaves the pin's own
-# 299 ps inside the block, as for the in_ready flop.
-set_max_delay -ignore_clock_latency 909 -from [get_cells {u_core_reset.sync_q*}] -to [get_ports in_ready]
+# in_ready is the in_ready flop ANDed with the ingress's own copy of the
+# synchronizer's last stage. That stage also falls asynchronously with rst_n,
+# through a preset arc that the timer does not follow, so its path to the pin
+# is bounded as an asynchronous one. The bound of one cycle less the setup
+# uncertainty (909 ps) includes the 610 ps output delay, so it leaves the
+# pin's own 299 ps inside the block, as for the in_ready flop.
+set_max_delay -ignore_clock_latency 909 -from [get_cells {u_ingress.u_reset_stage.sync_q*}] -to [get_ports in_ready]
 
-# eg_valid is gated by the synchronized core reset in the same way, so each
-# link's valid gets the same bound. The 420 ps output delay is inside it,
-# which leaves the pin's own 489 ps, as for the egress flops.
-set_max_delay -ignore_clock_latency 909 -from [get_cells {u_core_reset.sync_q*}] -to [get_ports {eg_valid[*]}]
+# eg_valid is gated in the same way, by the copy of the last stage in each
+# link, so each link's valid gets the same bound. The 420 ps output delay is
+# inside it, which leaves the pin's own 489 ps, as for the egress flops.
+set_max_delay -ignore_clock_latency 909 -from [get_cells {g_egress*.u_egress.u_reset_stage.sync_q*}] -to [get_ports {eg_valid[*]}]
 
 # Ring reset
 # ring_rst_n is asserted asynchronously and released through the ring's

@@ -60,7 +60,8 @@ Data flow
 
 Wrappers keep every macro, clock gate and synchronizer behind one module:
 ``mfe_sram_64x256``, ``mfe_sram_64x21``, ``mfe_clock_gate`` (an LVT ICG),
-``mfe_sync`` and ``mfe_reset_sync``.
+``mfe_sync``, ``mfe_reset_sync`` and ``mfe_reset_stage`` (a copy of the reset
+synchronizer's last stage).
 
 Pipeline
 --------
@@ -192,8 +193,12 @@ acknowledge through ``mfe_sync``:
   meets a ring reset is repeated.
 
 The ``in_ready`` pin is the ``in_ready`` flop ANDed with the core's
-synchronized reset, so it falls as ``rst_n`` falls. That asynchronous path is
-timed with a bounded maximum delay.
+synchronized reset, so it falls as ``rst_n`` falls, and each ``eg_valid`` pin
+is gated the same way. That asynchronous path is timed with a bounded maximum
+delay. To keep it short, the ingress and each egress link take the reset from
+their own copy of the synchronizer's last stage, which is placed by their pins.
+Every copy is loaded from the first stage and cleared by ``rst_n``, so it
+releases on the same edge as the synchronizer's own last stage.
 
 Scan is full scan with 16 chains, 15 on ``clk`` and 1 on ``ring_clk``,
 stitched by placement and balanced. Synchronizer and reset synchronizer stages
@@ -285,3 +290,28 @@ Changes after the freeze:
   simulation (``make xcheck``) failed to compile from e03ce0a on. The flop
   names that synthesis gives (``u_alloc.ahead_q[0]`` to ``[63]``) are the
   same; the synthesized netlist has 45,527 cells against 45,537 before.
+- ``rtl/mfe_reset_stage.sv`` (new), ``rtl/mfe_reset_sync.sv``,
+  ``rtl/mfe.sv``, ``rtl/mfe_ingress.sv``, ``rtl/mfe_egress.sv``: the ingress
+  and each egress link hold their own copy of the core reset synchronizer's
+  last stage (``u_reset_stage.sync_q``). Each copy is loaded from
+  ``u_core_reset.meta_q``, cleared by ``rst_n`` and bypassed by
+  ``test_mode``, exactly as ``u_core_reset.sync_q`` is, and it gates
+  ``in_ready`` or ``eg_valid`` and resets the flops of its own unit. Every
+  other unit keeps ``core_rst_n``. The link copies are named under
+  ``g_egress[d].u_egress.``, so the placement fences them with their links.
+  Reason: a report. The sign-off of the routed layout of bafa205 before its
+  ECO round missed output setup at ``eg_valid[1]`` by 12.5 ps (func, SS) on
+  the path from ``u_core_reset.sync_q``, one flop whose output crossed the
+  die to the gates at the north and south pins. The reset bounds in
+  ``constraints/mfe_func.sdc`` and the reset crossing in ``signoff/mfe.toml``
+  name the copies, and the bypass of the copies is excluded from coverage
+  like that of ``mfe_reset_sync``. On the changed sources the sign-off
+  groups lock, design, bench (16 runs), coverage (583 of 583 lines, 185 of
+  185 branches) and mutants (29 of 30, 19 of 20 in control logic) passed,
+  as did ``make xcheck`` and ``make xcheck-bad``. The runs
+  ``test=core_reset`` and ``test=model_resets`` exercise the core reset. The survivor in
+  ``mfe_reset_stage`` is the ``rst_in_n`` arm of the bypass, which only
+  ``test_mode`` = 1 reaches. Synthesis with ``flow/synth.tcl`` keeps the nine
+  copies as separate flops, and the netlist has 45,554 cells against 45,537
+  in the synthesis of bafa205. The routed
+  timing of the new structure has not been measured yet.

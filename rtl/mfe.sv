@@ -43,6 +43,7 @@ module mfe #(
   localparam int LINE_BITS = $clog2(LINES);
 
   logic                              core_rst_n;
+  logic                              core_rst_meta_n;
 
   logic                              limits_loaded;
   logic                              limit_load;
@@ -111,10 +112,11 @@ module mfe #(
 
   // Core reset
   mfe_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n),
+    .rst_meta_n (core_rst_meta_n)
   );
 
   // Ingress
@@ -123,7 +125,9 @@ module mfe #(
     .LINE_BITS (LINE_BITS)
   ) u_ingress (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_in_n            (rst_n),
+    .rst_meta_n          (core_rst_meta_n),
+    .test_mode           (test_mode),
     .in_valid            (in_valid),
     .in_ready            (in_ready),
     .in_data             (in_data),
@@ -289,8 +293,10 @@ module mfe #(
   for (genvar d = 0; d < 8; d++) begin : g_egress
     mfe_egress u_egress (
       .clk        (clk),
-      .rst_n      (core_rst_n),
       .scan_en    (scan_en),
+      .rst_in_n   (rst_n),
+      .rst_meta_n (core_rst_meta_n),
+      .test_mode  (test_mode),
       .beat_valid (link_valid[d]),
       .beat_data  (link_data[d]),
       .beat_tag   (link_tag[d]),

@@ -2,8 +2,12 @@
 
 module mfe_egress (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         scan_en,
+
+  // core reset pin and the first stage of its synchronizer
+  input  logic         rst_in_n,
+  input  logic         rst_meta_n,
+  input  logic         test_mode,
 
   // beat from the crossbar
   input  logic         beat_valid,
@@ -23,6 +27,19 @@ module mfe_egress (
   logic [11:0]  tag_q;
   logic         last_q;
   logic         beat_clk;
+  logic         rst_n;
+
+  // Release the reset from a last stage of the link's own
+  // The stage is a copy of the core synchronizer's and releases on the same
+  // edge. It sits in the link's region so that the reset gate on eg_valid is
+  // fed from beside the pin rather than from across the die.
+  mfe_reset_stage u_reset_stage (
+    .clk        (clk),
+    .rst_in_n   (rst_in_n),
+    .rst_meta_n (rst_meta_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_n)
+  );
 
   // Keep valid and last known from reset on, as both are control outputs
   always_ff @(posedge clk) begin

@@ -5,7 +5,11 @@ module mfe_ingress #(
   parameter int LINE_BITS = 7
 ) (
   input  logic                 clk,
-  input  logic                 rst_n,
+
+  // core reset pin and the first stage of its synchronizer
+  input  logic                 rst_in_n,
+  input  logic                 rst_meta_n,
+  input  logic                 test_mode,
 
   // ingress pins
   input  logic                 in_valid,
@@ -78,6 +82,19 @@ module mfe_ingress #(
   logic [1:0]           line_need;
   logic [7:0]           room_ok;
   logic                 lines_ok;
+  logic                 rst_n;
+
+  // Release the reset from a last stage of the ingress's own
+  // The stage is a copy of the core synchronizer's and releases on the same
+  // edge. It is placed with the ingress logic so that the reset gate on
+  // in_ready is fed from near the pin rather than from across the die.
+  mfe_reset_stage u_reset_stage (
+    .clk        (clk),
+    .rst_in_n   (rst_in_n),
+    .rst_meta_n (rst_meta_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_n)
+  );
 
   // Capture the pins with no logic in front
   always_ff @(posedge clk) begin

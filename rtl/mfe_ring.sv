@@ -66,10 +66,11 @@ module mfe_ring (
 
   // Synchronize the ring reset
   mfe_reset_sync u_reset_sync (
-    .clk       (ring_clk),
-    .rst_in_n  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_rst_sync_n)
+    .clk        (ring_clk),
+    .rst_in_n   (ring_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (ring_rst_sync_n),
+    .rst_meta_n ()
   );
 
   // Synchronize the core handshakes

@@ -165,7 +165,7 @@ sources.VDD = [
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "test_mode selects the reset pins past u_core_reset and u_ring.u_reset_sync, and the tester holds them steady through each shift"
+reason = "test_mode selects the reset pins past u_core_reset, the copies of its last stage (u_reset_stage) and u_ring.u_reset_sync, and the tester holds them steady through each shift"
 
 # handshakes between the core and the ring, each into a two-stage
 # synchronizer (u_ring.u_limit_req_sync, u_ring.u_snap_ack_sync,
@@ -176,12 +176,14 @@ from = ["u_events.limit_req", "u_events.snap_ack", "u_ring.limit_ack", "u_ring.s
 reason = "level handshakes and the released ring reset, each held until the far side answers"
 
 # resets, asserted at once and released through their synchronizers
+# the core reset's last stage has a copy in the ingress and in each of the
+# eight egress links, each fed from u_core_reset.meta_q
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta_q", "u_core_reset.sync_q"]
+to = ["u_core_reset.meta_q", "u_core_reset.sync_q", "u_ingress.u_reset_stage.sync_q", "g_egress*.u_egress.u_reset_stage.sync_q"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released on the second clk edge by u_core_reset"
+reason = "rst_n is asserted asynchronously and released on the second clk edge by u_core_reset and by the copies of its last stage"
 
 [[crossing]]
 scheme = "reset"
@@ -209,3 +211,9 @@ reason = "written once per request and stable while the ring reads it after the 
 module = "mfe_reset_sync"
 text = ["assign rst_out_n = test_mode ? rst_in_n : sync_q;"]
 reason = "test_mode is 1 only in scan shift, where it bypasses the reset synchronizer so that scan controls the reset from its pin. The interface requires test_mode at 0 in functional mode, and the scan shift simulation on the netlist runs with test_mode held at 1."
+
+# the same bypass in each copy of the core reset's last stage
+[[coverage.exclude]]
+module = "mfe_reset_stage"
+text = ["assign rst_out_n = test_mode ? rst_in_n : sync_q;"]
+reason = "test_mode is 1 only in scan shift, where it bypasses the copy of the synchronizer's last stage so that scan controls the reset from its pin. The interface requires test_mode at 0 in functional mode, and the scan shift simulation on the netlist runs with test_mode held at 1."
