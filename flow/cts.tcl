@@ -251,7 +251,7 @@ proc restitch {chain flops} {
   set block [ord::get_db_block]
   set head [chain_head [[$block findBTerm "scan_in\[$chain\]"] getNet]]
   set net [$head getNet]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set output_buffer [[$block findInst scan_out_${chain}_output_buffer] findITerm A]
   foreach inst $flops {
     [$inst findITerm SI] disconnect
   }
@@ -259,8 +259,8 @@ proc restitch {chain flops} {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  $scan_out disconnect
-  $scan_out connect $net
+  $output_buffer disconnect
+  $output_buffer connect $net
 }
 
 set chain_file [open $build/scan_chains.txt w]

@@ -6,8 +6,7 @@ source flow/load.tcl
 # Buffer the inputs
 # Each input then drives one cell beside its pin. buffer_ports skips the
 # inputs under case analysis, and insert_buffer crashes on a net that a port
-# drives, so the test controls get their buffers here by hand. The outputs
-# are driven by flops or by one gate already.
+# drives, so the test controls get their buffers here by hand.
 buffer_ports -inputs
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -22,6 +21,28 @@ foreach port {scan_en test_mode} {
   [$buffer findITerm A] connect $pin_net
   [$buffer findITerm Y] connect $buffered
   lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Buffer the outputs that logic drives
+# in_ready leaves a reset gate and each scan_out a chain's last flop, so each
+# gets a buffer beside its pin. The clock tree stage stitches the chains again
+# and keeps these buffers at their ends.
+set outputs [list in_ready]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend outputs "scan_out\[$chain\]"
+}
+foreach port $outputs {
+  set bterm [$block findBTerm $port]
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_output_buffer]
+  set driven [odb::dbNet_create $block ${name}_output]
+  [$buffer findITerm A] connect [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $driven
+  [$buffer findITerm Y] connect $driven
+  lassign [$bterm getFirstPinLocation] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
