@@ -53,12 +53,40 @@ proc misses {} {
   return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Return the figures that the round must not make worse
+proc figures {report} {
+  set result {}
+  foreach corner {slow fast} {
+    dict set result "setup $corner" [expr {round([sta::worst_slack_scene $corner max] * 1e13) / 10.0}]
+    dict set result "hold $corner" [expr {round([sta::worst_slack_scene $corner min] * 1e13) / 10.0}]
+  }
+  dict set result "slew misses" [sta::max_slew_violation_count]
+  dict set result "capacitance misses" [sta::max_capacitance_violation_count]
+  dict set result markers [router_markers $report]
+  return $result
+}
+
 set start [clock seconds]
 extract routed
 report_corners "eco, routed"
+set before [figures $build/reports/route_drc.rpt]
 puts "eco: extracted in [expr {[clock seconds] - $start}] s"
 
-if {[misses] == 0} {
+# Read the signal nets at the detailed route's markers
+set marked {}
+if {[file exists $build/reports/route_drc.rpt]} {
+  set stream [open $build/reports/route_drc.rpt]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set marked $name $net
+    }
+  }
+  close $stream
+}
+puts "eco: [dict size $marked] signal nets at the detailed route's markers"
+
+if {[misses] + [dict size $marked] == 0} {
   puts "eco: nothing to repair"
   write_db $build/11_eco.odb
   return
@@ -200,6 +228,25 @@ foreach inst $changed {
 }
 puts "eco: $neighbours more nets beside the changed cells"
 
+# Take the wires off the nets at the detailed route's markers
+dict for {name net} $marked {
+  dict set touched $name $net
+}
+
+# Take the wires off the nets that an earlier attempt's router could not reach
+set reroute_file $build/eco_reroute.txt
+if {[file exists $reroute_file]} {
+  set stream [open $reroute_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $touched $name]} {
+      dict set touched $name $net
+      puts "eco: taking the wires off $name, named by an earlier attempt's DRT-1231"
+    }
+  }
+  close $stream
+}
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -210,30 +257,33 @@ puts "eco: [dict size $touched] nets to route again"
 
 # Route the touched nets
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+write_db $build/11_eco_placed.odb
 
 # Route in detail
 # The router can stop with DRT-1231 on a pin without an access point, also on
-# a net that was not touched. The error carries only its number, so the pins
-# are read from the router's log, their nets' wires are taken off too, and the
-# router runs again. tee runs its command as a list, without substitution, so
-# the command is built as one.
-set attempts 0
+# a net that was not touched. A second router call in the same session then
+# stalls, so the pins' nets are written down and the stage ends. make runs
+# it again in a new session, which takes those nets' wires off with the
+# others before the global route. tee runs its command as a list, without
+# substitution, so the command is built as one.
 set route_command [list detailed_route \
   -output_drc $build/reports/eco_drc.rpt \
   -droute_end_iter 30 \
   -verbose 1]
-while {[catch {tee -variable route_log $route_command} message]} {
+if {[catch {tee -variable route_log $route_command} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {[incr attempts] > 3 || [llength $pins] == 0} {
+  if {[llength $pins] == 0} {
     error "eco: detailed_route failed: $message"
   }
+  set stream [open $reroute_file a]
   foreach {line pin} $pins {
     set net [[$block findITerm $pin] getNet]
-    puts "eco: DRT-1231 on $pin, taking the wires off [$net getName]"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    puts "eco: DRT-1231 on $pin, net [$net getName]"
+    puts $stream [$net getName]
   }
+  close $stream
+  puts "eco: route again in a new session"
+  exit 3
 }
 global_connect
 puts "eco: routed in [expr {[clock seconds] - $start}] s"
@@ -248,5 +298,19 @@ puts "eco: [llength [get_cells *]] instances"
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene slow
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene fast
 
-write_db $build/11_eco.odb
+# Keep the routed database if the round left anything worse
+set after [figures $build/reports/eco_drc.rpt]
+set worse {}
+foreach {name value} $after {
+  set limit [dict get $before $name]
+  if {$name eq "markers" || [string match *misses $name] ? $value > $limit : $value < min($limit, 0.0)} {
+    lappend worse [format "%s %s (was %s)" $name $value $limit]
+  }
+}
+if {[llength $worse]} {
+  puts "eco: kept the routed database, because the round left worse: [join $worse {, }]"
+  file copy -force $build/10_route.odb $build/11_eco.odb
+} else {
+  write_db $build/11_eco.odb
+}
 puts "eco: done in [expr {[clock seconds] - $start}] s"

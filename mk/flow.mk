@@ -141,8 +141,13 @@ route: $(FLOW_BUILD)/10_route.odb
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/10_route.odb FORCE
 	$(call input_hash,$(FLOW_BUILD)/10_route.odb flow/eco.tcl flow/report.tcl flow/reset_hold.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
 
+# A stop on DRT-1231 (exit 3) names the nets in eco_reroute.txt, and the
+# stage runs again in a new session, at most three times.
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/eco.hash
-	$(call run_stage,11_eco,$(OPENROAD) flow/eco.tcl)
+	@rm -f $(FLOW_BUILD)/eco_reroute.txt
+	$(call run_stage,11_eco,(for attempt in 1 2 3; do \
+	  $(OPENROAD) flow/eco.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; \
+	  echo "flow: attempt $$attempt stopped on DRT-1231"; done; exit 3))
 
 eco: $(FLOW_BUILD)/11_eco.odb
 
