@@ -21,23 +21,27 @@ global_route -allow_congestion -verbose -congestion_iterations 20 \
 # Repair slew and capacitance on the routed estimates
 # The constraints are read again once the routes are estimated, because the
 # ports' reference register is chosen at the mean clock arrival when they
-# are read.
+# are read. The margins cover the coupling capacitance that the estimate
+# leaves out. On the long crossbar nets of bafa205 the extraction gave 25%
+# more capacitance, and 1,688 slew misses against the estimate's 120.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 read_sdc $sdc_file
 report_corners "global route, before repair"
-repair_design
+repair_design -slew_margin 20 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
 
 # Repair setup, then hold
 # The tree stage closes both corners on placed wires, which the routed
-# wires then miss by about 30 ps of setup and 25 ps of hold.
+# wires then miss by about 30 ps of setup and 25 ps of hold. The margins
+# cover what the extraction of the routed wires still adds to these
+# estimates, 18 ps of setup and 6 to 9 ps of hold on the layout of bafa205.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+repair_timing -setup -setup_margin 20 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 source flow/reset_hold.tcl
 global_route -start_incremental
@@ -51,7 +55,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 estimate_parasitics -global_routing
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
