@@ -13,7 +13,7 @@ set build $::env(FLOW_BUILD)
 if {[info exists fast_corner]} {
   define_corners slow fast
 }
-set corner_map [expr {[info exists view_corner] && $view_corner eq "fast" ? {_SS_ _FF_} : {}}]
+set corner_map [expr {[info exists view_corner] && $view_corner eq "fast" ? {_SS_ _FF_} : [info exists view_corner] && $view_corner eq "typical" ? {_SS_ _TT_} : {}}]
 foreach library {
   asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
   asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
