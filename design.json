@@ -35,7 +35,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=core_reset", "+test=ring", "+test=errors", "+test=merge",
-                 "+test=multicast", "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=multicast", "+test=random +seed=1", "+test=random +seed=2 +test_mode=1",
                  "+test=model_bypass", "+test=model_resets", "+test=model_ring_reset",
                  "+test=lines"]
   },

@@ -304,14 +304,16 @@ Changes after the freeze:
   the path from ``u_core_reset.sync_q``, one flop whose output crossed the
   die to the gates at the north and south pins. The reset bounds in
   ``constraints/mfe_func.sdc`` and the reset crossing in ``signoff/mfe.toml``
-  name the copies, and the bypass of the copies is excluded from coverage
-  like that of ``mfe_reset_sync``. On the changed sources the sign-off
-  groups lock, design, bench (16 runs), coverage (583 of 583 lines, 185 of
-  185 branches) and mutants (29 of 30, 19 of 20 in control logic) passed,
-  as did ``make xcheck`` and ``make xcheck-bad``. The runs
-  ``test=core_reset`` and ``test=model_resets`` exercise the core reset. The survivor in
-  ``mfe_reset_stage`` is the ``rst_in_n`` arm of the bypass, which only
-  ``test_mode`` = 1 reaches. Synthesis with ``flow/synth.tcl`` keeps the nine
+  name the copies. On the changed sources the sign-off groups lock, design,
+  bench (12 runs), coverage (583 of 583 lines, 185 of 185 branches) and
+  mutants (29 of 30, 19 of 20 in control logic) passed, as did ``make
+  xcheck`` and ``make xcheck-bad``. The runs ``test=core_reset`` and
+  ``test=model_resets`` exercise the core reset. One mutant survived, the
+  ``rst_in_n`` arm of the copies' bypass, which only ``test_mode`` = 1
+  reaches, so the second random run of the testbench now holds ``test_mode``
+  at 1 and catches it (:doc:`verification`). Both arms of every bypass are
+  then covered, and the coverage exclusions of the bypass were removed.
+  Synthesis with ``flow/synth.tcl`` keeps the nine
   copies as separate flops, and the netlist has 45,554 cells against 45,537
   in the synthesis of bafa205. The routed
   timing of the new structure has not been measured yet.

@@ -37,8 +37,13 @@ Runs
      - links 0, 9 ... 63 beats behind, then throughput with credits flowing
    * - ``test=multicast``
      - exact per-reply delay of 5, all-eight masks at full rate, a low limit
-   * - ``test=random``, seeds 1 and 2
+   * - ``test=random``, seed 1
      - random masks, gaps, limits, delays, holds, resets and ring traffic
+   * - ``test=random``, seed 2, ``test_mode=1``
+     - the same with ``test_mode`` held at 1 and ``scan_en`` at 0, so that
+       every reset follows its pin, and with two more checks: ``eg_valid``
+       must be 0 at the first edge of a core reset, and ``in_ready`` and
+       ``eg_valid`` must be 0 by 0.05 ns after ``rst_n`` falls
    * - ``test=model_bypass``, ``model_resets``, ``model_ring_reset``
      - the counterexamples of the protocol models (:doc:`model_check`)
    * - ``test=lines``
@@ -48,17 +53,35 @@ Runs
 ``make bench`` runs them with the project's SRAM and clock-gate models. All
 twelve take about 4 s together.
 
+The sign-off command accepts at most twelve runs, so the test mode run takes
+the second random seed rather than a run of its own. The interface defines no
+behaviour for ``test_mode`` = 1 beyond the bypass of the reset synchronizers.
+The run therefore checks what the bypass implies, and it also expects the rest
+of the engine to behave as in functional mode. Note that the limit load still
+holds ``in_ready`` at 0 after ``rst_n`` rises (for 40 to 44 edges in the
+sign-off run described below), so the two edges that the bypass saves are not
+checked at the ports.
+
 Coverage and mutants
 --------------------
 
-The sign-off command measures coverage and draws mutants. In the run of
-commit aa07f83 the runs reached 100% of lines and every branch but one. That
-branch is the ``test_mode`` bypass of ``mfe_reset_sync``, which is excluded in
-``signoff/mfe.toml`` because ``test_mode`` is 1 only in scan shift.
+The sign-off command measures coverage and draws mutants. The figures below
+come from the groups lock, design, bench, coverage and mutants, run on the
+sources of commit bb4a2bc with the test mode run added to the testbench
+(build folder ``/var/cache/kabale-mfe/h6/so``). Every run passed, and the
+runs reached 100% of lines (583 of 583) and of branches (185 of 185).
 
-29 of 30 mutants over all modules and 19 of 20 in control logic were caught.
-Two survive, and neither changes any port in any cycle, so no test at the
-ports can catch them:
+The test mode run reaches both arms of the ``test_mode`` bypass of
+``mfe_reset_sync`` and of its copies in ``mfe_reset_stage``, so no line or
+branch is excluded from coverage.
+
+29 of 30 mutants over all modules and 19 of 20 in control logic were caught,
+and one more (an address bit of link 7's queue macro inverted at every access)
+was set aside by the command's rule and redrawn. The test mode run catches
+the mutant that holds ``rst_in_n`` at 0 in the bypass of ``mfe_reset_stage``,
+because the links then stay in reset, no beat reaches the receivers and the
+source stalls. Two mutants survive, and neither changes any port in any cycle,
+so no test at the ports can catch them:
 
 - ``mfe_alloc.sv``, ``win[3]`` stuck at 1 in ``bank_read``: bank 1 does an
   extra read whenever link 3's head points at it. The read address still

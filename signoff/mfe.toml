@@ -205,15 +205,3 @@ reason = "stable while the synchronized acknowledge enables the load of the cred
 scheme = "qualified"
 from = ["u_events.snapshot"]
 reason = "written once per request and stable while the ring reads it after the synchronized acknowledge"
-
-# reset synchronizer bypass, used only in scan shift
-[[coverage.exclude]]
-module = "mfe_reset_sync"
-text = ["assign rst_out_n = test_mode ? rst_in_n : sync_q;"]
-reason = "test_mode is 1 only in scan shift, where it bypasses the reset synchronizer so that scan controls the reset from its pin. The interface requires test_mode at 0 in functional mode, and the scan shift simulation on the netlist runs with test_mode held at 1."
-
-# the same bypass in each copy of the core reset's last stage
-[[coverage.exclude]]
-module = "mfe_reset_stage"
-text = ["assign rst_out_n = test_mode ? rst_in_n : sync_q;"]
-reason = "test_mode is 1 only in scan shift, where it bypasses the copy of the synchronizer's last stage so that scan controls the reset from its pin. The interface requires test_mode at 0 in functional mode, and the scan shift simulation on the netlist runs with test_mode held at 1."

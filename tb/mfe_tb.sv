@@ -119,6 +119,7 @@ module mfe_tb;
   string test_name;
   string case_name;
   int    seed;
+  int    test_mode_run;
   real   period_ns;
   real   clock_low_ns;
   real   clock_high_ns;
@@ -599,6 +600,9 @@ module mfe_tb;
         end
         load_done = 1;
         first_ready_edge = cycle;
+        if (test_mode) begin
+          note($sformatf("in_ready rose at edge %0d after rst_n rose, at the end of the limit load", high_edges));
+        end
       end
     end
   endtask
@@ -734,7 +738,8 @@ module mfe_tb;
 
   task automatic monitor_link(input int link);
     if (!rst_n) begin
-      if (eg_valid[link] && reset_low_prev) begin
+      // With test_mode at 1 the link's reset is the pin itself, so the first edge counts too
+      if (eg_valid[link] && (reset_low_prev || test_mode)) begin
         fail($sformatf("link %0d: eg_valid is 1 while the core is in reset", link));
       end
       return;
@@ -796,6 +801,17 @@ module mfe_tb;
       if (cycle >= max_cycles) begin
         fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
       end
+    end
+  end
+
+  // Check that the core ports fall with rst_n before the next edge in test mode
+  always @(negedge rst_n) begin
+    if (started && test_mode) begin
+      #(0.05);
+      if (!rst_n && (in_ready || eg_valid != 0)) begin
+        fail($sformatf("test mode: 0.05 ns after rst_n fell, in_ready is %0d and eg_valid is %02h", in_ready, eg_valid));
+      end
+      note("test mode: in_ready and eg_valid at 0 before the next edge after rst_n fell");
     end
   end
 
@@ -2427,6 +2443,8 @@ module mfe_tb;
     max_cycles = 60000;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    test_mode_run = 0;
+    void'($value$plusargs("test_mode=%d", test_mode_run));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
@@ -2437,10 +2455,15 @@ module mfe_tb;
     noise_state = rng_state ^ 32'h5555_AAAA;
     clock_low_ns = $floor(period_ns * 500.0) / 1000.0;
     clock_high_ns = period_ns - clock_low_ns;
-    $display("[0] run %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, period_ns, RING_PERIOD_NS);
+    $display("[0] run %s, seed %0d, test_mode %0d, clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, test_mode_run,
+             period_ns, RING_PERIOD_NS);
 
     load_case();
     init_state();
+
+    // hold test mode for the whole run, with scan_en left at 0
+    test_mode = test_mode_run != 0;
+
     fork
       forever begin
         #(clock_low_ns);
