@@ -28,13 +28,19 @@ rule.
 Every model reaches a list of ``cover`` states (two heads on different lines
 of one bank, one read granted to both links, a head held off by the write or
 by the open line, a full queue, every line in use, and in the message model
-a ring reset under traffic and in a limit load). A cover that is never
-reached fails the run, so that no check passes for want of a collision.
+a ring reset under traffic and in a limit load). The pipeline model also
+reaches two heads on different lines of one bank with equal counts, and two
+such heads whose registered order differs from their present counts. A cover
+that is never reached fails the run, so that no check passes for want of a
+collision.
 
 Results
 -------
 
-Measured on the project machine with 4 threads, rumur 2025.02.02.
+Measured on the project machine with 4 threads, rumur 2025.02.02. The
+pipeline rows come from runs of the present model on commit 75933bd, on a
+machine shared with flow runs (load average 3 to 17), so their run times are
+upper bounds. The message row is from an earlier run of the same model.
 
 .. list-table::
    :header-rows: 1
@@ -52,14 +58,14 @@ Measured on the project machine with 4 threads, rumur 2025.02.02.
    * - ``mfe_pipeline``
      - 2 links, 2 banks, 5 lines, head, next and 2 macro entries per link,
        2 credits per link
-     - 116,452
-     - 1,311,572
-     - 71 s
+     - 82,990
+     - 779,567
+     - 57 s
    * - ``mfe_pipeline``, free pick
      - as above
-     - 119,398
-     - 2,332,908
-     - 107 s
+     - 85,598
+     - 1,579,258
+     - 78 s
 
 Generating and compiling each checker takes about 10 s more, and each model
 stays well within the five minutes allowed for one. Lines and tags
@@ -75,7 +81,8 @@ beat takes a free line, writes the mask row, and pushes {line, tag} to every
 masked link in arrival order. Each beat waits in its bank's write stage, and
 a bank with a pending write does no read in that step. A bank read picks the
 oldest waiting reply among the heads on that bank that hold a credit, and
-serves every head on that beat at once. A link's last beat of a line clears
+serves every head on that beat at once. The pick rule of the RTL is the
+pipeline model's part. A link's last beat of a line clears
 its mask bit, and the line is freed when the row is clear. Receivers hold
 beats against the loaded limit and send returns that arrive later. The core
 loads its limits from the ring through a four-phase handshake whose levels
@@ -115,9 +122,9 @@ state holds every table of the allocation path:
      - free bits, the register, and the count taken from both
    * - mask table
      - 2 bits per line, set at edge 1, cleared on a last-beat grant
-   * - arrival order
-     - an older-than bit per pair of lines, one cycle stale for the line
-       pushed at the last edge
+   * - occupancy counts, pick order
+     - replies waiting per link (head, next register and macro), and an
+       ahead bit per pair of links loaded from those counts at every edge
    * - pointer queues
      - head (line, beat), next register, macro of 2 entries, read in flight
    * - grant flops, credit counters, ``in_ready``
@@ -172,9 +179,11 @@ RTL must take the same or show that it is equivalent.
        registered state. ``c`` is a stored first beat in the capture flops,
        ``r`` is ``in_ready`` itself (a first beat assumed at the next edge).
    * - pick
-     - Oldest line by arrival order, with the order of the line pushed at
-       the last edge unknown for one cycle. Every head on the chosen beat is
-       granted.
+     - As in the RTL. Each bank serves the eligible head that no other
+       eligible head of the bank is ahead of, and grants every head on that
+       beat. Link ``j`` is ahead of link ``d`` when it has more replies
+       waiting, or as many and the lower index. The order is loaded from the
+       counts before each edge, so it is one cycle behind them.
    * - framing
      - Decided when the beat is captured. The model checks the same outcome
        that the capture flops give one edge later.
@@ -196,7 +205,8 @@ RTL must take the same or show that it is equivalent.
 
 The ``r`` term of ``in_ready`` is not needed for safety, because framing
 never accepts two stored first beats at consecutive edges. A run of the
-pipeline model with the term removed also passed (159,559 states, 161 s).
+pipeline model with the term removed, and with the oldest-first pick that the
+model had then, also passed (159,559 states, 161 s).
 That run is not kept as a target. The term stays as decided, and it costs
 one line of margin out of 128.
 
@@ -280,6 +290,10 @@ Planted bugs
    * - pipeline, 5
      - ``in_ready`` without the queue room term
      - push into a full queue
+   * - pipeline, 6
+     - no index tie-break, so each of two links with equal counts beats
+       the other
+     - liveness violated
    * - message, 1
      - no open-line rule
      - beat read before it was written
@@ -299,16 +313,22 @@ Planted bugs
      - ring may write a limit of 0
      - liveness violated
 
-The last ``make model-bad`` caught all eleven in 4 minutes. Message bug 6
-takes 110 s of that, because a liveness finding needs the whole state space.
-The other findings come within 10 s.
+The last ``make model-bad`` caught all twelve in 5 minutes. Message bug 6
+takes 125 s of that and pipeline bug 6 48 s, because a liveness
+finding needs the whole state space. The other findings come within 10 s.
+
+With pipeline bug 6, each link is owed three replies, all five lines are in
+use, both heads wait on different lines of one bank with equal counts, and no
+grant is ever made. ``in_ready`` is 0 for want of lines, so no push can break
+the tie.
 
 What the models leave out
 -------------------------
 
 - Bank counts other than one pair. The pair preference, the odd-count base
   rule and the one-cycle delay of base ``b + 1`` are not modelled.
-- More than two links, and real data and tag values. A line number (pipeline)
+- More than two links, so also the pick order among three or more (see Pick
+  rule of the RTL), and real data and tag values. A line number (pipeline)
   or a tag (message) stands for the data.
 - Throughput. Neither model measures one beat per cycle. The workload run of
   the testbench does.
@@ -331,8 +351,30 @@ Pick rule of the RTL
 --------------------
 
 The RTL serves first, in each bank, the link with the most replies waiting
-(:doc:`interface`, section Latency and throughput). The models use the
-oldest waiting reply first. The free-pick run shows that every safety check
-holds whatever the pick, so the RTL's rule is covered for safety. The drain
-was proved with the oldest-first pick only. For the RTL's rule, drain and
-throughput rest on the testbench runs, not on a proof.
+(:doc:`interface`, section Latency and throughput), from registered counts.
+The pipeline model takes the same rule, so order and drain are proved for
+it with two links. The free-pick run shows that every safety check holds
+whatever the pick.
+
+The model cannot tell the registered order from one taken from the present
+counts. A run with the order taken from the present counts, and without the
+cover of an order one cycle behind, which it can never reach, passed every
+check (82,653 states, 57 s). That variant is therefore not kept as a planted
+bug. The registered order matters for the timing of the allocation loop,
+which the setup checks of sign-off cover.
+
+With two links the order is one comparison and its tie-break. The model
+leaves out the order among three or more links (a link ahead of one and
+behind another, ties among several), and counts beyond 4, where the RTL
+counts to 66. The testbench covers these with all eight links:
+``test=merge`` sets lags of 0, 9 ... 63 beats and requires the links to
+settle and ingress to return to full rate, ``test=workload`` and
+``test=multicast`` run all eight links under full and mixed masks,
+``test=errors`` fills a queue and recovers, and ``test=random`` (seeds 1
+and 2) holds credits on random links. Their scoreboards fail on any copy
+lost, duplicated or reordered, and their watchdogs on a stall.
+
+A trial of the pipeline model with three links and otherwise the same size
+was stopped after 10 minutes, with 4.4 million states explored and 739,000
+still queued, before its liveness proof had begun. The model is kept at two
+links for that reason.

@@ -17,6 +17,7 @@ type
   beat_t: 0..1;
   credit_t: 0..LIMIT;
   depth_t: 0..QUEUE_DEPTH;
+  waiting_t: 0..QUEUE_DEPTH + 3;
   owed_t: 0..LINES;
   kind_t: enum { EMPTY, FIRST, SECOND };
   mask_t: array [dest_t] of boolean;
@@ -66,6 +67,11 @@ type
     dest: mask_t;
   end;
 
+  queues_t: array [dest_t] of queue_t;
+
+  -- ahead[j][d] is set when link j goes first on a bank that both use
+  order_t: array [dest_t] of array [dest_t] of boolean;
+
   -- receiver scoreboard: replies owed, oldest first
   expect_t: record
     count: owed_t;
@@ -83,9 +89,8 @@ type
     free: array [line_t] of boolean;
     mask: array [line_t] of mask_t;
     written: array [bank_t] of array [line_t] of boolean;
-    older: array [line_t] of array [line_t] of boolean;
-    fresh: slot_t;
-    queue: array [dest_t] of queue_t;
+    ahead: order_t;
+    queue: queues_t;
     grant: array [bank_t] of grant_t;
     credit: array [dest_t] of credit_t;
     held: array [dest_t] of credit_t;
@@ -112,19 +117,47 @@ begin
   return false;
 end;
 
--- Order is one cycle stale for the line pushed at the last edge, so either
--- answer is possible for it. FREE_PICK leaves every pick open.
-function older(x: line_t; y: line_t; stale: boolean): boolean;
+-- Count the replies waiting in a queue, head included
+function waiting(q: queue_t): waiting_t;
+var
+  total: waiting_t;
 begin
-  if FREE_PICK then
-    return stale;
+  total := q.count;
+  if q.head.valid then
+    total := total + 1;
   end;
-  if s.fresh.valid then
-    if s.fresh.line = x | s.fresh.line = y then
-      return stale;
+  if q.next.valid then
+    total := total + 1;
+  end;
+  if BUG = 4 & q.reading then
+    total := total + 1;
+  end;
+  return total;
+end;
+
+-- Order the links by replies waiting, lowest index first on a tie
+procedure rank(var ahead: order_t; queue: queues_t);
+begin
+  for j: dest_t do
+    for d: dest_t do
+      if j = d then
+        ahead[j][d] := false;
+      elsif j < d | BUG = 6 then
+        ahead[j][d] := waiting(queue[j]) >= waiting(queue[d]);
+      else
+        ahead[j][d] := waiting(queue[j]) > waiting(queue[d]);
+      end;
     end;
   end;
-  return s.older[x][y];
+end;
+
+-- FREE_PICK replaces the registered order by a choice at every edge
+function before(j: dest_t; d: dest_t; choice: boolean): boolean;
+begin
+  if FREE_PICK then
+    return (j < d) = choice;
+  end;
+  return s.ahead[j][d];
 end;
 
 function pick_ok(p: line_t): boolean;
@@ -167,13 +200,13 @@ begin
 end;
 
 ruleset offer: 0..2; mask0: boolean; mask1: boolean;
-        return0: boolean; return1: boolean; stale: boolean; pick: line_t do
+        return0: boolean; return1: boolean; choice: boolean; pick: line_t do
 rule "clock edge"
   (s.ready | offer = 0) &
   ((offer = 1 & !s.second) | (!mask0 & !mask1)) &
   (!return0 | s.held[0] > 0) &
   (!return1 | s.held[1] > 0) &
-  (!stale | s.fresh.valid | FREE_PICK) &
+  (!choice | FREE_PICK) &
   pick_ok(pick)
 ==>
 var
@@ -183,6 +216,7 @@ var
   blocked: array [bank_t] of boolean;
   eligible: mask_t;
   granted: mask_t;
+  beaten: boolean;
   found: boolean;
   chosen: line_t;
   count: -1..LIMIT + 1;
@@ -192,7 +226,7 @@ var
   placed: boolean;
   vacant: boolean;
   available: 0..LINES + 1;
-  occupied: 0..QUEUE_DEPTH + 2;
+  occupied: waiting_t;
   margin: -2..LINES + 1;
 begin
   n := s;
@@ -257,18 +291,21 @@ begin
     granted[d] := false;
   end;
 
-  -- pick the oldest line per bank and grant every head on that beat
+  -- pick per bank the head that no other eligible head of the bank is
+  -- ahead of, and grant every head on that beat
   for b: bank_t do
     found := false;
     for d: dest_t do
       if eligible[d] & s.queue[d].head.beat = b then
-        if !found then
+        beaten := exists j: dest_t do
+          j != d & eligible[j] & s.queue[j].head.beat = b & before(j, d, choice)
+        end;
+        if !beaten then
+          if found then
+            error "two heads win one bank";
+          end;
           chosen := s.queue[d].head.line;
           found := true;
-        elsif s.queue[d].head.line != chosen then
-          if older(s.queue[d].head.line, chosen, stale) then
-            chosen := s.queue[d].head.line;
-          end;
         end;
       end;
     end;
@@ -317,17 +354,11 @@ begin
   for l: line_t do
     if any(s.mask[l]) & (!any(n.mask[l]) | (BUG = 3 & n.mask[l] != s.mask[l])) then
       n.free[l] := true;
-      for x: line_t do
-        undefine n.older[l][x];
-        undefine n.older[x][l];
-      end;
     end;
   end;
 
   -- write the mask row, push the pointer, open the line
   pushing := false;
-  undefine n.fresh.line;
-  n.fresh.valid := false;
   if s.capture.kind = FIRST then
     if !s.next_line.valid then
       error "first beat accepted without a free line";
@@ -351,14 +382,6 @@ begin
     n.mask[pushed] := s.capture.mask;
     n.written[0][pushed] := false;
     n.written[1][pushed] := false;
-    for x: line_t do
-      if x != pushed & any(n.mask[x]) then
-        n.older[x][pushed] := true;
-        n.older[pushed][x] := false;
-      end;
-    end;
-    n.fresh.valid := true;
-    n.fresh.line := pushed;
 
     n.open.valid := true;
     n.open.line := pushed;
@@ -536,16 +559,7 @@ begin
   end;
   n.ready := margin >= 1;
   for d: dest_t do
-    occupied := s.queue[d].count;
-    if s.queue[d].head.valid then
-      occupied := occupied + 1;
-    end;
-    if s.queue[d].next.valid then
-      occupied := occupied + 1;
-    end;
-    if BUG = 4 & s.queue[d].reading then
-      occupied := occupied + 1;
-    end;
+    occupied := waiting(s.queue[d]);
     margin := QUEUE_DEPTH + 2 - occupied;
     if s.capture.kind = FIRST then
       if s.capture.mask[d] then
@@ -559,6 +573,9 @@ begin
       n.ready := false;
     end;
   end;
+
+  -- register the order from the counts before this edge
+  rank(n.ahead, s.queue);
 
   s := n;
 end;
@@ -579,8 +596,6 @@ begin
   undefine s.write.line;
   s.next_line.valid := false;
   undefine s.next_line.line;
-  s.fresh.valid := false;
-  undefine s.fresh.line;
   for l: line_t do
     s.free[l] := true;
     for d: dest_t do
@@ -588,9 +603,6 @@ begin
     end;
     for b: bank_t do
       s.written[b][l] := true;
-    end;
-    for x: line_t do
-      undefine s.older[l][x];
     end;
   end;
   for d: dest_t do
@@ -614,6 +626,7 @@ begin
     undefine s.grant[b].line;
     undefine s.grant[b].dest;
   end;
+  rank(s.ahead, s.queue);
 end;
 
 liveness "every owed copy can be delivered"
@@ -628,6 +641,20 @@ cover "two heads on different lines of one bank"
 
 cover "one read granted to both links"
   exists b: bank_t do s.grant[b].valid & s.grant[b].dest[0] & s.grant[b].dest[1] end;
+
+cover "two heads of one bank with equal counts"
+  s.queue[0].head.valid & s.queue[1].head.valid &
+  s.queue[0].head.beat = s.queue[1].head.beat &
+  s.queue[0].head.line != s.queue[1].head.line &
+  s.credit[0] > 0 & s.credit[1] > 0 &
+  waiting(s.queue[0]) = waiting(s.queue[1]);
+
+cover "two heads of one bank ordered one cycle behind the counts"
+  s.queue[0].head.valid & s.queue[1].head.valid &
+  s.queue[0].head.beat = s.queue[1].head.beat &
+  s.queue[0].head.line != s.queue[1].head.line &
+  s.credit[0] > 0 & s.credit[1] > 0 &
+  s.ahead[0][1] != (waiting(s.queue[0]) >= waiting(s.queue[1]));
 
 cover "both banks read at one edge"
   s.grant[0].valid & s.grant[1].valid;
