@@ -107,7 +107,9 @@ Project checks
    * - ``make check-floorplan``, ``check-floorplan-final``
      - utilization, aspect, keep-outs, pin sides and layers, macro
        orientation, chains, routing layers
-     - a bank turned to R90 (``tests/cases/rotate_macro.tcl``)
+     - a bank turned to R90 (``tests/cases/rotate_macro.tcl``), and on
+       the routed layout every M8 strap removed
+       (``tests/cases/remove_m8_straps.tcl``, ``make check-floorplan-bad-grid``)
    * - ``make check-size``
      - placed standard cells within 10% of 48,000
      - the unplaced floorplan database
@@ -119,7 +121,7 @@ Project checks
      - ``eg_valid`` forced unknown in a copy of the RTL
    * - ``make model``
      - the Murphi models find nothing
-     - ``make model-bad`` plants eleven bugs
+     - ``make model-bad`` plants twelve bugs
 
 The scan shift simulation passed on the placed and on the routed netlist. The
 size check fails on the routed layout (54,199 cells, see

@@ -31,6 +31,23 @@ xcheck-bad:
 	 else grep '^XCHECK' $(XCHECK_BAD_DIR)/run.log | tail -n 3; \
 	   echo "xcheck-bad: the unknown eg_valid failed, as it must"; fi
 
-own-checks: check-size check-size-bad xcheck xcheck-bad
+# Floorplan check on a copy of the routed database without its M8 straps,
+# which must fail on the supply strap line
+BAD_GRID_DB = $(FLOW_BUILD)/no_m8_straps.odb
 
-.PHONY: check-size check-size-bad xcheck-bad own-checks
+check-floorplan-bad-grid:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "check-floorplan: $(CHECK_FINAL_DB) without its M8 straps must fail"
+	IN_DB=$(CHECK_FINAL_DB) OUT_DB=$(BAD_GRID_DB) $(OPENROAD) tests/cases/remove_m8_straps.tcl > $(FLOW_BUILD)/logs/remove_m8_straps.log 2>&1
+	@grep 'remove_m8_straps: removed' $(FLOW_BUILD)/logs/remove_m8_straps.log
+	@if CHECK_DB=$(BAD_GRID_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_bad_grid.log 2>&1; then \
+	   echo "check-floorplan: FAIL, the database without M8 straps passed"; exit 1; fi
+	@grep 'check_floorplan: FAIL' $(FLOW_BUILD)/logs/check_bad_grid.log
+	@grep -q 'FAIL  supply straps on M8 and M9' $(FLOW_BUILD)/logs/check_bad_grid.log || \
+	 { echo "check-floorplan: FAIL, the database without M8 straps failed for another reason"; exit 1; }
+	@rm -f $(BAD_GRID_DB)
+	@echo "check-floorplan: the database without M8 straps failed, as it must"
+
+own-checks: check-size check-size-bad xcheck xcheck-bad check-floorplan-bad-grid
+
+.PHONY: check-size check-size-bad xcheck-bad check-floorplan-bad-grid own-checks
