@@ -106,9 +106,10 @@ Project checks
      - ``tests/cases/banned_cell.v``
    * - ``make check-floorplan``, ``check-floorplan-final``
      - utilization, aspect, keep-outs, pin sides and layers, macro
-       orientation, chains, routing layers
+       orientation, chains, routing layers, and on the routed layout the
+       pitch of each rail's M8 and M9 straps
      - a bank turned to R90 (``tests/cases/rotate_macro.tcl``), and on
-       the routed layout every M8 strap removed
+       the routed layout the middle M8 strap of VDD removed
        (``tests/cases/remove_m8_straps.tcl``, ``make check-floorplan-bad-grid``)
    * - ``make check-size``
      - placed standard cells within 10% of 48,000

@@ -37,16 +37,16 @@ BAD_GRID_DB = $(FLOW_BUILD)/no_m8_straps.odb
 
 check-floorplan-bad-grid:
 	@mkdir -p $(FLOW_BUILD)/logs
-	@echo "check-floorplan: $(CHECK_FINAL_DB) without its M8 straps must fail"
+	@echo "check-floorplan: $(CHECK_FINAL_DB) without one M8 strap must fail"
 	IN_DB=$(CHECK_FINAL_DB) OUT_DB=$(BAD_GRID_DB) $(OPENROAD) tests/cases/remove_m8_straps.tcl > $(FLOW_BUILD)/logs/remove_m8_straps.log 2>&1
 	@grep 'remove_m8_straps: removed' $(FLOW_BUILD)/logs/remove_m8_straps.log
 	@if CHECK_DB=$(BAD_GRID_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_bad_grid.log 2>&1; then \
-	   echo "check-floorplan: FAIL, the database without M8 straps passed"; exit 1; fi
+	   echo "check-floorplan: FAIL, the database without an M8 strap passed"; exit 1; fi
 	@grep 'check_floorplan: FAIL' $(FLOW_BUILD)/logs/check_bad_grid.log
-	@grep -q 'FAIL  supply straps on M8 and M9' $(FLOW_BUILD)/logs/check_bad_grid.log || \
-	 { echo "check-floorplan: FAIL, the database without M8 straps failed for another reason"; exit 1; }
+	@grep -q 'FAIL  VDD straps on M8' $(FLOW_BUILD)/logs/check_bad_grid.log || \
+	 { echo "check-floorplan: FAIL, the database without an M8 strap failed for another reason"; exit 1; }
 	@rm -f $(BAD_GRID_DB)
-	@echo "check-floorplan: the database without M8 straps failed, as it must"
+	@echo "check-floorplan: the database without an M8 strap failed, as it must"
 
 own-checks: check-size check-size-bad xcheck xcheck-bad check-floorplan-bad-grid
 

@@ -229,6 +229,40 @@ foreach net [$block getNets] {
 check {$upper_signal == 0} "$upper_signal signal wire shapes on M8 or M9"
 check {[dict exists $supply_layers M8] && [dict exists $supply_layers M9]} "supply straps on M8 and M9 ([lsort [dict keys $supply_layers]])"
 
+# Check the pitch of each rail's straps on M8 and M9
+# The flow puts a 2 um M8 strap of each rail every 10 um, and three M9
+# straps of each rail 6 um apart every 40 um, so a rail's widest gap is
+# 10 um on M8 and 28 um on M9. A missing strap doubles a gap.
+foreach {layer widest} {M8 10.0 M9 28.0} {
+  foreach name {VDD VSS} {
+    set horizontal [expr {$layer eq "M8"}]
+    set centres {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        if {[um [expr {min([$box getDX], [$box getDY])}]] < 1.9} {
+          continue
+        }
+        set centre [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        lappend centres [format %.2f [um $centre]]
+      }
+    }
+    set centres [lsort -real -unique $centres]
+    set low [um [expr {$horizontal ? [$core yMin] : [$core xMin]}]]
+    set high [um [expr {$horizontal ? [$core yMax] : [$core xMax]}]]
+    set gap 0.0
+    set previous $low
+    foreach centre [concat $centres $high] {
+      set gap [expr {max($gap, $centre - $previous)}]
+      set previous $centre
+    }
+    check {[llength $centres] > 0 && $gap <= $widest + 0.01} \
+      [format "%s straps on %s: %d, widest gap %.2f um (at most %.1f)" $name $layer [llength $centres] $gap $widest]
+  }
+}
+
 # Trace the scan chains
 # A chain runs from scan_in through each flop's SI to its QN, and through
 # any buffer or inverter that repair has put on the way, to scan_out.
