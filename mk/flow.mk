@@ -185,25 +185,6 @@ picture: $(FLOW_BUILD)/final.gds
 	klayout -zz -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd out=runs/mfe_routed.png -r flow/picture.py
 
-# Views for integration, one session a corner
-VIEWS := build/views
-VIEW_INPUTS := flow/views.tcl $(FLOW_BUILD)/final.odb constraints/mfe_func.sdc
-
-$(VIEWS)/views.hash: $(FLOW_BUILD)/final.gds FORCE
-	$(call input_hash,$(VIEW_INPUTS) $(FLOW_BUILD)/final.gds flow/load.tcl,)
-
-$(VIEWS)/mfe.lef: $(VIEWS)/views.hash
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/mfe_func.sdc > $(VIEWS)/mfe_views.sdc
-	$(call run_stage,views_slow,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call run_stage,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
-	cp $(FLOW_BUILD)/final.gds $(VIEWS)/mfe.gds
-	cp $(FLOW_BUILD)/final.v $(VIEWS)/mfe.v
-	cp constraints/mfe_func.sdc constraints/mfe_shift.sdc $(VIEWS)/
-	@ls -l $(VIEWS)
-
-views: $(VIEWS)/mfe.lef
-
 # Cell list check, and its run on a netlist with a banned cell
 check-cells: $(FLOW_CELLS)/approved.txt $(FLOW_BUILD)/1_synth.v
 	@mkdir -p $(FLOW_BUILD)/logs

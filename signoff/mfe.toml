@@ -205,3 +205,20 @@ reason = "stable while the synchronized acknowledge enables the load of the cred
 scheme = "qualified"
 from = ["u_events.snapshot"]
 reason = "written once per request and stable while the ring reads it after the synchronized acknowledge"
+
+# abstract handed to slice integration, copied from build/views by make views-commit
+[[rebuilt]]
+committed = "views/mfe.lef"
+built = "build/views/mfe.lef"
+
+[[rebuilt]]
+committed = "views/mfe_SS.lib"
+built = "build/views/mfe_SS.lib"
+
+[[rebuilt]]
+committed = "views/mfe_TT.lib"
+built = "build/views/mfe_TT.lib"
+
+[[rebuilt]]
+committed = "views/mfe_FF.lib"
+built = "build/views/mfe_FF.lib"
