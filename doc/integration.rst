@@ -1,0 +1,648 @@
+Kabale-MFE integration notes
+============================
+
+The multicast reply fan-out engine (``mfe``) takes two-beat replies from the
+L2 slice on one valid/ready port, writes each reply once into four 64x256 SRAM
+banks, and sends a copy to every graphics processing cluster named in the
+reply's 8-bit mask over eight credit-based egress links. A register ring on
+its own 200 MHz clock sets the credit limits and reads the event counters.
+The slice takes ``mfe`` as one flat hardened block of 214.272 by 135.54 um on
+ASAP7, with about 50,600 standard cells and 12 SRAM macros, clocked at
+1.067 GHz. Its behaviour at the ports is specified in *Kabale-MFE interface*.
+This page tells you how to place, connect, time and power it in the slice.
+
+The measured figures on this page are those of the clean-checkout
+``make signoff`` run of commit bafa205, after its ECO round, which the run
+record *Sign-off of the fenced layout* describes. Pins were read from that
+run's final database (``build/flow/final.odb``) and clock arrivals were timed
+on it with its sign-off parasitics (``build/signoff/mfe/parasitics``). That
+layout is not signed off. It misses setup inside the block by 45.5 ps and
+the slew limit on 1,010 pins, and has one short to VDD. Its figures are to be replaced by those of the release
+layout, and the list at the end of this page says how each one is measured.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database into
+``build/views``. The LEF and the three Liberty files are also committed under
+``views/`` at the root of the repository as the hand-off abstract, and the
+sign-off run proves them equal to the views of the signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mfe.gds``
+     - final layout, with fill, decap and tap cells
+   * - ``mfe.v``
+     - final netlist
+   * - ``mfe_SS.spef``, ``mfe_TT.spef``, ``mfe_FF.spef``
+     - parasitics of the routed wires, the same in all three files because
+       the kit has one set of extraction rules
+   * - ``mfe.lef``
+     - abstract: the outline, the signal pins, obstructions over the whole
+       outline on M1 to M8, and the VDD and VSS pins on M9
+   * - ``mfe_SS.lib``, ``mfe_TT.lib``, ``mfe_FF.lib``
+     - timing abstract of each corner (SS 0.63 V 100 C, TT 0.7 V 25 C,
+       FF 0.77 V 0 C)
+   * - ``mfe_func_integration.sdc``, ``mfe_shift_integration.sdc``
+     - stand-alone constraints of the functional and the scan shift mode
+
+Each Liberty file is written by a separate OpenROAD run, with only that
+corner's cells loaded, from a copy of the functional constraints without
+``set_driving_cell``. With several corners loaded each view would get the
+slow clock-to-output, and the timing model would count the clock port's
+driving cell (about 25 ps on ASAP7) into each arc. Your slice timing
+therefore supplies the real drivers of the block's inputs.
+
+The block's constraints count each port budget from the mean clock
+arrival at its registers, which the sign-off procedure ``at_mean_arrival``
+finds on the built tree. The two integration SDC files give the built tree's
+mean arrival as a number in its place, so that they read without the
+sign-off command.
+
+``make check-abstract`` times the port paths once through the Liberty
+abstract and once flat on the netlist and parasitics, and fails where the
+two differ by more than 1% or 2 ps.
+
+Approved cells
+--------------
+
+The block holds no standard cell outside the approved list except filler,
+decap and tap cells (``check-cells`` passed on the final netlist of the
+bafa205 run). The list is built by ``scripts/approved_cells.py``, which you
+can run alone against the installed Liberty files::
+
+    python3 scripts/approved_cells.py --macro fakeram7_64x256 --macro fakeram7_64x21 --out build/cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Default
+     - Meaning
+   * - ``--lib-dir DIR``
+     - ``$FLOW_HOME/platforms/asap7/lib/NLDM``
+     - folder of the Liberty files
+   * - ``--lef-dir DIR``
+     - ``$FLOW_HOME/platforms/asap7/lef``
+     - folder of the cell LEFs, read for the filler, decap and tap masters
+   * - ``--macro NAME``
+     - none
+     - a macro master to approve, repeated for each macro
+   * - ``--out DIR``
+     - ``build/cells``
+     - folder for the lists
+
+``FLOW_HOME`` defaults to ``/opt/orfs/flow``. The script reads the typical
+file of each cell family and flavour, and stops with an error if a file of
+another corner holds a cell that has no typical view. It bans fractional
+drives, AND-OR and OR-AND compound gates with more than six inputs, and SLVT
+flops, latches and clock gates. It also leaves out the SRAM flavour, which
+the block does not use, and the kit's multi-bit flops, which have placeholder
+views and no layout. It writes four files into the output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``approved.txt``
+     - approved cells and the named macros
+   * - ``dont_use.txt``
+     - banned cells, for ``set_dont_use`` and synthesis
+   * - ``physical.txt``
+     - filler, decap and tap masters of the used flavours
+   * - ``cells.tsv``
+     - every cell with its flavour, kind, input count, verdict and reason
+
+On the installed kit it approves 332 cells (the two macros counted), bans
+505 and lists 30 physical cells, in the bafa205 run and in a run of the same
+script alone. The bans are 207 fractional drives, 39 compound gates, 17
+SLVT flops, 6 SLVT latches, 7 SLVT clock gates, 202 SRAM-flavour cells and
+27 multi-bit flops.
+
+Outline and pins
+----------------
+
+Place the block in R0. The pins are on the north, south and west edges and
+none is on the east edge. Horizontal pins are on M4 and vertical pins on M5
+and M7, so a rotation by 90 degrees puts each pin on a layer of the wrong
+direction, and a mirror reverses either the link order or the edges. Every
+pin sits on the die edge, at least two tracks from its neighbour, and no pin
+lies within 4.32 um of a corner. A pin shape is 0.024 um wide and 0.084 um
+deep on M4 and M5, and 0.032 um by 0.069 um on M7.
+
+.. list-table:: Pins of the bafa205 run, by group
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Pins by layer
+     - Span along the edge (um)
+   * - ``eg_*`` of link ``d``
+     - north
+     - 271 a link on M5 and M7 (see below)
+     - inside the ``d``-th eighth from the west
+   * - ``in_data``, ``in_mask``, ``in_tag``, ``in_valid``, ``in_last``,
+       ``in_ready``
+     - south
+     - 200 on M5, 79 on M7
+     - x = 100.320 to 119.448
+   * - ``ring_in_*``, ``ring_out_*``
+     - west
+     - 98 on M4
+     - y = 62.112 to 72.888
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``,
+       ``test_mode``
+     - west
+     - 6 on M4
+     - y = 63.360 to 73.560
+   * - ``scan_out[15:0]``
+     - west
+     - 16 on M4
+     - y = 62.688 to 73.368
+   * - ``scan_in[15:0]``
+     - west
+     - 16 on M4
+     - y = 129.696 to 131.160
+
+Note that the ingress pins do not spread along the south edge. They are
+packed into 19.1 um near its middle, in front of the capture flops, so your
+channel south of the block must bring 279 wires to that span.
+
+Egress link ``d`` takes the ``d``-th eighth of the north edge, counted from
+the west end, so link 0 is at the west end and link 7 at the east end. An
+eighth is 26.784 um wide. The pins of links 0 to 3 stand at the east end of
+their eighth and those of links 4 to 7 at its west end.
+
+.. list-table:: North edge of the bafa205 run
+   :header-rows: 1
+
+   * - Link
+     - Eighth (um)
+     - Pins (um)
+     - M5
+     - M7
+   * - 0
+     - 0 to 26.784
+     - 7.584 to 26.784
+     - 200
+     - 71
+   * - 1
+     - 26.784 to 53.568
+     - 34.368 to 53.536
+     - 200
+     - 71
+   * - 2
+     - 53.568 to 80.352
+     - 61.152 to 80.288
+     - 200
+     - 71
+   * - 3
+     - 80.352 to 107.136
+     - 87.936 to 107.064
+     - 200
+     - 71
+   * - 4
+     - 107.136 to 133.920
+     - 107.136 to 131.616
+     - 79
+     - 192
+   * - 5
+     - 133.920 to 160.704
+     - 133.920 to 158.496
+     - 79
+     - 192
+   * - 6
+     - 160.704 to 187.488
+     - 160.704 to 185.248
+     - 79
+     - 192
+   * - 7
+     - 187.488 to 214.272
+     - 187.488 to 209.824
+     - 96
+     - 175
+
+The single pins of the west edge stand at these heights (centre of the pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - y (um)
+   * - ``clk``
+     - 73.548
+   * - ``ring_clk``
+     - 73.452
+   * - ``scan_en``
+     - 72.972
+   * - ``rst_n``
+     - 70.284
+   * - ``ring_rst_n``
+     - 65.388
+   * - ``test_mode``
+     - 63.372
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+   * - ``clk``
+     - 937 ps (1.067 GHz)
+     - 10 ns
+   * - ``ring_clk``
+     - 5 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns
+
+The clock trees start at the ``clk`` and ``ring_clk`` pins. The table gives
+the arrival at the port registers, that is, the registers that the ports
+reach without another register between. Each arrival is counted from the
+clock pin, with 5% OCV, midway between the early and the late arrival, as
+``at_mean_arrival`` counts it. The mean is taken over all registers of the
+clock, the macros and clock gates left out.
+
+.. list-table:: Clock arrival in ps, bafa205 run, functional mode
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean of all registers
+     - 348.2
+     - 260.4
+     - 211.4
+   * - ingress capture flops (278)
+     - 345.8 to 372.7
+     - 259.5 to 284.2
+     - 211.1 to 235.0
+   * - ``in_ready`` flop
+     - 348.6
+     - 261.7
+     - 213.2
+   * - credit counters and flags (88)
+     - 345.7 to 359.9
+     - 258.2 to 268.4
+     - 209.2 to 217.6
+   * - egress flops, all links (2,160)
+     - 330.0 to 364.4
+     - 244.1 to 272.1
+     - 196.6 to 220.5
+   * - largest offset of a ``clk`` port register from the mean
+     - 24.5
+     - 23.8
+     - 23.7
+   * - ``ring_clk``, mean of all registers
+     - 220.4
+     - 167.6
+     - 138.0
+   * - ring port flops (98)
+     - 215.3 to 220.8
+     - 163.5 to 168.2
+     - 134.6 to 138.9
+   * - largest offset of a ``ring_clk`` port register from the mean
+     - 9.0
+     - 6.6
+     - 5.2
+
+The largest offsets are the sign-off figures, which count the scan chain
+ends too. Their limits are 5% of the period, 46.85 ps on ``clk`` and 250 ps
+on ``ring_clk``. Each link's data and tag flops sit behind the link's clock
+gate, so at SS they see ``clk`` at 330.0 to 345.1 ps, earlier than its valid
+and last flops at 351.7 to 364.4 ps.
+
+The port budgets below count from the clock edge as it arrives at the
+block's mean. For the budgets to hold as given, build the slice tree so that
+the slice registers on these interfaces see the clock at that mean, for
+example by giving the block's ``clk`` pin a sink insertion delay of 348.2 ps
+at SS (260.4 ps at TT, 211.4 ps at FF), and likewise ``ring_clk``. Any offset
+between a slice register and the mean moves that interface's budget by the
+same amount. The Liberty arcs already include the block's tree, so slice
+timing through the abstract sees this without further constraints.
+
+Port budgets
+------------
+
+Each input delay is the part of the period spent outside the block, from
+the edge at the mean arrival to the pin, and each output delay the part
+spent from the pin to the slice register. The block keeps the rest, less the
+28 ps setup uncertainty. All ``-min`` delays are 0, so the slice must hold an
+input until the edge at the block's mean arrival.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Inside the block at SS
+   * - ``in_valid``, ``in_data``, ``in_mask``, ``in_tag``, ``in_last``
+     - ``clk``
+     - input 610 ps
+     - 299 ps, straight into the capture flops
+   * - ``in_ready``
+     - ``clk``
+     - output 610 ps
+     - 299 ps, from a flop through one gate
+   * - ``eg_valid``, ``eg_data``, ``eg_tag``, ``eg_last``
+     - ``clk``
+     - output 420 ps
+     - 489 ps, straight from the egress flops
+   * - ``eg_credit``
+     - ``clk``
+     - input 375 ps
+     - 534 ps, into the credit counters
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - input 2,500 ps
+     - 2,472 ps
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - output 2,500 ps
+     - 2,472 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 468 ps each way
+     - 441 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 2,500 ps each way
+     - 2,472 ps
+
+The ingress budget is the slice's, because the slice drives the beat
+straight from its ECC correction and feeds ``in_ready`` into its read-pipe
+stall without a register.
+
+``in_ready`` and ``eg_valid`` are also gated by the synchronized core reset,
+which falls at once with ``rst_n``. That asynchronous path to each pin is
+bounded to 909 ps (one period less the setup uncertainty) with the output
+delay inside it, so it also leaves 299 ps to ``in_ready`` and 489 ps to
+``eg_valid``. ``rst_n`` is bounded to 937 ps and ``ring_rst_n`` to 5,000 ps
+from the pin to the reset synchronizers, without a hold check.
+
+Each input, the clocks included, is timed as driven by a
+``BUFx4_ASAP7_75t_L``, and each output is loaded with 4 fF, which is one
+slice repeater's input (0.5 fF) and about 20 um of M4 or M5 wire. Drive each
+input with a BUFx4 or stronger close to the pin, and place a repeater within
+about 20 um of each output pin.
+
+In the bafa205 run the outputs met their budgets at SS (worst +7.4 ps at
+``eg_valid[1]``), and one input missed hold at SS by 0.37 ps (``in_valid``
+into its capture flop). TT and FF met hold.
+
+In scan shift both clocks run at 10 ns, and ``scan_en`` and ``test_mode``
+are held at 1. The tester drives and samples the ports a quarter period
+from the edge, so each port, ``rst_n`` and ``ring_rst_n`` included, has an
+input or output delay of 2.5 ns, and a path from an input straight to an
+output (a reset through the test-mode bypass to ``in_ready`` or
+``eg_valid``) gets half the period.
+
+Resets
+------
+
+Each domain has its own active-low reset. Both are asserted asynchronously
+and released through a two-stage synchronizer on the domain's clock, so the
+logic leaves reset at the second rising edge after the pin rises. The other
+registers with a reset take it synchronously, and data registers have none.
+The clock must therefore run while the reset is low, for at least one rising
+edge. The testbench holds ``rst_n`` low for 2 to 100 ``clk`` edges and
+``ring_rst_n`` for 2 to 4 ``ring_clk`` edges. The ports behave as follows.
+
+.. list-table:: Core reset, ``rst_n`` on ``clk``
+   :header-rows: 1
+
+   * - Port
+     - While ``rst_n`` is low
+     - After release
+   * - ``in_ready``
+     - 0, falling with ``rst_n`` before the next edge
+     - 0 until the credit limits are loaded from the ring, about 40 ns
+       (eight ``ring_clk`` cycles) after ``rst_n`` rises. A beat offered at
+       the first edge with ``in_ready`` at 1 is accepted.
+   * - ``in_*`` inputs
+     - not taken
+     - the next beat taken is a first beat
+   * - ``eg_valid``
+     - 0, falling with ``rst_n``
+     - 0 until a reply is sent
+   * - ``eg_credit``
+     - ignored
+     - ignored until the limit load ends, then counted from the loaded limit
+   * - ring ports
+     - not disturbed
+     - not disturbed
+
+A core reset loses all replies in the engine and clears the event counters.
+The egress receivers must be reset with ``rst_n`` and flush their buffers,
+because the credit counters restart from the limits. A credit that a
+receiver returns before ``rst_n`` falls must reach the block before the
+limit load ends, because a return after it is counted and would let the link
+overrun its receiver. A source that presents the second beat of a reply
+after the reset sees it taken as a first beat with ``in_last`` at 1, dropped
+and counted.
+
+.. list-table:: Ring reset, ``ring_rst_n`` on ``ring_clk``
+   :header-rows: 1
+
+   * - Port
+     - While ``ring_rst_n`` is low
+     - After release
+   * - ``ring_out_valid``
+     - 0
+     - frames again from the third ``ring_clk`` rising edge after
+       ``ring_rst_n`` rises
+   * - ``ring_in_*``
+     - frames dropped
+     - the frame sampled at that third edge is acted on
+   * - core ports
+     - not disturbed
+     - not disturbed
+
+A ring reset returns the ring registers to their reset values (each credit
+limit to 16) and abandons a pending snapshot. The core keeps the limits it
+has loaded. At power-up assert both resets, because only ``ring_rst_n`` sets
+the credit limits. The order of release is free, because a limit load that
+meets a ring reset is repeated, and ``in_ready`` rises only after one
+complete load. The event counters read as undefined until the first
+snapshot after power-up.
+
+With ``test_mode`` at 1 both synchronizers are bypassed, so ``rst_n`` and
+``ring_rst_n`` drive the registers' resets straight from the pins, and
+``in_ready`` and ``eg_valid`` follow ``rst_n`` without a register. The tester
+holds both resets at 1 through each shift. In functional mode ``scan_en``
+and ``test_mode`` must be tied to 0.
+
+Register ring and scan
+----------------------
+
+The engines of all 80 slices sit on one daisy-chained ring. Connect
+``ring_out_*`` of each engine to ``ring_in_*`` of the next, on ``ring_clk``.
+Each node registers the incoming frame and presents it one ``ring_clk`` edge
+later. The frame format, the opcodes and the registers are in
+*Kabale-MFE interface*, section *Register ring*.
+
+The block has full scan with 16 chains. Chain ``c`` runs from ``scan_in[c]``
+to ``scan_out[c]``. The chains and their order are those of the bafa205 run
+(``build/flow/scan_chains.txt``, one line a chain with its clock, length and
+flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Seen at ``scan_out`` after a whole chain
+   * - 0
+     - ``clk``
+     - 539
+     - inverted
+   * - 1 to 14
+     - ``clk``
+     - 538
+     - true
+   * - 15
+     - ``ring_clk``
+     - 230
+     - true
+
+The chains hold 8,301 flops. The synchronizer stages are kept out of them.
+The scan flops (8,300 SDFHx1 and one SDFHx2) have only an inverted output,
+and no inverter lies between the flops, so every stage inverts. A bit
+shifted in reaches flop ``p`` (counted from 1 at ``scan_in``) inverted
+``p - 1`` times, and the value held in flop ``p`` of a chain of ``L`` flops
+leaves at ``scan_out`` inverted ``L - p + 1`` times. Your pattern generator
+must apply that parity to each flop. No chain crosses between the two
+clocks. In shift ``scan_en`` also opens the clock gates through their test
+enables.
+
+Power
+-----
+
+The block's supply pins are its M9 straps. Each is 2 um wide and runs
+vertically from y = 2.151 to 133.389 um, with three straps of a rail under
+each bump column, 6 um apart.
+
+.. list-table:: Supply pins of the bafa205 run
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Strap centres, x (um)
+   * - VSS
+     - 16
+     - 6.16, 12.16, 18.16 plus 40 k for k = 0 to 4, and 206.16
+   * - VDD
+     - 15
+     - 26.16, 32.16, 38.16 plus 40 k for k = 0 to 4
+
+The drop figure assumes bumps on a 40 um grid for each rail, five columns
+and three rows of each: VSS bumps at x = 12.16 + 40 k and VDD bumps at
+x = 32.16 + 40 k, both at y = 22.16 + 40 j (j = 0 to 2). A bump lands on a
+pad about 16 um wide that covers the three straps of its column. The drop
+analysis feeds each bump at nine points, three on each of those straps, at
+the bump's height and 6 um above and below it, 135 points a rail, with ideal
+supplies there. The VSS strap at x = 206.16 um has no bump in that grid. The
+block's drop holds only with a feed as wide as that pad. With one feed point
+a bump, the same grid dropped 4.59% on VDD in the analysis recorded in
+*Static IR drop on the bump grid* (run on the first routed layout, commit
+aa07f83).
+
+The static drop limit is 3% of the 0.7 V supply on each rail, for the whole
+path from the supply to the cells. The block's drop and the slice grid's drop
+add, so the slice keeps only what the block leaves:
+
+.. list-table:: Static drop, bafa205 run
+   :header-rows: 1
+
+   * - Rail
+     - Block, from the feed points
+     - Left to the slice grid
+   * - VDD
+     - 1.890% (13.2 mV, at the queue macro of link 2)
+     - 1.110% (7.8 mV)
+   * - VSS
+     - 1.469% (10.3 mV, at a macro clock buffer)
+     - 1.531% (10.7 mV)
+
+The workload run (``test=workload``, one beat per cycle with credits flowing)
+draws 84.67 mW at TT, about 121 mA on each rail. Of that, 55.04 mW is the
+macros' (18.8 mW of it the stated power added to their Liberty power),
+13.04 mW combinational logic, 9.41 mW flops and 7.18 mW the clock tree.
+Leakage is 1.62 mW of the total. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+Routing over the block
+----------------------
+
+Inside the block, signals are routed on M2 to M7 and clock nets on M4 to M7.
+The supply grid uses M1 and M2 followpins, M5 and M6 straps, sparse M7
+straps with two M7 pairs over each queue macro, 2 um horizontal M8 straps of
+each rail every 10 um, and the 2 um vertical M9 straps that are the supply
+pins. The flow's settings are in *Floorplan and clocking*, sections *Power
+grid* and *Routing and the final database*.
+
+The LEF obstructs M1 to M8 over the whole outline. Route no slice signal
+over the block on those layers. On M9, connect only the slice supply to the
+block's straps of the same net, and keep other M9 wires off the outline.
+Reach each signal pin from outside the outline on the pin's layer. A
+margin of 2.16 um between the die edge and the core holds only the pins,
+since the block's straps end at the core.
+
+Estimates
+---------
+
+The SRAM macros have typical-only Liberty views, and their power counts the
+specification's stated figure (3.5 mW for each 64x256 and 0.6 mW for each
+64x21 macro) on top of their Liberty power. These figures rest on them and
+are estimates:
+
+- the workload power of 84.67 mW, and the macros' 55.04 mW in it
+- the static drop of both rails, and with it the share left to the slice
+  grid
+- the block's internal timing through the macros (read data and the
+  macros' 50 ps hold), timed from the typical view derated by 10% at SS
+  and FF
+
+No port path passes through a macro, so the Liberty abstract's port arcs do
+not rest on the SRAM views.
+
+Figures to refresh
+------------------
+
+These figures come from the bafa205 run and are to be measured again on the
+release layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - How it is measured
+   * - pin edges, layers and spans, supply straps
+     - the block's BTerms and the boxes of their BPins in ``final.odb``,
+       grouped by port
+   * - clock arrival at the port registers, and the means
+     - one OpenROAD run a corner, with that corner's libraries as sign-off
+       loads them, ``final.odb``, the corner's sign-off SPEF and the
+       functional constraints read with ``::clock_tree_built`` set. It
+       takes the registers reached from each port group, the early and late
+       arrival at their clock pins, and ``mean_clock_arrival``.
+   * - largest offset from the mean
+     - sign-off check ``clocks``, items ``port_skew/func``
+   * - output slack and input hold at the ports
+     - sign-off check ``slack``, setup and hold reports at SS, TT and FF
+   * - static drop per rail
+     - sign-off check ``ir``
+   * - workload power and its parts
+     - sign-off check ``power``, run ``test=workload`` at TT
+   * - scan chains, lengths and inversions
+     - ``build/flow/scan_chains.txt`` and the scan shift simulation
+       (``make scan-sim``) on the final netlist
