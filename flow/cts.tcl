@@ -85,13 +85,9 @@ proc driver_arrival {macro} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Hang each macro on the register tree, 60 ps ahead of its drivers
-# The early clock gives the macro inputs their 50 ps of hold, and the read
-# data gains the same time. Each macro gets a buffer of its own beside its
-# clock pin, fed from the tree net whose arrival is nearest the target.
-# Only nets within 60 um are taken, so that the branch to the buffer stays
-# short. The buffer's delay is guessed first and then measured, and a second
-# pass picks the net again with the measured delay.
+# Collect the tree nets above the clock gates with their arrival
+# They are the sources that the port registers, the clock gates and the
+# macros below are hung from.
 set candidates {}
 foreach net [tree_nets clk] {
   set driver [$net getFirstOutput]
@@ -108,7 +104,10 @@ foreach net [tree_nets clk] {
 puts "cts: [llength $candidates] tree nets above the clock gates"
 
 # Return the tree net nearest a target arrival around a point
-proc nearest_source {candidates target pin_x pin_y} {
+# An arrival later than the target costs late_weight times as much as an
+# earlier one, because the tree's levels lie 30 to 60 ps apart and a late
+# clock here costs hold buffers on every input of the sinks.
+proc nearest_source {candidates target pin_x pin_y {late_weight 3.0}} {
   set best ""
   set best_cost 1e9
   foreach candidate $candidates {
@@ -117,7 +116,8 @@ proc nearest_source {candidates target pin_x pin_y} {
     if {$distance > 60.0} {
       continue
     }
-    set cost [expr {abs($arrival - $target) + 0.05 * $distance}]
+    set miss [expr {$arrival - $target}]
+    set cost [expr {($miss > 0 ? $late_weight * $miss : -$miss) + 0.05 * $distance}]
     if {$cost < $best_cost} {
       set best $candidate
       set best_cost $cost
@@ -126,7 +126,231 @@ proc nearest_source {candidates target pin_x pin_y} {
   return $best
 }
 
-set lead 60.0
+# Clock the late ingress port registers earlier
+# The ingress inputs' budgets count from the mean clock arrival, with a
+# minimum input delay of 0. The tree builder left some of these registers on
+# leaf buffers at the end of long branch wires: on the placed layout of
+# 02fbe46 four in_mask registers were clocked 30 ps after the mean at SS
+# (mid of early and late), and their input hold paths needed 67 ps of added
+# delay with the OCV derates. Each leaf group of these registers that is
+# clocked after the mean gets a clock buffer of its own near them, fed from
+# the tree net whose arrival gives the registers the mean less 25 ps. The
+# buffer is kept only where it clocks the group at least 5 ps earlier and
+# no more than 38 ps ahead of the mean, inside the port registers' 46.85 ps
+# window; otherwise the group goes back to its leaf. The input side has
+# over 140 ps of setup slack to give.
+set port_lead 25.0
+set latencies [dict get [::clock_arrival::latencies] clk]
+set total 0.0
+dict for {pin corners} $latencies {
+  set total [expr {$total + [dict get $corners slow] * 1e12}]
+}
+set mean_arrival [expr {$total / [dict size $latencies]}]
+set port_target [expr {$mean_arrival - $port_lead}]
+set ingress_ports [get_ports {in_valid in_data[*] in_mask[*] in_tag[*] in_last}]
+set port_groups {}
+foreach cell [get_fanout -from $ingress_ports -endpoints_only -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![string match *DF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  dict lappend port_groups [[$clock_pin getNet] getName] $inst
+}
+puts [format "cts: mean arrival %.1f ps, ingress port registers on %d leaf nets, target %.1f ps" \
+  $mean_arrival [dict size $port_groups] $port_target]
+
+# Return the mean slow arrival at the clock pins of some instances
+proc mean_pin_arrival {insts} {
+  set arrivals [lmap inst $insts {clock_arrival [get_pins [$inst getName]/CLK]}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set port_buffers {}
+set index 0
+dict for {leaf insts} $port_groups {
+  set before [mean_pin_arrival $insts]
+  if {$before <= $mean_arrival} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x / [llength $insts]}]
+    set y [expr {$y + $inst_y / [llength $insts]}]
+  }
+  set master [[ord::get_db] findMaster [expr {[llength $insts] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]]
+  set buffer [odb::dbInst_create $block $master port_clock_buffer_$index]
+  set branch [odb::dbNet_create $block port_clock_$index]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  foreach inst $insts {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $branch
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set source [nearest_source $candidates [expr {$port_target - 45.0}] $x $y]
+  [$buffer findITerm A] connect [lindex $source 0]
+  lappend port_buffers [list $buffer $branch $insts $source $x $y $before $leaf]
+  incr index
+}
+estimate_parasitics -placement
+set picked {}
+foreach entry $port_buffers {
+  lassign $entry buffer branch insts source x y before leaf
+  set delay [expr {[mean_pin_arrival $insts] - [lindex $source 1]}]
+  set better [nearest_source $candidates [expr {$port_target - $delay}] $x $y]
+  if {[lindex $better 0] ne [lindex $source 0]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $better 0]
+    set source $better
+  }
+  lappend picked [list $buffer $branch $insts $source $before $leaf]
+}
+estimate_parasitics -placement
+
+# Keep a group's new buffer only where it clocks the group earlier and
+# inside the window, and hang the group back on its leaf otherwise
+set moved 0
+foreach entry $picked {
+  lassign $entry buffer branch insts source before leaf
+  set after [mean_pin_arrival $insts]
+  set kept [expr {$after <= $before - 5.0 && $after >= $mean_arrival - 38.0}]
+  puts [format "cts: %d ingress registers of %s at %.1f ps, from %s (%.1f ps) at %.1f ps, %s" \
+    [llength $insts] $leaf $before [[lindex $source 0] getName] [lindex $source 1] $after \
+    [expr {$kept ? "kept" : "hung back"}]]
+  if {$kept} {
+    incr moved [llength $insts]
+    continue
+  }
+  set original [$block findNet $leaf]
+  foreach inst $insts {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $original
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $branch
+}
+estimate_parasitics -placement
+puts "cts: $moved ingress registers clocked earlier"
+
+# Clock each gated branch no later than the registers that feed it
+# The tree builder balances a branch behind a clock gate against the free
+# branches only coarsely. On the placed layout of 02fbe46 the event
+# snapshot, which copies the counters on its own gated clock, was clocked
+# after the counters, and its 512 one-cell paths took about 500 hold
+# buffers. Each gate whose registers are clocked later than the registers
+# that feed them is moved to an earlier tree net, so that its registers
+# arrive 10 ps ahead of their drivers. A move is kept only where it makes
+# the branch earlier and leaves it within 40 ps of its drivers.
+proc gated_sinks {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set sinks {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+
+proc feeding_arrival {sinks} {
+  set arrivals {}
+  foreach inst [lrange $sinks 0 47] {
+    foreach start [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -only_cells] {
+      if {[sta::sta_to_db_inst $start] in $sinks} {
+        continue
+      }
+      foreach clock_pin [get_pins -quiet -of_objects $start -filter "lib_pin_name == CLK"] {
+        set arrival [clock_arrival $clock_pin]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set sinks [gated_sinks $gate]
+  if {![llength $sinks]} {
+    continue
+  }
+  set clock_pin [get_pins [$gate getName]/CLK]
+  set gate_arrival [clock_arrival $clock_pin]
+  if {$gate_arrival eq ""} {
+    continue
+  }
+  set before [mean_pin_arrival $sinks]
+  set feeding [feeding_arrival $sinks]
+  if {$feeding eq "" || $before <= $feeding} {
+    puts [format "cts: gate %s, %d registers at %.1f ps, fed from %s ps, left" \
+      [$gate getName] [llength $sinks] $before [expr {$feeding eq "" ? "no register" : [format %.1f $feeding]}]]
+    continue
+  }
+  set original [[$gate findITerm CLK] getNet]
+  set driver [$original getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set source_arrival [clock_arrival [get_pins [[$driver getInst] getName]/Y]]
+  set target [expr {$source_arrival - ($before - ($feeding - 10.0))}]
+  lassign [[$gate findITerm CLK] getAvgXY] -> x y
+  set source [nearest_source $candidates $target $x $y]
+  if {$source eq "" || [lindex $source 0] eq $original} {
+    continue
+  }
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [lindex $source 0]
+  estimate_parasitics -placement
+  set after [mean_pin_arrival $sinks]
+  set kept [expr {$after <= $before - 5.0 && $after >= $feeding - 40.0}]
+  puts [format "cts: gate %s, %d registers at %.1f ps, fed from %.1f ps, from %s (%.1f ps) at %.1f ps, %s" \
+    [$gate getName] [llength $sinks] $before $feeding [[lindex $source 0] getName] [lindex $source 1] $after \
+    [expr {$kept ? "kept" : "put back"}]]
+  if {!$kept} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $original
+    estimate_parasitics -placement
+  }
+}
+
+# Hang each macro on the register tree, 65 ps ahead of its drivers
+# The early clock gives the macro inputs their 50 ps of hold, and the read
+# data gains the same time. Each macro gets a buffer of its own beside its
+# clock pin, fed from the tree net whose arrival is nearest the target.
+# With the nearest net on either side, three of the four banks of 02fbe46
+# came out only 33 to 36 ps ahead, and their 1,024 write-data inputs took
+# most of the 1,659 hold buffers of the stage; a later arrival is therefore
+# weighed three times an earlier one.
+# Only nets within 60 um are taken, so that the branch to the buffer stays
+# short. The buffer's delay is guessed first and then measured, and a second
+# pass picks the net again with the measured delay.
+set lead 65.0
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 foreach macro $macros {
@@ -142,7 +366,7 @@ foreach macro $macros {
   $clock_pin connect $branch
   $buffer setLocation [expr {$pin_x + $side * 2000}] $pin_y
   $buffer setPlacementStatus PLACED
-  set source [nearest_source $candidates [expr {$drivers($macro) - $lead - 25.0}] $pin_x $pin_y]
+  set source [nearest_source $candidates [expr {$drivers($macro) - $lead - 70.0}] $pin_x $pin_y]
   [$buffer findITerm A] connect [lindex $source 0]
   set hooked($macro) [list $buffer $source $pin_x $pin_y]
   incr index
