@@ -217,6 +217,24 @@ means that the stage reached does not give the figure.
      - drc pass; 1 short in lvs and routing; 17,147 ECO router markers
      - -
      - 50,595
+   * - ``clock_tree_hold``, clean checkout of 02fbe46
+     - detailed route, round 3, stopped
+     - +6.4 (global route)
+     - 0
+     - -1.7 (FF, global route)
+     - 0
+     - 9,161 router violations after round 2
+     - 14,301
+     - 53,053 (over 52,800)
+   * - ``clock_tree_hold``, tree and global route stages of 9276b9f on the same placement
+     - global route
+     - +20.1
+     - 0
+     - -12.0 (FF, one shift path)
+     - 0
+     - -
+     - 14,124
+     - 50,561
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.
