@@ -235,6 +235,15 @@ means that the stage reached does not give the figure.
      - -
      - 14,124
      - 50,561
+   * - ``route_clock_tree``, clean checkout of 9276b9f
+     - detailed route, 40 rounds
+     - -7.5 (extracted by the ECO stage)
+     - -35.6
+     - -2.4 (FF, extracted)
+     - 0
+     - 1 router marker (M2 short between two signals)
+     - 14,124 (global route)
+     - 50,573
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

@@ -1,0 +1,121 @@
+Clean run of 9276b9f to its ECO round
+=====================================
+
+``make signoff`` of commit 9276b9f from a clean checkout, 8 threads, with
+the clock tree stage of ``runs/clock_tree_hold.rst``. This record covers
+the run up to its ECO round. The sign-off of its layout had not run when it
+was written. Every figure is from the stage logs in ``build/flow/logs/`` or
+from a timing session on ``10_route.odb`` with the ECO stage's extraction
+(``11_eco_routed.spef``, OpenRCX with the kit's rules) read at SS and FF and
+the functional constraints.
+
+Stage times
+-----------
+
+======================  =========
+Stage                   Time (s)
+======================  =========
+synthesis               84
+floorplan               16
+power grid              82
+scan replacement        14
+global placement        148
+scan stitching          36
+detailed placement      90
+clock tree              691
+global route            1,124
+detailed route          9,450
+======================  =========
+
+The clock tree stage shared the machine with two other runs. Detailed route
+took 40 rounds, the bound that ``flow/detail_route.tcl`` sets::
+
+  [INFO DRT-0199]   Number of violations = 29109.
+  [INFO DRT-0199]   Number of violations = 2800.
+  [INFO DRT-0199]   Number of violations = 137.
+  [INFO DRT-0199]   Number of violations = 1.
+  detail route: 1 markers
+
+The last marker is a short between two signal nets on M2, in egress link
+6's region, 1.6 um from the M3 short of the bafa205 run::
+
+  violation type: Short
+          srcs: net:_04023_ net:_04078_
+          bbox = (169.6270, 126.1620) - (169.6550, 126.1800) on Layer M2
+
+The ECO round names both nets and routes them again. Its result is not yet
+known.
+
+Routed timing before the ECO round
+----------------------------------
+
+The estimate margins of ``runs/estimate_correlation.rst`` were in this run.
+The routed layout came out close to its global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, routed and extracted, before the ECO round
+     - bafa205
+     - 9276b9f
+   * - Setup at SS, internal
+     - -9.4 ps on 15 endpoints
+     - -7.5 ps on 9 endpoints, TNS -35.6 ps
+   * - Setup at SS, ``eg_valid``
+     - -12.5 ps (``eg_valid[1]``)
+     - +10.2 ps (``eg_valid[0]``)
+   * - Setup at SS, ``in_ready``
+     - not a miss
+     - +45.0 ps
+   * - Hold at FF
+     - -21.7 ps on 123 endpoints
+     - -2.4 ps on 2 endpoints
+   * - Hold at SS
+     - -14.5 ps
+     - -0.9 ps on 1 endpoint
+   * - Slew misses at SS, worst
+     - 1,688, 567 ps
+     - 449, 643 ps (``u_xbar.g10031/B2``)
+   * - Router markers
+     - 1 (M3 short to VDD)
+     - 1 (M2 short between signals)
+   * - Placed standard cells
+     - 49,881
+     - 50,573
+
+The figures of bafa205 are from its sign-off before the ECO round
+(``runs/signoff_fences.rst``); those of 9276b9f are from the flow's own
+extraction, so they are close to but not the sign-off's.
+
+The setup miss is no longer the allocation loop. It starts at the ingress
+port register ``beat_valid_q``, clocked 36 ps later than the mask table
+register that it reaches, with OCV::
+
+  331.8  331.8   clock network delay (propagated)
+    0.0  331.8 ^ u_ingress.beat_valid_q$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  ...
+    0.0 1205.3 v u_mask_table.mask_q[10]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+  295.7 1232.7   clock network delay (propagated)
+   -7.5   slack (VIOLATED)
+
+The output of link 0's reset copy now meets its budget at the pin
+(``g_egress[0].u_egress.u_reset_stage.sync_q`` to ``eg_valid[0]``,
+478.8 ps of 489.0 ps). The slew misses are all on the crossbar's read
+data, as in bafa205.
+
+The ECO round
+-------------
+
+The round repaired what was left with 118 cells and routed 835 nets again::
+
+  [INFO RSZ-0038] Inserted 102 buffers in 122 nets.
+       final |       0 |       2 |        0 |      0 |     0 |    +0.0% |    7.603 |        0.0 |        0.0 |      0 | u_mask_table.mask_q\[582\]$_SDFF_PN0_/D
+       final |       0 |      16 |            0 |    +0.0% |   3.324 |   0.000 | u_ingress.beat_data_q[199]$_DFF_P_/D
+  eco: 118 cells added, 6 resized, 2 moved, 0 removed
+  eco: 835 nets to route again
+
+Not yet run
+-----------
+
+The ECO round's detailed route, the final database, the views, the
+sign-off and the project's own checks of this layout.

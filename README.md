@@ -13,53 +13,59 @@ cell list at 1.067 GHz (0.937 ns).
 
 The picture is the final GDS of the clean-checkout run of commit bafa205 (`runs/signoff_fences.rst`), M3 to M7 and the cell outlines.
 
-The design is not signed off. `make signoff` from a clean checkout of
-commit bafa205 ran every stage to GDS and the whole sign-off in both modes
-at every corner: SIGNOFF FAIL, with 21 checks passed
-(`runs/signoff_fences.rst`). Its detailed route left one short to VDD, and
-its ECO round repaired hold but its router stalled after a restart, so
-setup and slew got worse. A sign-off of the same routed layout without the
-ECO round (`make signoff ECO=0`) is given beside it. Every miss stands in
-`signoff/pending` with its figure, and `runs/signoff.csv` is the clean
-run's record (written by `signoff run --record`). The design is signed off
-only when one `make signoff` run from a clean checkout gives SIGNOFF PASS
-and the project's own checks pass.
+The design is not signed off. The last full sign-off is that of the
+clean-checkout `make signoff` of commit bafa205: SIGNOFF FAIL, with 21
+checks passed (`runs/signoff_fences.rst`), whose misses stand in
+`signoff/pending` with their figures, and whose record is
+`runs/signoff.csv` (written by `signoff run --record`). The design is
+signed off only when one `make signoff` run from a clean checkout gives
+SIGNOFF PASS and the project's own checks pass.
 
-The RTL is frozen at commit e03ce0a; commit d5b9dec changed it after the
-freeze for a failing test (see `doc/plan.rst`), and no layout of d5b9dec
-has been built yet.
+Commit 9276b9f changed the clock tree stage so that the macros, the clock
+gates and the late ingress registers are clocked ahead of the registers
+that feed them (`runs/clock_tree_hold.rst`). Its clean-checkout `make
+signoff` had reached its ECO round when this README was written, so none of its
+sign-off figures is in the table below yet. The run before it, of commit
+02fbe46, was stopped in detailed route because its global route already
+held 53,053 placed cells, over the size check's 52,800.
+
+The RTL is frozen at commit e03ce0a. Commits d5b9dec and 0580d0a changed
+it after the freeze, for a failing test and for the reset timing to the
+egress outputs (see `doc/plan.rst`).
 
 ## Targets and results
 
 The first figure column is the clean-checkout `make signoff` of commit
-bafa205, after its ECO round; the second is the sign-off of the same routed
-layout before the ECO round (`make signoff ECO=0` on that run's routed
-database), both in `runs/signoff_fences.rst`, with the project's own checks
-on each final netlist. The last column is the first routed layout (commit
-aa07f83, `runs/signoff.rst`). Bench figures come from the sign-off run of
-the bench.
+9276b9f, routed and extracted by the flow's ECO stage before its repair
+(`runs/route_clock_tree.rst`); its sign-off had not run when this was
+written, so these are the flow's figures, not sign-off's. The second column
+is the clean-checkout `make signoff` of commit bafa205 after its ECO round,
+and the third the sign-off of the same routed layout before the ECO round
+(`make signoff ECO=0`), both in `runs/signoff_fences.rst`, with the
+project's own checks on each final netlist. Bench figures come from the
+sign-off run of the bench.
 
-| Target | Limit | bafa205, clean run, after the ECO round | bafa205, routed, before the ECO round | First layout, aa07f83 |
+| Target | Limit | 9276b9f, routed, before the ECO round (flow) | bafa205, clean run, after the ECO round | bafa205, routed, before the ECO round |
 |---|---|---|---|---|
-| Sustained ingress throughput | 1.0 beat per cycle | 1.000 (`bench_beats_per_cycle`, `test=workload`) | 1.000 | 1.000 |
-| Throughput after unequal link pauses | 1.0 beat per cycle | `test=merge` passes in the bench check | passes | 1.000 (`test=merge`) |
-| Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`bench_latency_cycles`) | 5 cycles | 5 cycles |
-| Setup at SS with 5% OCV, func | 0 ps | -45.5 ps on 49 endpoints (allocation loop); outputs pass | -9.4 ps on 15 endpoints; `eg_valid[1]` -12.5 ps | -28.9 ps on 67 endpoints; `in_ready` -2.7 ps |
-| Hold at SS, TT and FF | 0 ps | -0.37 ps at SS on 1 endpoint (`in_valid`); TT, FF pass | -14.5 ps (SS), -15.6 ps (TT), -21.7 ps (FF, 123 endpoints) | -34.8 ps (SS), -52.8 ps (FF) |
-| Slew | 320 ps | 1,010 pins over at SS, worst 1.01 ns (crossbar) | 1,688 pins over at SS, worst 567 ps | 925 pins over at SS |
-| Port registers' clock skew | 46.85 ps | 24.5 ps from the mean at SS (pass) | 22.1 ps (pass) | 78.4 ps |
-| Static IR drop per rail | 3% | VDD 1.890%, VSS 1.469% (pass) | VDD 1.889%, VSS 1.464% | VDD 10.06%, VSS 6.13% |
-| Ports with a buffer | every port | every input; 16 outputs driven by logic (`in_ready`, 15 `scan_out`) | the same | 170 inputs without |
-| DRC | clean | sign-off drc passed (258 rules, 62 of 308 windows); the ECO router's own report kept 17,147 markers | passed | clean |
-| LVS, routing | clean | 1 short, VDD to `_04087_` on M3 | the same short | clean |
-| RTL equivalence | every register | 8,350 of 8,352 proved, 2 on random cycles (pass) | pass | 1,787 registers differed |
-| Approved cells only | no other cell | check-cells passed on the final netlist | passed | passed |
-| SLVT share | at most 28% | 1.2% (607 of 50,607 instances) | 0.5% | 0.5% |
-| Utilization at the floorplan, aspect | 46%, 1.6:1 | 45.92%, 1.600 (214.27 x 135.54 um die) | the same | 46%, 1.6:1 |
-| Placed instances | about 48,000 (within 10%) | 50,595 standard cells (+5.4%) and 12 macros | 49,881 (+3.9%) | 54,199 (+12.9%) |
-| Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains, 8,301 flops; shift simulation passes on the final netlist | 16 chains, 8,301 flops; shift simulation passes | passed |
-| Four-state simulation | no unknown control output | did not compile at bafa205; passes at d5b9dec (`make xcheck`) | the same | not recorded |
-| Power, workload | | 84.67 mW at TT (estimate: typical-only SRAM views) | 84.15 mW | 87.0 mW |
+| Sustained ingress throughput | 1.0 beat per cycle | not yet run | 1.000 (`bench_beats_per_cycle`, `test=workload`) | 1.000 |
+| Throughput after unequal link pauses | 1.0 beat per cycle | not yet run | `test=merge` passes in the bench check | passes |
+| Latency, ingress beat to first egress beat | 8 cycles | not yet run | 5 cycles (`bench_latency_cycles`) | 5 cycles |
+| Setup at SS with 5% OCV, func | 0 ps | -7.5 ps on 9 endpoints (`u_ingress.beat_valid_q` to `u_mask_table.mask_q`); `eg_valid[0]` +10.2 ps, `in_ready` +45.0 ps | -45.5 ps on 49 endpoints (allocation loop); outputs pass | -9.4 ps on 15 endpoints; `eg_valid[1]` -12.5 ps |
+| Hold at SS, TT and FF | 0 ps | -0.9 ps (SS), -2.4 ps (FF, 2 endpoints, `in_data` into `beat_data_q`); TT not run | -0.37 ps at SS on 1 endpoint (`in_valid`); TT, FF pass | -14.5 ps (SS), -15.6 ps (TT), -21.7 ps (FF, 123 endpoints) |
+| Slew | 320 ps | 449 pins over at SS, worst 643 ps (crossbar) | 1,010 pins over at SS, worst 1.01 ns (crossbar) | 1,688 pins over at SS, worst 567 ps |
+| Port registers' clock skew | 46.85 ps | not yet run | 24.5 ps from the mean at SS (pass) | 22.1 ps (pass) |
+| Static IR drop per rail | 3% | not yet run | VDD 1.890%, VSS 1.469% (pass) | VDD 1.889%, VSS 1.464% |
+| Ports with a buffer | every port | `in_ready` and the 16 `scan_out` have a buffer beside the pin; not yet judged | every input; 16 outputs driven by logic (`in_ready`, 15 `scan_out`) | the same |
+| DRC | clean | the router's report holds 1 marker; sign-off drc not yet run | sign-off drc passed (258 rules, 62 of 308 windows); the ECO router's own report kept 17,147 markers | passed |
+| LVS, routing | clean | 1 short between two signal nets on M2 (router); not yet run | 1 short, VDD to `_04087_` on M3 | the same short |
+| RTL equivalence | every register | not yet run | 8,350 of 8,352 proved, 2 on random cycles (pass) | pass |
+| Approved cells only | no other cell | not yet run | check-cells passed on the final netlist | passed |
+| SLVT share | at most 28% | not yet run | 1.2% (607 of 50,607 instances) | 0.5% |
+| Utilization at the floorplan, aspect | 46%, 1.6:1 | 46.3% with taps, 1.600 (the frozen 214.27 x 135.54 um die) | 45.92%, 1.600 (214.27 x 135.54 um die) | the same |
+| Placed instances | about 48,000 (within 10%) | 50,573 standard cells (+5.4%) and 12 macros | 50,595 standard cells (+5.4%) and 12 macros | 49,881 (+3.9%) |
+| Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains, 8,301 flops (15 of 538 or 539 on `clk`, 230 on `ring_clk`); shift simulation not yet run | 16 chains, 8,301 flops; shift simulation passes on the final netlist | 16 chains, 8,301 flops; shift simulation passes |
+| Four-state simulation | no unknown control output | not yet run on this netlist | did not compile at bafa205; passes at d5b9dec (`make xcheck`) | the same |
+| Power, workload | | not yet run | 84.67 mW at TT (estimate: typical-only SRAM views) | 84.15 mW |
 
 The figures that rest on the SRAMs' typical-only timing views or on the
 macros' stated power are estimates.
@@ -99,4 +105,6 @@ Other targets:
 - `doc/design_review.rst`: review findings with their fixes and tests
 - `doc/model_check.rst`: the protocol model check
 - `doc/verification.rst`: testbench runs, coverage, mutants and the project checks
+- `doc/integration.rst`: integration notes for the slice (views, pins, clocks, port budgets, resets, scan, power, keep-outs)
+- `views/`: the LEF abstract and the Liberty timing abstract at SS, TT and FF, written by `make views` (`mk/views.mk`) from the final layout; the committed files are those of the bafa205 layout, and `make check-abstract` compares them with flat timing (`runs/abstract_check.rst`)
 - `runs/`: the table of runs and a record of each run that decided something
