@@ -135,7 +135,7 @@ Pins
        each)
      - M5, M7
    * - south
-     - ``in_*`` (279 pins), along the whole edge
+     - ``in_*`` (279 pins), between x = 100.3 and 119.4 um
      - M5, M7
    * - west
      - ``ring_*``, ``clk``, ``rst_n``, ``scan_*``, ``test_mode`` (136 pins)
@@ -145,9 +145,13 @@ The egress pins are 10 to the um, which M5 and M7 hold at every second
 track. ``scripts/check_floorplan.tcl`` checks the sides, the layers and the
 order of the links.
 
-Every input except the clocks drives one buffer beside its pin, so that no
-port meets logic directly. The outputs are driven by the egress flops or by
-the reset gates of ``in_ready`` and ``eg_valid``.
+The pin constraint allows the whole south edge to the ingress pins, and
+``place_pins``, run once in the floorplan stage, packs them into the 19 um
+span in the table (measured on the global route database of the clean run of
+9276b9f). Every input except the clocks drives one buffer beside its pin, so
+that no port meets logic directly. ``in_ready`` and the 16 ``scan_out``
+ports are driven by a buffer beside their pins. The other outputs are driven
+by the egress and ring flops, and ``eg_valid`` by its link's reset gate.
 
 Egress fences
 -------------
