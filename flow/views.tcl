@@ -57,8 +57,9 @@ close $stream
 puts "views: wrote $views/mfe_$corner.lib"
 
 # Write the abstract once
+# The script runs at the top level, where return is an error.
 if {$view_corner ne "slow"} {
-  return
+  exit
 }
 write_abstract_lef -bloat_occupied_layers $views/mfe_abstract.lef
 set stream [open $views/mfe_abstract.lef]
