@@ -11,14 +11,23 @@ ASAP7, with about 50,600 standard cells and 12 SRAM macros, clocked at
 1.067 GHz. Its behaviour at the ports is specified in *Kabale-MFE interface*.
 This page tells you how to place, connect, time and power it in the slice.
 
-The measured figures on this page are those of the clean-checkout
-``make signoff`` run of commit bafa205, after its ECO round, which the run
-record *Sign-off of the fenced layout* describes. Pins were read from that
-run's final database (``build/flow/final.odb``) and clock arrivals were timed
-on it with its sign-off parasitics (``build/signoff/mfe/parasitics``). That
-layout is not signed off. It misses setup inside the block by 45.5 ps and
-the slew limit on 1,010 pins, and has one short to VDD. Its figures are to be replaced by those of the release
-layout, and the list at the end of this page says how each one is measured.
+The measured figures on this page are those of the clean run of commit
+9276b9f (``make signoff`` from a clean checkout), except where a figure is
+marked as from the bafa205 run. The pins and supply straps were read from
+that run's global-route and routed databases
+(``build/flow/9_global_route.odb`` and ``10_route.odb``), since no later
+stage moves them, and every one stands where it stood in the bafa205 run.
+The scan chains are those of its ``build/flow/scan_chains.txt``. The clean
+run of commit 9276b9f had not yet written its final database, views or
+sign-off results when these figures were taken, so the clock arrivals and
+their offsets from the mean, the port slack and hold, the static drop and
+the workload power are still those of the clean-checkout ``make signoff``
+run of commit bafa205, after its ECO round, which the run record *Sign-off
+of the fenced layout* describes. They were timed on that run's final
+database with its sign-off parasitics (``build/signoff/mfe/parasitics``).
+That layout is not signed off. It misses setup inside the block by 45.5 ps
+and the slew limit on 1,010 pins, and has one short to VDD. The list at the
+end of this page says how each figure is measured.
 
 Hand-off views
 --------------
@@ -118,10 +127,10 @@ views and no layout. It writes four files into the output folder:
      - every cell with its flavour, kind, input count, verdict and reason
 
 On the installed kit it approves 332 cells (the two macros counted), bans
-505 and lists 30 physical cells, in the bafa205 run and in a run of the same
-script alone. The bans are 207 fractional drives, 39 compound gates, 17
-SLVT flops, 6 SLVT latches, 7 SLVT clock gates, 202 SRAM-flavour cells and
-27 multi-bit flops.
+505 and lists 30 physical cells, in the clean run of commit 9276b9f and in
+a run of the same script alone. The bans are 207 fractional drives, 39
+compound gates, 17 SLVT flops, 6 SLVT latches, 7 SLVT clock gates, 202
+SRAM-flavour cells and 27 multi-bit flops.
 
 Outline and pins
 ----------------
@@ -134,7 +143,7 @@ pin sits on the die edge, at least two tracks from its neighbour, and no pin
 lies within 4.32 um of a corner. A pin shape is 0.024 um wide and 0.084 um
 deep on M4 and M5, and 0.032 um by 0.069 um on M7.
 
-.. list-table:: Pins of the bafa205 run, by group
+.. list-table:: Pins of the clean run of commit 9276b9f, by group
    :header-rows: 1
 
    * - Ports
@@ -177,7 +186,7 @@ the west end, so link 0 is at the west end and link 7 at the east end. An
 eighth is 26.784 um wide. The pins of links 0 to 3 stand at the east end of
 their eighth and those of links 4 to 7 at its west end.
 
-.. list-table:: North edge of the bafa205 run
+.. list-table:: North edge of the clean run of commit 9276b9f
    :header-rows: 1
 
    * - Link
@@ -316,16 +325,16 @@ clock, the macros and clock gates left out.
 The largest offsets are the sign-off figures, which count the scan chain
 ends too. Their limits are 5% of the period, 46.85 ps on ``clk`` and 250 ps
 on ``ring_clk``. Each link's data and tag flops sit behind the link's clock
-gate, so at SS they see ``clk`` at 330.0 to 345.1 ps, earlier than its valid
-and last flops at 351.7 to 364.4 ps.
+gate, so in the bafa205 run they saw ``clk`` at 330.0 to 345.1 ps at SS,
+earlier than its valid and last flops at 351.7 to 364.4 ps.
 
 The port budgets below count from the clock edge as it arrives at the
 block's mean. For the budgets to hold as given, build the slice tree so that
 the slice registers on these interfaces see the clock at that mean, for
-example by giving the block's ``clk`` pin a sink insertion delay of 348.2 ps
-at SS (260.4 ps at TT, 211.4 ps at FF), and likewise ``ring_clk``. Any offset
-between a slice register and the mean moves that interface's budget by the
-same amount. The Liberty arcs already include the block's tree, so slice
+example by giving the block's ``clk`` pin a sink insertion delay equal to
+the mean in the table (348.2 ps at SS, 260.4 ps at TT and 211.4 ps at FF in
+the bafa205 run), and likewise ``ring_clk``. Any offset between a slice
+register and the mean moves that interface's budget by the same amount. The Liberty arcs already include the block's tree, so slice
 timing through the abstract sees this without further constraints.
 
 Port budgets
@@ -490,9 +499,9 @@ later. The frame format, the opcodes and the registers are in
 *Kabale-MFE interface*, section *Register ring*.
 
 The block has full scan with 16 chains. Chain ``c`` runs from ``scan_in[c]``
-to ``scan_out[c]``. The chains and their order are those of the bafa205 run
-(``build/flow/scan_chains.txt``, one line a chain with its clock, length and
-flops).
+to ``scan_out[c]``. The chains and their order are those of the clean run
+of commit 9276b9f (``build/flow/scan_chains.txt``, one line a chain with its
+clock, length and flops).
 
 .. list-table::
    :header-rows: 1
@@ -515,14 +524,16 @@ flops).
      - true
 
 The chains hold 8,301 flops. The synchronizer stages are kept out of them.
-The scan flops (8,300 SDFHx1 and one SDFHx2) have only an inverted output,
-and no inverter lies between the flops, so every stage inverts. A bit
-shifted in reaches flop ``p`` (counted from 1 at ``scan_in``) inverted
-``p - 1`` times, and the value held in flop ``p`` of a chain of ``L`` flops
-leaves at ``scan_out`` inverted ``L - p + 1`` times. Your pattern generator
-must apply that parity to each flop. No chain crosses between the two
-clocks. In shift ``scan_en`` also opens the clock gates through their test
-enables.
+The scan flops (8,298 SDFHx1, two SDFHx2 and one SDFHx4 in the routed
+database) have only an inverted output, and no inverter lies between the
+flops, only hold buffers, so every stage inverts. Each chain's last flop
+drives its ``scan_out`` pin through an output buffer, which does not
+invert. A bit shifted in reaches flop ``p`` (counted from 1 at ``scan_in``)
+inverted ``p - 1`` times, and the value held in flop ``p`` of a chain of
+``L`` flops leaves at ``scan_out`` inverted ``L - p + 1`` times. Your
+pattern generator must apply that parity to each flop. No chain crosses
+between the two clocks. In shift ``scan_en`` also opens the clock gates
+through their test enables.
 
 Power
 -----
@@ -531,7 +542,7 @@ The block's supply pins are its M9 straps. Each is 2 um wide and runs
 vertically from y = 2.151 to 133.389 um, with three straps of a rail under
 each bump column, 6 um apart.
 
-.. list-table:: Supply pins of the bafa205 run
+.. list-table:: Supply pins of the clean run of commit 9276b9f
    :header-rows: 1
 
    * - Net
@@ -573,12 +584,12 @@ add, so the slice keeps only what the block leaves:
      - 1.469% (10.3 mV, at a macro clock buffer)
      - 1.531% (10.7 mV)
 
-The workload run (``test=workload``, one beat per cycle with credits flowing)
-draws 84.67 mW at TT, about 121 mA on each rail. Of that, 55.04 mW is the
-macros' (18.8 mW of it the stated power added to their Liberty power),
-13.04 mW combinational logic, 9.41 mW flops and 7.18 mW the clock tree.
-Leakage is 1.62 mW of the total. The activity comes from a simulation
-without cell delays, so glitch power is left out.
+In the bafa205 run the workload (``test=workload``, one beat per cycle with
+credits flowing) drew 84.67 mW at TT, about 121 mA on each rail. Of that,
+55.04 mW was the macros' (18.8 mW of it the stated power added to their
+Liberty power), 13.04 mW combinational logic, 9.41 mW flops and 7.18 mW the
+clock tree. Leakage was 1.62 mW of the total. The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 Routing over the block
 ----------------------
@@ -605,7 +616,8 @@ specification's stated figure (3.5 mW for each 64x256 and 0.6 mW for each
 64x21 macro) on top of their Liberty power. These figures rest on them and
 are estimates:
 
-- the workload power of 84.67 mW, and the macros' 55.04 mW in it
+- the workload power of 84.67 mW, and the macros' 55.04 mW in it (bafa205
+  run)
 - the static drop of both rails, and with it the share left to the slice
   grid
 - the block's internal timing through the macros (read data and the
@@ -618,31 +630,46 @@ not rest on the SRAM views.
 Figures to refresh
 ------------------
 
-These figures come from the bafa205 run and are to be measured again on the
-release layout:
+The figures on this page are of the clean run of commit 9276b9f, except those
+that the last column gives as of the bafa205 run. Those wait for that run's
+final database, views and sign-off, and are to be measured again on it in
+the same way.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - How it is measured
+     - On this page
    * - pin edges, layers and spans, supply straps
      - the block's BTerms and the boxes of their BPins in ``final.odb``,
-       grouped by port
+       grouped by port. The signal pins are fixed from the floorplan on and
+       the supply pins from the power grid on, so an earlier database gives
+       the same.
+     - clean run of commit 9276b9f
    * - clock arrival at the port registers, and the means
-     - one OpenROAD run a corner, with that corner's libraries as sign-off
-       loads them, ``final.odb``, the corner's sign-off SPEF and the
-       functional constraints read with ``::clock_tree_built`` set. It
-       takes the registers reached from each port group, the early and late
-       arrival at their clock pins, and ``mean_clock_arrival``.
+     - one OpenROAD run a corner, with that corner's libraries as
+       ``flow/load.tcl`` maps them for the views, ``final.odb``, the
+       corner's SPEF (``build/views/mfe_SS.spef`` and so on) and the
+       functional constraints read with ``::clock_tree_built`` set and every
+       clock propagated. It takes the registers reached from each port
+       group, the early and late arrival at their clock pins, and
+       ``mean_clock_arrival``.
+     - bafa205 run
    * - largest offset from the mean
      - sign-off check ``clocks``, items ``port_skew/func``
+     - bafa205 run
    * - output slack and input hold at the ports
      - sign-off check ``slack``, setup and hold reports at SS, TT and FF
+     - bafa205 run
    * - static drop per rail
      - sign-off check ``ir``
+     - bafa205 run
    * - workload power and its parts
      - sign-off check ``power``, run ``test=workload`` at TT
+     - bafa205 run
    * - scan chains, lengths and inversions
      - ``build/flow/scan_chains.txt`` and the scan shift simulation
        (``make scan-sim``) on the final netlist
+     - clean run of commit 9276b9f, traced on its routed database; the
+       scan shift simulation is still that of the bafa205 run
