@@ -11,7 +11,11 @@ cell list at 1.067 GHz (0.937 ns).
 
 ![Routed layout](runs/mfe_routed.png)
 
-The picture is the final GDS of the clean-checkout run of commit bafa205 (`runs/signoff_fences.rst`), M3 to M7 and the cell outlines.
+The picture is drawn by `flow/picture.py` (`make picture`) from the final
+GDS and DEF of the routed layout of the clean-checkout run of commit
+9276b9f, before its ECO round (`runs/route_clock_tree.rst`): the SRAM banks
+and pointer queues, the egress fences, the cell density, the pins by edge
+and the M8 and M9 straps.
 
 The design is not signed off. The last full sign-off is that of the
 clean-checkout `make signoff` of commit bafa205: SIGNOFF FAIL, with 21
