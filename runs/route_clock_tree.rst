@@ -114,8 +114,15 @@ The round repaired what was left with 118 cells and routed 835 nets again::
   eco: 118 cells added, 6 resized, 2 moved, 0 removed
   eco: 835 nets to route again
 
-Not yet run
------------
+Its detailed route started from the whole routed database with those nets'
+wires removed, and its first round ended with 8,727 violations::
 
-The ECO round's detailed route, the final database, the views, the
-sign-off and the project's own checks of this layout.
+  [INFO DRT-0199]   Number of violations = 8727.
+
+The round was stopped in its second round, about 35 minutes in, because it
+would not finish in the time left, so the routed database before the ECO
+round is the best layout of this run. The final database, GDS and views of
+that layout were built with ``make signoff ECO=0`` in a checkout of commit
+0cf8410, whose flow inputs up to the views are those of 9276b9f, on a copy
+of this run's build folder. Commit 0cf8410 fixed ``flow/views.tcl``, which
+stopped after ``mfe_TT.lib`` with ``invoked "return" outside of a proc``.
