@@ -119,7 +119,7 @@ wires removed, and its first round ended with 8,727 violations::
 
   [INFO DRT-0199]   Number of violations = 8727.
 
-The round was stopped in its second round, about 35 minutes in, because it
+The round was stopped in its second router round, about 30 minutes in, because it
 would not finish in the time left, so the routed database before the ECO
 round is the best layout of this run. The final database, GDS and views of
 that layout were built with ``make signoff ECO=0`` in a checkout of commit
