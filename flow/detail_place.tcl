@@ -33,15 +33,20 @@ set outputs [list in_ready]
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend outputs "scan_out\[$chain\]"
 }
+# The port keeps its own net, because a net that shares the port's name
+# becomes the port in the written netlist, and would then have two drivers.
 foreach port $outputs {
   set bterm [$block findBTerm $port]
   set name [string map {[ _ ] {}} $port]
+  set port_net [$bterm getNet]
   set buffer [odb::dbInst_create $block $buffer_master ${name}_output_buffer]
-  set driven [odb::dbNet_create $block ${name}_output]
-  [$buffer findITerm A] connect [$bterm getNet]
-  $bterm disconnect
-  $bterm connect $driven
-  [$buffer findITerm Y] connect $driven
+  set logic [odb::dbNet_create $block ${name}_logic]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $logic
+  }
+  [$buffer findITerm A] connect $logic
+  [$buffer findITerm Y] connect $port_net
   lassign [$bterm getFirstPinLocation] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
