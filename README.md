@@ -17,21 +17,24 @@ GDS and DEF of the routed layout of the clean-checkout run of commit
 and pointer queues, the egress fences, the cell density, the pins by edge
 and the M8 and M9 straps.
 
-The design is not signed off. The last full sign-off is that of the
-clean-checkout `make signoff` of commit bafa205: SIGNOFF FAIL, with 21
-checks passed (`runs/signoff_fences.rst`), whose misses stand in
-`signoff/pending` with their figures, and whose record is
-`runs/signoff.csv` (written by `signoff run --record`). The design is
-signed off only when one `make signoff` run from a clean checkout gives
-SIGNOFF PASS and the project's own checks pass.
-
-Commit 9276b9f changed the clock tree stage so that the macros, the clock
-gates and the late ingress registers are clocked ahead of the registers
-that feed them (`runs/clock_tree_hold.rst`). Its clean-checkout `make
-signoff` had reached its ECO round when this README was written, so none of its
-sign-off figures is in the table below yet. The run before it, of commit
-02fbe46, was stopped in detailed route because its global route already
-held 53,053 placed cells, over the size check's 52,800.
+The design is not signed off. Commit 9276b9f changed the clock tree stage
+so that the macros, the clock gates and the late ingress registers are
+clocked ahead of the registers that feed them (`runs/clock_tree_hold.rst`).
+Its clean-checkout `make signoff` routed with one router marker; its ECO
+round did not finish and was stopped, so the layout before that round was
+signed off with `make signoff ECO=0` on a copy of the run's build, in a
+checkout of commit 0cf8410, whose flow inputs up to the views are those of
+9276b9f (`runs/route_clock_tree.rst`). That sign-off gives SIGNOFF FAIL:
+setup misses by 7.5 ps, hold by 1.2 ps on one input, slew on 449 crossbar
+pins, one short, and the netlist joins the logic net named `in_ready` to the
+port, which fails the equivalence, structure and gate-level checks (fixed in
+commit 1c28ec0, not yet through a routed run). The reset copies of commit
+0580d0a fail the crossing check, whose synchronizer's first stage must feed
+one flop. Every miss stands in `signoff/pending` with its figure. The last
+complete record written by `signoff run --record` is that of bafa205
+(`runs/signoff.csv`). The design is signed off only when one `make signoff`
+run from a clean checkout gives SIGNOFF PASS and the project's own checks
+pass.
 
 The RTL is frozen at commit e03ce0a. Commits d5b9dec and 0580d0a changed
 it after the freeze, for a failing test and for the reset timing to the
@@ -39,30 +42,29 @@ egress outputs (see `doc/plan.rst`).
 
 ## Targets and results
 
-The first figure column is the clean-checkout `make signoff` of commit
-9276b9f, routed and extracted by the flow's ECO stage before its repair
-(`runs/route_clock_tree.rst`); its sign-off had not run when this was
-written, so these are the flow's figures, not sign-off's. The second column
-is the clean-checkout `make signoff` of commit bafa205 after its ECO round,
-and the third the sign-off of the same routed layout before the ECO round
-(`make signoff ECO=0`), both in `runs/signoff_fences.rst`, with the
-project's own checks on each final netlist. Bench figures come from the
-sign-off run of the bench.
+The first figure column is the sign-off (`make signoff ECO=0`) of the
+routed layout of the clean-checkout run of commit 9276b9f, before its ECO
+round (`runs/route_clock_tree.rst`), in both modes at every corner. The
+second column is the clean-checkout `make signoff` of commit bafa205 after
+its ECO round, and the third the sign-off of that routed layout before its
+ECO round, both in `runs/signoff_fences.rst`, with the project's own checks
+on each final netlist. Bench figures come from the sign-off run of the
+bench.
 
-| Target | Limit | 9276b9f, routed, before the ECO round (flow) | bafa205, clean run, after the ECO round | bafa205, routed, before the ECO round |
+| Target | Limit | 9276b9f, routed, before the ECO round | bafa205, clean run, after the ECO round | bafa205, routed, before the ECO round |
 |---|---|---|---|---|
-| Sustained ingress throughput | 1.0 beat per cycle | not yet run | 1.000 (`bench_beats_per_cycle`, `test=workload`) | 1.000 |
-| Throughput after unequal link pauses | 1.0 beat per cycle | not yet run | `test=merge` passes in the bench check | passes |
-| Latency, ingress beat to first egress beat | 8 cycles | not yet run | 5 cycles (`bench_latency_cycles`) | 5 cycles |
-| Setup at SS with 5% OCV, func | 0 ps | -7.5 ps on 9 endpoints (`u_ingress.beat_valid_q` to `u_mask_table.mask_q`); `eg_valid[0]` +10.2 ps, `in_ready` +45.0 ps | -45.5 ps on 49 endpoints (allocation loop); outputs pass | -9.4 ps on 15 endpoints; `eg_valid[1]` -12.5 ps |
-| Hold at SS, TT and FF | 0 ps | -0.9 ps (SS), -2.4 ps (FF, 2 endpoints, `in_data` into `beat_data_q`); TT not run | -0.37 ps at SS on 1 endpoint (`in_valid`); TT, FF pass | -14.5 ps (SS), -15.6 ps (TT), -21.7 ps (FF, 123 endpoints) |
-| Slew | 320 ps | 449 pins over at SS, worst 643 ps (crossbar) | 1,010 pins over at SS, worst 1.01 ns (crossbar) | 1,688 pins over at SS, worst 567 ps |
+| Sustained ingress throughput | 1.0 beat per cycle | bench passes (16 of 16 items); the gate-level runs fail on `in_ready` | 1.000 (`bench_beats_per_cycle`, `test=workload`) | 1.000 |
+| Throughput after unequal link pauses | 1.0 beat per cycle | `test=merge` passes in the bench check | `test=merge` passes in the bench check | passes |
+| Latency, ingress beat to first egress beat | 8 cycles | bench passes | 5 cycles (`bench_latency_cycles`) | 5 cycles |
+| Setup at SS with 5% OCV, func | 0 ps | -7.5 ps on 9 endpoints (`u_ingress.beat_valid_q` to `u_mask_table.mask_q`); outputs pass | -45.5 ps on 49 endpoints (allocation loop); outputs pass | -9.4 ps on 15 endpoints; `eg_valid[1]` -12.5 ps |
+| Hold at SS, TT and FF | 0 ps | -1.2 ps (SS), -1.1 ps (FF), on 1 endpoint (`in_data[1]` into `beat_data_q[1]`), both modes; TT passes | -0.37 ps at SS on 1 endpoint (`in_valid`); TT, FF pass | -14.5 ps (SS), -15.6 ps (TT), -21.7 ps (FF, 123 endpoints) |
+| Slew | 320 ps | 449 pins over at SS (worst 643 ps), 111 at TT, 79 at FF (crossbar) | 1,010 pins over at SS, worst 1.01 ns (crossbar) | 1,688 pins over at SS, worst 567 ps |
 | Port registers' clock skew | 46.85 ps | not yet run | 24.5 ps from the mean at SS (pass) | 22.1 ps (pass) |
 | Static IR drop per rail | 3% | not yet run | VDD 1.890%, VSS 1.469% (pass) | VDD 1.889%, VSS 1.464% |
-| Ports with a buffer | every port | `in_ready` and the 16 `scan_out` have a buffer beside the pin; not yet judged | every input; 16 outputs driven by logic (`in_ready`, 15 `scan_out`) | the same |
-| DRC | clean | the router's report holds 1 marker; sign-off drc not yet run | sign-off drc passed (258 rules, 62 of 308 windows); the ECO router's own report kept 17,147 markers | passed |
-| LVS, routing | clean | 1 short between two signal nets on M2 (router); not yet run | 1 short, VDD to `_04087_` on M3 | the same short |
-| RTL equivalence | every register | not yet run | 8,350 of 8,352 proved, 2 on random cycles (pass) | pass |
+| Ports with a buffer | every port | pass | every input; 16 outputs driven by logic (`in_ready`, 15 `scan_out`) | the same |
+| DRC | clean | sign-off drc passed; the router's report holds 1 marker | sign-off drc passed (258 rules, 62 of 308 windows); the ECO router's own report kept 17,147 markers | passed |
+| LVS, routing | clean | 1 short, `_04023_` to `_04078_` on M2 | 1 short, VDD to `_04087_` on M3 | the same short |
+| RTL equivalence | every register | `in_ready` and six ingress registers differ (netlist joins a logic net to the port; fixed in 1c28ec0) | 8,350 of 8,352 proved, 2 on random cycles (pass) | pass |
 | Approved cells only | no other cell | not yet run | check-cells passed on the final netlist | passed |
 | SLVT share | at most 28% | not yet run | 1.2% (607 of 50,607 instances) | 0.5% |
 | Utilization at the floorplan, aspect | 46%, 1.6:1 | 46.3% with taps, 1.600 (the frozen 214.27 x 135.54 um die) | 45.92%, 1.600 (214.27 x 135.54 um die) | the same |
