@@ -26,7 +26,7 @@ signed off with `make signoff ECO=0` on a copy of the run's build, in a
 checkout of commit 0cf8410, whose flow inputs up to the views are those of
 9276b9f (`runs/route_clock_tree.rst`). That sign-off gives SIGNOFF FAIL:
 setup misses by 7.5 ps, hold by 1.2 ps on one input, slew on 449 crossbar
-pins, one short, and the netlist joins the logic net named `in_ready` to the
+pins, port skew by 1.7 ps on one ingress register, one short, and the netlist joins the logic net named `in_ready` to the
 port, which fails the equivalence, structure and gate-level checks (fixed in
 commit 1c28ec0, not yet through a routed run). The reset copies of commit
 0580d0a fail the crossing check, whose synchronizer's first stage must feed
@@ -59,8 +59,8 @@ bench.
 | Setup at SS with 5% OCV, func | 0 ps | -7.5 ps on 9 endpoints (`u_ingress.beat_valid_q` to `u_mask_table.mask_q`); outputs pass | -45.5 ps on 49 endpoints (allocation loop); outputs pass | -9.4 ps on 15 endpoints; `eg_valid[1]` -12.5 ps |
 | Hold at SS, TT and FF | 0 ps | -1.2 ps (SS), -1.1 ps (FF), on 1 endpoint (`in_data[1]` into `beat_data_q[1]`), both modes; TT passes | -0.37 ps at SS on 1 endpoint (`in_valid`); TT, FF pass | -14.5 ps (SS), -15.6 ps (TT), -21.7 ps (FF, 123 endpoints) |
 | Slew | 320 ps | 449 pins over at SS (worst 643 ps), 111 at TT, 79 at FF (crossbar) | 1,010 pins over at SS, worst 1.01 ns (crossbar) | 1,688 pins over at SS, worst 567 ps |
-| Port registers' clock skew | 46.85 ps | not yet run | 24.5 ps from the mean at SS (pass) | 22.1 ps (pass) |
-| Static IR drop per rail | 3% | not yet run | VDD 1.890%, VSS 1.469% (pass) | VDD 1.889%, VSS 1.464% |
+| Port registers' clock skew | 46.85 ps | 48.6 ps from the mean at SS (`u_ingress.beat_tag_q[8]`, 1 of 2,559), over the limit | 24.5 ps from the mean at SS (pass) | 22.1 ps (pass) |
+| Static IR drop per rail | 3% | not measured: the workload run on the netlist failed on `in_ready` | VDD 1.890%, VSS 1.469% (pass) | VDD 1.889%, VSS 1.464% |
 | Ports with a buffer | every port | pass | every input; 16 outputs driven by logic (`in_ready`, 15 `scan_out`) | the same |
 | DRC | clean | sign-off drc passed; the router's report holds 1 marker | sign-off drc passed (258 rules, 62 of 308 windows); the ECO router's own report kept 17,147 markers | passed |
 | LVS, routing | clean | 1 short, `_04023_` to `_04078_` on M2 | 1 short, VDD to `_04087_` on M3 | the same short |
@@ -71,7 +71,7 @@ bench.
 | Placed instances | about 48,000 (within 10%) | 50,573 standard cells (+5.4%) and 12 macros | 50,595 standard cells (+5.4%) and 12 macros | 49,881 (+3.9%) |
 | Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains, 8,301 flops (15 of 538 or 539 on `clk`, 230 on `ring_clk`); shift simulation not yet run | 16 chains, 8,301 flops; shift simulation passes on the final netlist | 16 chains, 8,301 flops; shift simulation passes |
 | Four-state simulation | no unknown control output | not yet run on this netlist | did not compile at bafa205; passes at d5b9dec (`make xcheck`) | the same |
-| Power, workload | | not yet run | 84.67 mW at TT (estimate: typical-only SRAM views) | 84.15 mW |
+| Power, workload | | not measured, as above | 84.67 mW at TT (estimate: typical-only SRAM views) | 84.15 mW |
 
 The figures that rest on the SRAMs' typical-only timing views or on the
 macros' stated power are estimates.
