@@ -126,3 +126,48 @@ that layout were built with ``make signoff ECO=0`` in a checkout of commit
 0cf8410, whose flow inputs up to the views are those of 9276b9f, on a copy
 of this run's build folder. Commit 0cf8410 fixed ``flow/views.tcl``, which
 stopped after ``mfe_TT.lib`` with ``invoked "return" outside of a proc``.
+
+Sign-off of the routed layout before the ECO round
+--------------------------------------------------
+
+``make signoff ECO=0`` in that checkout ran the whole sign-off on the
+routed layout before the ECO round, in both modes at every corner::
+
+  SIGNOFF FAIL mfe (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, clocks, electrical, rebuilt; open: routing, lvs, slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -7.5 ps at SS on 9 endpoints; hold -1.2 ps (SS) and -1.1 ps
+       (FF) on ``in_data[1]`` into ``beat_data_q[1]``; TT hold passes
+   * - electrical
+     - slew over 320 ps on 449 pins at SS, 111 at TT and 79 at FF (worst
+       ``u_xbar.g10031/B2``, 643 ps); every port has its buffer
+   * - clocks
+     - ``u_ingress.beat_tag_q[8]`` 48.6 ps after the mean of 316.1 ps at SS,
+       over the 46.85 ps window; 1 of 2,559 port registers
+   * - routing, lvs
+     - the router's M2 short between ``_04023_`` and ``_04078_``
+   * - structure, equiv, rtl, gatesim
+     - the logic net named ``in_ready`` is joined to the port in the
+       written netlist: a loop, two drivers, ``in_ready`` and six ingress
+       registers unequal, and every gate-level run failing at its first
+       edge
+   * - power, ir
+     - not measured, because their workload run fails on the same net
+   * - crossings
+     - ``u_core_reset.meta_q`` feeds the nine reset copies as well as
+       ``sync_q``
+   * - rebuilt
+     - the committed views are those of bafa205
+   * - drc, mutants, coverage, bench, size, placement, grid, macros,
+       design, corners, parasitics, lock, goals and the rest
+     - pass
+
+Commit 1c28ec0 keeps each buffered output's own net on its port and moves
+the logic to a new net; on the placed netlist of this run's placement the
+port is then driven by its buffer alone. The crossing failure needs a
+change to the reset copies of 0580d0a.
