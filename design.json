@@ -3,7 +3,6 @@
   "files": [
     "rtl/mfe_sync.sv",
     "rtl/mfe_reset_sync.sv",
-    "rtl/mfe_reset_stage.sv",
     "rtl/mfe_clock_gate.sv",
     "rtl/mfe_sram_64x256.sv",
     "rtl/mfe_sram_64x21.sv",

@@ -82,12 +82,12 @@ set_false_path -hold -from [get_ports rst_n]
 # is bounded as an asynchronous one. The bound of one cycle less the setup
 # uncertainty (909 ps) includes the 610 ps output delay, so it leaves the
 # pin's own 299 ps inside the block, as for the in_ready flop.
-set_max_delay -ignore_clock_latency 909 -from [get_cells {u_ingress.u_reset_stage.sync_q*}] -to [get_ports in_ready]
+set_max_delay -ignore_clock_latency 909 -from [get_cells {u_ingress.u_reset_sync.sync_q*}] -to [get_ports in_ready]
 
 # eg_valid is gated in the same way, by the copy of the last stage in each
 # link, so each link's valid gets the same bound. The 420 ps output delay is
 # inside it, which leaves the pin's own 489 ps, as for the egress flops.
-set_max_delay -ignore_clock_latency 909 -from [get_cells {g_egress*.u_egress.u_reset_stage.sync_q*}] -to [get_ports {eg_valid[*]}]
+set_max_delay -ignore_clock_latency 909 -from [get_cells {g_egress*.u_egress.u_reset_sync.sync_q*}] -to [get_ports {eg_valid[*]}]
 
 # Ring reset
 # ring_rst_n is asserted asynchronously and released through the ring's

@@ -92,9 +92,9 @@ First review
      - The ``in_ready`` pin is the flop ANDed with the synchronized reset,
        which falls as the reset is asserted, with a bounded maximum delay on
        that asynchronous path. ``eg_valid`` is gated the same way. The
-       ingress and each egress link take the reset from their own copy of
-       the synchronizer's last stage (``u_reset_stage``), which is placed by
-       their pins and releases on the same edge as ``u_core_reset.sync_q``.
+       ingress and each egress link take the reset from their own two-stage
+       synchronizer (``u_reset_sync``), which is placed by their pins and
+       releases on the same edge as ``u_core_reset``.
      - ``test=core_reset`` (``in_ready`` checked 0 at every edge with ``rst_n`` low, with a beat offered) and ``test=model_resets``; the bounds on ``in_ready`` and ``eg_valid`` in the sign-off timing of the routed layout
    * - R10
      - At 6 banks, six macros with their channels need about 290 um in a

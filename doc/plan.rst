@@ -60,8 +60,7 @@ Data flow
 
 Wrappers keep every macro, clock gate and synchronizer behind one module:
 ``mfe_sram_64x256``, ``mfe_sram_64x21``, ``mfe_clock_gate`` (an LVT ICG),
-``mfe_sync``, ``mfe_reset_sync`` and ``mfe_reset_stage`` (a copy of the reset
-synchronizer's last stage).
+``mfe_sync`` and ``mfe_reset_sync``.
 
 Pipeline
 --------
@@ -317,3 +316,21 @@ Changes after the freeze:
   copies as separate flops, and the netlist has 45,554 cells against 45,537
   in the synthesis of bafa205. The routed
   timing of the new structure has not been measured yet.
+- ``rtl/mfe_reset_stage.sv`` (removed), ``rtl/mfe_reset_sync.sv``,
+  ``rtl/mfe.sv``, ``rtl/mfe_ingress.sv``, ``rtl/mfe_egress.sv``,
+  ``rtl/mfe_ring.sv``: the ingress and each egress link take the core reset
+  through a two-stage synchronizer of their own (``u_reset_sync``) in place
+  of the copies of the last stage above. Reason: a report. The sign-off of
+  the routed layout of 9276b9f failed the reset crossing, because
+  ``u_core_reset.meta_q`` fed the nine copies as well as its own second
+  stage, and a first stage must feed exactly one flop. In simulation every
+  synchronizer releases on the same edge as before. On silicon a metastable
+  release can put a region one edge apart from the core, which is harmless
+  because ``in_ready`` stays 0 until the credit limits are loaded, about 40
+  edges later, so no beat is in flight. The reset bounds in
+  ``constraints/mfe_func.sdc`` and the reset crossing in ``signoff/mfe.toml``
+  name the new stages. On the changed sources the sign-off groups lock,
+  design, bench (16 items), coverage (579 of 579 lines, 185 of 185
+  branches) and mutants (30 of 30, 19 of 20 in control logic) passed, as did
+  ``make xcheck`` (437 edges, no unknown control output) and ``make
+  xcheck-bad``.

@@ -43,7 +43,6 @@ module mfe #(
   localparam int LINE_BITS = $clog2(LINES);
 
   logic                              core_rst_n;
-  logic                              core_rst_meta_n;
 
   logic                              limits_loaded;
   logic                              limit_load;
@@ -115,8 +114,7 @@ module mfe #(
     .clk        (clk),
     .rst_in_n   (rst_n),
     .test_mode  (test_mode),
-    .rst_out_n  (core_rst_n),
-    .rst_meta_n (core_rst_meta_n)
+    .rst_out_n  (core_rst_n)
   );
 
   // Ingress
@@ -126,7 +124,6 @@ module mfe #(
   ) u_ingress (
     .clk                 (clk),
     .rst_in_n            (rst_n),
-    .rst_meta_n          (core_rst_meta_n),
     .test_mode           (test_mode),
     .in_valid            (in_valid),
     .in_ready            (in_ready),
@@ -295,7 +292,6 @@ module mfe #(
       .clk        (clk),
       .scan_en    (scan_en),
       .rst_in_n   (rst_n),
-      .rst_meta_n (core_rst_meta_n),
       .test_mode  (test_mode),
       .beat_valid (link_valid[d]),
       .beat_data  (link_data[d]),

@@ -4,9 +4,8 @@ module mfe_egress (
   input  logic         clk,
   input  logic         scan_en,
 
-  // core reset pin and the first stage of its synchronizer
+  // core reset pin
   input  logic         rst_in_n,
-  input  logic         rst_meta_n,
   input  logic         test_mode,
 
   // beat from the crossbar
@@ -29,16 +28,16 @@ module mfe_egress (
   logic         beat_clk;
   logic         rst_n;
 
-  // Release the reset from a last stage of the link's own
-  // The stage is a copy of the core synchronizer's and releases on the same
-  // edge. It sits in the link's region so that the reset gate on eg_valid is
-  // fed from beside the pin rather than from across the die.
-  mfe_reset_stage u_reset_stage (
-    .clk        (clk),
-    .rst_in_n   (rst_in_n),
-    .rst_meta_n (rst_meta_n),
-    .test_mode  (test_mode),
-    .rst_out_n  (rst_n)
+  // Release the reset through a synchronizer of the link's own
+  // It sits in the link's region, so that the reset gate on eg_valid is
+  // fed from beside the pin. A metastable release can differ from u_core_reset's
+  // by one edge. No beat is in flight then, because in_ready stays 0 until
+  // the credit limits are loaded, long after the release.
+  mfe_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_in_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_n)
   );
 
   // Keep valid and last known from reset on, as both are control outputs

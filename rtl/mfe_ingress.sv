@@ -6,9 +6,8 @@ module mfe_ingress #(
 ) (
   input  logic                 clk,
 
-  // core reset pin and the first stage of its synchronizer
+  // core reset pin
   input  logic                 rst_in_n,
-  input  logic                 rst_meta_n,
   input  logic                 test_mode,
 
   // ingress pins
@@ -84,16 +83,16 @@ module mfe_ingress #(
   logic                 lines_ok;
   logic                 rst_n;
 
-  // Release the reset from a last stage of the ingress's own
-  // The stage is a copy of the core synchronizer's and releases on the same
-  // edge. It is placed with the ingress logic so that the reset gate on
-  // in_ready is fed from near the pin rather than from across the die.
-  mfe_reset_stage u_reset_stage (
-    .clk        (clk),
-    .rst_in_n   (rst_in_n),
-    .rst_meta_n (rst_meta_n),
-    .test_mode  (test_mode),
-    .rst_out_n  (rst_n)
+  // Release the reset through a synchronizer of the ingress's own
+  // It sits with the ingress logic, so that the reset gate on in_ready is
+  // fed from near the pin. A metastable release can differ from u_core_reset's
+  // by one edge. No beat is in flight then, because in_ready stays 0 until
+  // the credit limits are loaded, long after the release.
+  mfe_reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_in_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_n)
   );
 
   // Capture the pins with no logic in front

@@ -4,8 +4,7 @@ module mfe_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n,
-  output logic rst_meta_n
+  output logic rst_out_n
 );
 
   logic meta_q;
@@ -24,8 +23,5 @@ module mfe_reset_sync (
 
   // Bypass in test mode so that scan controls the reset from its pin
   assign rst_out_n = test_mode ? rst_in_n : sync_q;
-
-  // Feed the first stage to the copies of the last stage at the ports
-  assign rst_meta_n = meta_q;
 
 endmodule

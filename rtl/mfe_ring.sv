@@ -69,8 +69,7 @@ module mfe_ring (
     .clk        (ring_clk),
     .rst_in_n   (ring_rst_n),
     .test_mode  (test_mode),
-    .rst_out_n  (ring_rst_sync_n),
-    .rst_meta_n ()
+    .rst_out_n  (ring_rst_sync_n)
   );
 
   // Synchronize the core handshakes

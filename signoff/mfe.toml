@@ -165,7 +165,7 @@ sources.VDD = [
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "test_mode selects the reset pins past u_core_reset, the copies of its last stage (u_reset_stage) and u_ring.u_reset_sync, and the tester holds them steady through each shift"
+reason = "test_mode selects the reset pins past u_core_reset, the ingress and link synchronizers (u_reset_sync) and u_ring.u_reset_sync, and the tester holds them steady through each shift"
 
 # handshakes between the core and the ring, each into a two-stage
 # synchronizer (u_ring.u_limit_req_sync, u_ring.u_snap_ack_sync,
@@ -176,14 +176,14 @@ from = ["u_events.limit_req", "u_events.snap_ack", "u_ring.limit_ack", "u_ring.s
 reason = "level handshakes and the released ring reset, each held until the far side answers"
 
 # resets, asserted at once and released through their synchronizers
-# the core reset's last stage has a copy in the ingress and in each of the
-# eight egress links, each fed from u_core_reset.meta_q
+# the core reset has a synchronizer of its own in the ingress and in each of
+# the eight egress links
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.meta_q", "u_core_reset.sync_q", "u_ingress.u_reset_stage.sync_q", "g_egress*.u_egress.u_reset_stage.sync_q"]
+to = ["u_core_reset.meta_q", "u_core_reset.sync_q", "u_ingress.u_reset_sync.meta_q", "u_ingress.u_reset_sync.sync_q", "g_egress*.u_egress.u_reset_sync.meta_q", "g_egress*.u_egress.u_reset_sync.sync_q"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released on the second clk edge by u_core_reset and by the copies of its last stage"
+reason = "rst_n is asserted asynchronously and released on the second clk edge by u_core_reset and by the ingress and link synchronizers"
 
 [[crossing]]
 scheme = "reset"
