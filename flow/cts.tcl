@@ -239,6 +239,98 @@ foreach entry $picked {
 estimate_parasitics -placement
 puts "cts: $moved ingress registers clocked earlier"
 
+# Move single late ingress registers to a nearby leaf
+# A group hung back above can keep a register far after the mean. On the
+# routed layout of 9276b9f u_ingress.beat_tag_q[8], alone on its leaf and
+# 31 ps after the mean here, was 48.6 ps after it at SS in sign-off (limit
+# 46.85). Each register still more than 15 ps after the mean moves to the
+# nearest free leaf or port clock net within 40 um whose registers are
+# clocked between 25 ps before and 5 ps after the mean, and takes at most
+# three of them, since each adds load to its buffer. A move is undone
+# unless the register then lies within 35 ps before and 15 ps after the
+# mean, which leaves 12 ps of the window for the routed clock wires.
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_clk_regs [$net getName]] && ![string match port_clock_* [$net getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set arrival [mean_pin_arrival $sinks]
+  if {$arrival < $mean_arrival - 25.0 || $arrival > $mean_arrival + 5.0} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  lappend leaves [list $net $arrival $x $y]
+}
+set rehung {}
+set taken {}
+foreach group [dict values $port_groups] {
+  foreach inst $group {
+    set clock_pin [$inst findITerm CLK]
+    set before [mean_pin_arrival [list $inst]]
+    if {$before <= $mean_arrival + 15.0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 40.0
+    foreach leaf $leaves {
+      lassign $leaf net arrival leaf_x leaf_y
+      if {[dict exists $taken $net] && [dict get $taken $net] >= 3} {
+        continue
+      }
+      set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "cts: %s at %.1f ps has no leaf in reach" [$inst getName] $before]
+      continue
+    }
+    set original [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict incr taken $best
+    lappend rehung [list $inst $original $best $before]
+  }
+}
+estimate_parasitics -placement
+foreach entry $rehung {
+  lassign $entry inst original leaf before
+  set after [mean_pin_arrival [list $inst]]
+  set kept [expr {$after >= $mean_arrival - 35.0 && $after <= $mean_arrival + 15.0}]
+  puts [format "cts: %s from %s at %.1f ps to %s at %.1f ps, %s" [$inst getName] \
+    [$original getName] $before [$leaf getName] $after [expr {$kept ? "kept" : "put back"}]]
+  if {!$kept} {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $original
+  }
+}
+
+# Remove the leaf buffers that no register is left on
+set emptied [lsort -unique [lmap entry $rehung {[lindex $entry 1] getName}]]
+foreach name $emptied {
+  set original [$block findNet $name]
+  if {[llength [$original getITerms]] > 1} {
+    continue
+  }
+  set driver [[$original getFirstOutput] getInst]
+  puts "cts: [$driver getName] removed with its empty leaf $name"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $original
+}
+estimate_parasitics -placement
+
 # Clock each gated branch no later than the registers that feed it
 # The tree builder balances a branch behind a clock gate against the free
 # branches only coarsely. On the placed layout of 02fbe46 the event

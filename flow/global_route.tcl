@@ -37,9 +37,11 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # The tree stage closes both corners on placed wires, which the routed
 # wires then miss by about 30 ps of setup and 25 ps of hold. The margins
 # cover what the extraction of the routed wires still adds to these
-# estimates, 18 ps of setup and 6 to 9 ps of hold on the layout of bafa205.
+# estimates: 18 ps of setup and 6 to 9 ps of hold on the layout of bafa205,
+# and 27.6 ps of setup on the layout of 9276b9f (20.1 ps here, -7.5 ps
+# extracted, u_ingress.beat_valid_q to u_mask_table.mask_q).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 20 -skip_last_gasp
+repair_timing -setup -setup_margin 30 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
@@ -60,6 +62,19 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt
+
+# Repair slew once more on the final routes
+# The timing repairs and legalization above leave some long nets over the
+# limit that the first repair met. On the layout of 9276b9f, 74 pins read
+# over 320 ps here (u_xbar.g984, a BUFx2 driving nine select pins across
+# 131 um, at 532 ps) and 449 after extraction. This repair met all of them
+# with 114 buffers on that database.
+estimate_parasitics -global_routing
+read_sdc $sdc_file
+repair_design -slew_margin 20 -cap_margin 25
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_slew.rpt
 
 # Report timing after the repair
 estimate_parasitics -global_routing

@@ -61,6 +61,14 @@ set banned [lsearch -all -inline -regexp [split [read $stream]] {_(L|SL)$}]
 close $stream
 set_dont_use $banned
 
+# Keep a site free on each side of every INVx1
+# Abutted arrays of INVx1 between the egress flops' QN pins and the data pins
+# left no room for M2 pin access at the bottom of link 6's region, where the
+# detailed routes of bafa205 and of 9276b9f each kept their one marker.
+if {![info exists netlist]} {
+  set_placement_padding -masters {INVx1_ASAP7_75t_L} -left 1 -right 1
+}
+
 # Set the wire parasitics, and the signal layers once there are tracks
 source $platform/setRC.tcl
 if {![info exists netlist]} {
