@@ -265,10 +265,13 @@ write_db $build/11_eco_placed.odb
 # stalls, so the pins' nets are written down and the stage ends. make runs
 # it again in a new session, which takes those nets' wires off with the
 # others before the global route. tee runs its command as a list, without
-# substitution, so the command is built as one.
+# substitution, so the command is built as one. The iterations are bounded
+# at 20, because on the layout of 9276b9f the router still had 8,727
+# violations after two rounds of a 835-net patch, and the routed database is
+# kept when the round leaves markers.
 set route_command [list detailed_route \
   -output_drc $build/reports/eco_drc.rpt \
-  -droute_end_iter 30 \
+  -droute_end_iter 20 \
   -verbose 1]
 if {[catch {tee -variable route_log $route_command} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
