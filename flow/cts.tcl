@@ -243,10 +243,10 @@ puts "cts: $moved ingress registers clocked earlier"
 # A group hung back above can keep a register far after the mean. On the
 # routed layout of 9276b9f u_ingress.beat_tag_q[8], alone on its leaf and
 # 31 ps after the mean here, was 48.6 ps after it at SS in sign-off (limit
-# 46.85). Each register still more than 15 ps after the mean moves to the
-# nearest free leaf or port clock net within 40 um whose registers are
-# clocked between 25 ps before and 5 ps after the mean, and takes at most
-# three of them, since each adds load to its buffer. A move is undone
+# 46.85). Each register still more than 15 ps after the mean, latest first,
+# moves to the nearest leaf or port clock net within 40 um whose registers
+# are clocked between 25 ps before and 5 ps after the mean. A net takes at
+# most three of them, since each adds load to its buffer. A move is undone
 # unless the register then lies within 35 ps before and 15 ps after the
 # mean, which leaves 12 ps of the window for the routed clock wires.
 set leaves {}
@@ -270,39 +270,41 @@ foreach net [$block getNets] {
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
   lappend leaves [list $net $arrival $x $y]
 }
+set late {}
+foreach inst [concat {*}[dict values $port_groups]] {
+  set before [mean_pin_arrival [list $inst]]
+  if {$before > $mean_arrival + 15.0} {
+    lappend late [list $inst $before]
+  }
+}
 set rehung {}
 set taken {}
-foreach group [dict values $port_groups] {
-  foreach inst $group {
-    set clock_pin [$inst findITerm CLK]
-    set before [mean_pin_arrival [list $inst]]
-    if {$before <= $mean_arrival + 15.0} {
+foreach entry [lsort -real -decreasing -index 1 $late] {
+  lassign $entry inst before
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 40.0
+  foreach leaf $leaves {
+    lassign $leaf net arrival leaf_x leaf_y
+    if {[dict exists $taken $net] && [dict get $taken $net] >= 3} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 40.0
-    foreach leaf $leaves {
-      lassign $leaf net arrival leaf_x leaf_y
-      if {[dict exists $taken $net] && [dict get $taken $net] >= 3} {
-        continue
-      }
-      set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+    set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
-    if {$best eq ""} {
-      puts [format "cts: %s at %.1f ps has no leaf in reach" [$inst getName] $before]
-      continue
-    }
-    set original [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $best
-    dict incr taken $best
-    lappend rehung [list $inst $original $best $before]
   }
+  if {$best eq ""} {
+    puts [format "cts: %s at %.1f ps has no leaf in reach" [$inst getName] $before]
+    continue
+  }
+  set original [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  dict incr taken $best
+  lappend rehung [list $inst $original $best $before]
 }
 estimate_parasitics -placement
 foreach entry $rehung {
