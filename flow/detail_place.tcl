@@ -25,13 +25,23 @@ foreach port {scan_en test_mode} {
   $buffer setPlacementStatus PLACED
 }
 
-# Buffer the outputs that logic drives
+# Buffer the outputs that logic drives or that are driven from afar
 # in_ready leaves a reset gate and each scan_out a chain's last flop, so each
 # gets a buffer beside its pin. The clock tree stage stitches the chains again
-# and keeps these buffers at their ends.
-set outputs [list in_ready]
+# and keeps these buffers at their ends. The ring node sits over 100 um from
+# its pins on the west edge, and eg_valid leaves its reset gate up to 165 um
+# from its pin (layout of 9276b9f). A timing abstract lumps a port's net into
+# the pin's capacitance and drops the wire's resistance, so those arcs read
+# up to 10 ps early at SS. With a buffer at each pin the long wire is inside
+# the block's arcs.
+set outputs [list in_ready ring_out_valid]
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend outputs "scan_out\[$chain\]"
+}
+foreach bterm [$block getBTerms] {
+  if {[string match {ring_out_data\[*} [$bterm getName]] || [string match {eg_valid\[*} [$bterm getName]]} {
+    lappend outputs [$bterm getName]
+  }
 }
 # The port keeps its own net, because a net that shares the port's name
 # becomes the port in the written netlist, and would then have two drivers.
