@@ -133,8 +133,13 @@ proc nearest_source {candidates target pin_x pin_y {late_weight 3.0}} {
 # 02fbe46 four in_mask registers were clocked 30 ps after the mean at SS
 # (mid of early and late), and their input hold paths needed 67 ps of added
 # delay with the OCV derates. Each leaf group of these registers that is
-# clocked after the mean gets a clock buffer of its own near them, fed from
-# the tree net whose arrival gives the registers the mean less 25 ps. The
+# clocked over 10 ps after the mean gets a clock buffer of its own near them,
+# fed from the tree net whose arrival gives the registers the mean less
+# 25 ps. A tree net feeds at most two of these buffers, because each adds
+# load above the other leaves of that net. In the first run of this hook
+# on the netlist of 860343d, 33 groups within 10 ps of the mean took a
+# buffer, 20 of them on one net, and delayed its other leaves' ingress
+# registers to 22 ps after the mean. The
 # buffer is kept only where it clocks the group at least 5 ps earlier and
 # no more than 38 ps ahead of the mean, inside the port registers' 46.85 ps
 # window; otherwise the group goes back to its leaf. The input side has
@@ -173,7 +178,7 @@ set port_buffers {}
 set index 0
 dict for {leaf insts} $port_groups {
   set before [mean_pin_arrival $insts]
-  if {$before <= $mean_arrival} {
+  if {$before <= $mean_arrival + 10.0} {
     continue
   }
   set x 0
@@ -201,10 +206,18 @@ dict for {leaf insts} $port_groups {
 }
 estimate_parasitics -placement
 set picked {}
+set feeds {}
 foreach entry $port_buffers {
   lassign $entry buffer branch insts source x y before leaf
   set delay [expr {[mean_pin_arrival $insts] - [lindex $source 1]}]
-  set better [nearest_source $candidates [expr {$port_target - $delay}] $x $y]
+  set free [lmap candidate $candidates {
+    if {[dict exists $feeds [lindex $candidate 0]] && [dict get $feeds [lindex $candidate 0]] >= 2} {
+      continue
+    }
+    set candidate
+  }]
+  set better [nearest_source $free [expr {$port_target - $delay}] $x $y]
+  dict incr feeds [lindex $better 0]
   if {[lindex $better 0] ne [lindex $source 0]} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [lindex $better 0]
