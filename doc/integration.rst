@@ -127,7 +127,7 @@ views and no layout. It writes four files into the output folder:
      - every cell with its flavour, kind, input count, verdict and reason
 
 On the installed kit it approves 332 cells (the two macros counted), bans
-505 and lists 30 physical cells, in the clean run of commit 9276b9f and in
+505 and lists 30 physical cells, in the clean run of commit 43385c2 and in
 a run of the same script alone. The bans are 207 fractional drives, 39
 compound gates, 17 SLVT flops, 6 SLVT latches, 7 SLVT clock gates, 202
 SRAM-flavour cells and 27 multi-bit flops.
@@ -143,7 +143,7 @@ pin sits on the die edge, at least two tracks from its neighbour, and no pin
 lies within 4.32 um of a corner. A pin shape is 0.024 um wide and 0.084 um
 deep on M4 and M5, and 0.032 um by 0.069 um on M7.
 
-.. list-table:: Pins of the clean run of commit 9276b9f, by group
+.. list-table:: Pins of the clean run of commit 43385c2, by group
    :header-rows: 1
 
    * - Ports
@@ -186,7 +186,7 @@ the west end, so link 0 is at the west end and link 7 at the east end. An
 eighth is 26.784 um wide. The pins of links 0 to 3 stand at the east end of
 their eighth and those of links 4 to 7 at its west end.
 
-.. list-table:: North edge of the clean run of commit 9276b9f
+.. list-table:: North edge of the clean run of commit 43385c2
    :header-rows: 1
 
    * - Link
@@ -360,11 +360,12 @@ input until the edge at the block's mean arrival.
    * - ``in_ready``
      - ``clk``
      - output 610 ps
-     - 299 ps, from a flop through one gate
+     - 299 ps, from a flop through the reset gate and a buffer at the pin
    * - ``eg_valid``, ``eg_data``, ``eg_tag``, ``eg_last``
      - ``clk``
      - output 420 ps
-     - 489 ps, straight from the egress flops
+     - 489 ps, from the egress flops (``eg_valid`` through its link's reset
+       gate and a buffer at the pin)
    * - ``eg_credit``
      - ``clk``
      - input 375 ps
@@ -376,7 +377,7 @@ input until the edge at the block's mean arrival.
    * - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - output 2,500 ps
-     - 2,472 ps
+     - 2,472 ps, through a buffer at the pin
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
      - 468 ps each way
@@ -390,8 +391,8 @@ The ingress budget is the slice's, because the slice drives the beat
 straight from its ECC correction and feeds ``in_ready`` into its read-pipe
 stall without a register.
 
-``in_ready`` and ``eg_valid`` are also gated by the synchronized core reset,
-which falls at once with ``rst_n``. That asynchronous path to each pin is
+``in_ready`` and ``eg_valid`` are also gated by the core reset from the
+synchronizer of their port, which falls at once with ``rst_n``. That asynchronous path to each pin is
 bounded to 909 ps (one period less the setup uncertainty) with the output
 delay inside it, so it also leaves 299 ps to ``in_ready`` and 489 ps to
 ``eg_valid``. ``rst_n`` is bounded to 937 ps and ``ring_rst_n`` to 5,000 ps
@@ -419,10 +420,16 @@ Resets
 
 Each domain has its own active-low reset. Both are asserted asynchronously
 and released through a two-stage synchronizer on the domain's clock, so the
-logic leaves reset at the second rising edge after the pin rises. The other
-registers with a reset take it synchronously, and data registers have none.
-The clock must therefore run while the reset is low, for at least one rising
-edge. The testbench holds ``rst_n`` low for 2 to 100 ``clk`` edges and
+logic leaves reset at the second rising edge after the pin rises. The
+ingress port and each egress link take ``rst_n`` through a two-stage
+synchronizer of their own (``u_ingress.u_reset_sync`` and
+``g_egress[d].u_egress.u_reset_sync``) beside the core's
+(``u_core_reset``), and all of them release at the same edge. Up to the
+9276b9f run these ports took a copy of the core synchronizer's last stage
+instead, with the same behaviour at the ports. The other registers with a
+reset take it synchronously, and data registers have none. The clock must
+therefore run while the reset is low, for at least one rising edge. The
+testbench holds ``rst_n`` low for 2 to 100 ``clk`` edges and
 ``ring_rst_n`` for 2 to 4 ``ring_clk`` edges. The ports behave as follows.
 
 .. list-table:: Core reset, ``rst_n`` on ``clk``
@@ -500,7 +507,7 @@ later. The frame format, the opcodes and the registers are in
 
 The block has full scan with 16 chains. Chain ``c`` runs from ``scan_in[c]``
 to ``scan_out[c]``. The chains and their order are those of the clean run
-of commit 9276b9f (``build/flow/scan_chains.txt``, one line a chain with its
+of commit 43385c2 (``build/flow/scan_chains.txt``, one line a chain with its
 clock, length and flops).
 
 .. list-table::
@@ -542,7 +549,7 @@ The block's supply pins are its M9 straps. Each is 2 um wide and runs
 vertically from y = 2.151 to 133.389 um, with three straps of a rail under
 each bump column, 6 um apart.
 
-.. list-table:: Supply pins of the clean run of commit 9276b9f
+.. list-table:: Supply pins of the clean run of commit 43385c2
    :header-rows: 1
 
    * - Net
