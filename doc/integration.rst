@@ -7,27 +7,32 @@ banks, and sends a copy to every graphics processing cluster named in the
 reply's 8-bit mask over eight credit-based egress links. A register ring on
 its own 200 MHz clock sets the credit limits and reads the event counters.
 The slice takes ``mfe`` as one flat hardened block of 214.272 by 135.54 um on
-ASAP7, with about 50,600 standard cells and 12 SRAM macros, clocked at
+ASAP7, with about 52,100 standard cells and 12 SRAM macros, clocked at
 1.067 GHz. Its behaviour at the ports is specified in *Kabale-MFE interface*.
 This page tells you how to place, connect, time and power it in the slice.
 
 The measured figures on this page are those of the clean run of commit
-9276b9f (``make signoff`` from a clean checkout), except where a figure is
-marked as from the bafa205 run. The pins and supply straps were read from
-that run's global-route and routed databases
-(``build/flow/9_global_route.odb`` and ``10_route.odb``), since no later
-stage moves them, and every one stands where it stood in the bafa205 run.
-The scan chains are those of its ``build/flow/scan_chains.txt``. The clean
-run of commit 9276b9f had not yet written its final database, views or
-sign-off results when these figures were taken, so the clock arrivals and
-their offsets from the mean, the port slack and hold, the static drop and
-the workload power are still those of the clean-checkout ``make signoff``
-run of commit bafa205, after its ECO round, which the run record *Sign-off
-of the fenced layout* describes. They were timed on that run's final
-database with its sign-off parasitics (``build/signoff/mfe/parasitics``).
-That layout is not signed off. It misses setup inside the block by 45.5 ps
-and the slew limit on 1,010 pins, and has one short to VDD. The list at the
+43385c2 (``make signoff`` from a clean checkout), after its ECO round. The
+pins and supply straps were read from its global-route database
+(``build/flow/9_global_route.odb``), since no later stage moves them, and
+its final database holds them in the same places, which are also those of
+the 9276b9f run. The scan chains are those of its
+``build/flow/scan_chains.txt``. The clock arrivals were timed on its final
+database with the parasitics of its views, and the largest offsets from the
+mean, the port slack and hold, the static drop and the workload power are
+its sign-off results (``build/signoff/mfe/report.json``). The list at the
 end of this page says how each figure is measured.
+
+That layout is not signed off. Its sign-off gives SIGNOFF FAIL. The slew
+limit of 320 ps is missed on 88 pins at SS (worst 660 ps at
+``u_xbar.g2784/B``), 57 at TT and 60 at FF, and its three Liberty views
+differed from those then committed under ``views/`` (check ``rebuilt``).
+Both stood as pending misses. The checks ``gatesim``, ``equiv``, ``rtl``,
+``structure``, ``crossings``, ``routing``, ``power``, ``ir``, ``lvs``,
+``slack`` and ``clocks`` fail only because rows of earlier misses remained
+in ``signoff/pending`` under which nothing fails any more (those rows have
+since been removed). Apart from those rows, setup and hold in both modes at
+every corner, the port skew, DRC, LVS and the static drop pass.
 
 Hand-off views
 --------------
@@ -35,7 +40,8 @@ Hand-off views
 ``make views`` builds the views from the final database into
 ``build/views``. The LEF and the three Liberty files are also committed under
 ``views/`` at the root of the repository as the hand-off abstract, and the
-sign-off run proves them equal to the views of the signed-off layout.
+sign-off run proves them equal to the views of the signed-off layout. The
+committed files are those of the clean run of commit 43385c2.
 
 .. list-table::
    :header-rows: 1
@@ -73,15 +79,20 @@ sign-off command.
 
 ``make check-abstract`` times the port paths once through the Liberty
 abstract and once flat on the netlist and parasitics, and fails where the
-two differ by more than 1% or 2 ps.
+two differ by more than 1% or 2 ps. In the clean run of commit 43385c2 it
+passed at SS and TT (worst 3.76 ps and 3.17 ps, both at ``eg_data[537]``)
+and failed at FF on 7 clock-to-output arcs of ``eg_data[537]``,
+``eg_data[539]``, ``eg_data[543]`` and ``eg_data[544]``, where the abstract
+is 2.6 to 3.0 ps earlier than flat timing.
 
 Approved cells
 --------------
 
 The block holds no standard cell outside the approved list except filler,
 decap and tap cells (``check-cells`` passed on the final netlist of the
-bafa205 run). The list is built by ``scripts/approved_cells.py``, which you
-can run alone against the installed Liberty files::
+clean run of commit 43385c2). The list is built by
+``scripts/approved_cells.py``, which you can run alone against the installed
+Liberty files::
 
     python3 scripts/approved_cells.py --macro fakeram7_64x256 --macro fakeram7_64x21 --out build/cells
 
@@ -278,7 +289,7 @@ clock pin, with 5% OCV, midway between the early and the late arrival, as
 ``at_mean_arrival`` counts it. The mean is taken over all registers of the
 clock, the macros and clock gates left out.
 
-.. list-table:: Clock arrival in ps, bafa205 run, functional mode
+.. list-table:: Clock arrival in ps, clean run of commit 43385c2, functional mode
    :header-rows: 1
 
    * - Registers
@@ -286,56 +297,73 @@ clock, the macros and clock gates left out.
      - TT
      - FF
    * - ``clk``, mean of all registers
-     - 348.2
-     - 260.4
-     - 211.4
+     - 342.5
+     - 253.9
+     - 204.1
    * - ingress capture flops (278)
-     - 345.8 to 372.7
-     - 259.5 to 284.2
-     - 211.1 to 235.0
+     - 316.3 to 363.5
+     - 233.8 to 270.5
+     - 187.5 to 218.4
    * - ``in_ready`` flop
-     - 348.6
-     - 261.7
-     - 213.2
+     - 382.4
+     - 287.0
+     - 234.3
+   * - ingress reset synchronizer, last stage
+     - 359.7
+     - 265.3
+     - 212.3
    * - credit counters and flags (88)
-     - 345.7 to 359.9
-     - 258.2 to 268.4
-     - 209.2 to 217.6
+     - 341.0 to 362.8
+     - 249.4 to 267.1
+     - 198.3 to 213.8
    * - egress flops, all links (2,160)
-     - 330.0 to 364.4
-     - 244.1 to 272.1
-     - 196.6 to 220.5
+     - 321.0 to 368.8
+     - 237.2 to 272.4
+     - 190.2 to 218.2
+   * - egress reset synchronizers, last stage (8)
+     - 353.0 to 368.6
+     - 260.8 to 272.2
+     - 208.3 to 218.0
    * - largest offset of a ``clk`` port register from the mean
-     - 24.5
-     - 23.8
-     - 23.7
+     - 42.4
+     - 35.2
+     - 31.9
    * - ``ring_clk``, mean of all registers
-     - 220.4
-     - 167.6
-     - 138.0
+     - 222.5
+     - 170.3
+     - 141.2
    * - ring port flops (98)
-     - 215.3 to 220.8
-     - 163.5 to 168.2
-     - 134.6 to 138.9
+     - 218.3 to 224.2
+     - 166.8 to 171.8
+     - 138.1 to 142.8
    * - largest offset of a ``ring_clk`` port register from the mean
-     - 9.0
-     - 6.6
-     - 5.2
+     - 4.2
+     - 3.5
+     - 3.1
 
 The largest offsets are the sign-off figures, which count the scan chain
 ends too. Their limits are 5% of the period, 46.85 ps on ``clk`` and 250 ps
-on ``ring_clk``. Each link's data and tag flops sit behind the link's clock
-gate, so in the bafa205 run they saw ``clk`` at 330.0 to 345.1 ps at SS,
-earlier than its valid and last flops at 351.7 to 364.4 ps.
+on ``ring_clk``. On ``clk`` the largest is at a scan chain end
+(``g_link[3].u_queue.read_ptr_q[1]``, 385.0 ps at SS), and the ``in_ready``
+flop follows at 39.9 ps after the mean. Each link's data and tag flops sit
+behind the link's clock gate, so they see ``clk`` at 321.0 to 334.7 ps at
+SS, earlier than the valid and last flops at 353.0 to 368.8 ps.
+
+The clock tree stage pulls late ingress registers towards the mean. A leaf
+group of them clocked more than 10 ps after the mean gets a clock buffer of
+its own, and a single register still more than 15 ps after it moves to a
+nearby leaf. The ingress capture flops lie between 26.2 ps before and
+21.0 ps after the mean at SS.
 
 The port budgets below count from the clock edge as it arrives at the
 block's mean. For the budgets to hold as given, build the slice tree so that
 the slice registers on these interfaces see the clock at that mean, for
 example by giving the block's ``clk`` pin a sink insertion delay equal to
-the mean in the table (348.2 ps at SS, 260.4 ps at TT and 211.4 ps at FF in
-the bafa205 run), and likewise ``ring_clk``. Any offset between a slice
-register and the mean moves that interface's budget by the same amount. The Liberty arcs already include the block's tree, so slice
-timing through the abstract sees this without further constraints.
+the mean in the table (342.5 ps at SS, 253.9 ps at TT and 204.1 ps at FF),
+and likewise ``ring_clk``. Any offset between a slice register and the mean
+moves that interface's budget by the same amount. The Liberty arcs already
+include the block's tree, so slice timing through the abstract sees this
+without further constraints.
 
 Port budgets
 ------------
@@ -392,11 +420,12 @@ straight from its ECC correction and feeds ``in_ready`` into its read-pipe
 stall without a register.
 
 ``in_ready`` and ``eg_valid`` are also gated by the core reset from the
-synchronizer of their port, which falls at once with ``rst_n``. That asynchronous path to each pin is
-bounded to 909 ps (one period less the setup uncertainty) with the output
-delay inside it, so it also leaves 299 ps to ``in_ready`` and 489 ps to
-``eg_valid``. ``rst_n`` is bounded to 937 ps and ``ring_rst_n`` to 5,000 ps
-from the pin to the reset synchronizers, without a hold check.
+synchronizer of their port, which falls at once with ``rst_n``. That
+asynchronous path to each pin is bounded to 909 ps (one period less the
+setup uncertainty) with the output delay inside it, so it also leaves 299 ps
+to ``in_ready`` and 489 ps to ``eg_valid``. ``rst_n`` is bounded to 937 ps
+and ``ring_rst_n`` to 5,000 ps from the pin to the reset synchronizers,
+without a hold check.
 
 Each input, the clocks included, is timed as driven by a
 ``BUFx4_ASAP7_75t_L``, and each output is loaded with 4 fF, which is one
@@ -404,9 +433,13 @@ slice repeater's input (0.5 fF) and about 20 um of M4 or M5 wire. Drive each
 input with a BUFx4 or stronger close to the pin, and place a repeater within
 about 20 um of each output pin.
 
-In the bafa205 run the outputs met their budgets at SS (worst +7.4 ps at
-``eg_valid[1]``), and one input missed hold at SS by 0.37 ps (``in_valid``
-into its capture flop). TT and FF met hold.
+Every port met its budget and hold. The outputs had at least +9.2 ps at SS
+(``eg_valid[2]``, from its link's reset synchronizer), +99.5 ps at TT and
++128.1 ps at FF (``in_ready``). The least hold slack of the whole block was
+on input paths, +2.8 ps at SS and +5.6 ps at TT (``in_data[2]`` into its
+capture flop) and +3.1 ps at FF (``scan_in[5]`` into its first flop). In
+scan shift the least was +0.3 ps at SS, from ``ring_rst_n`` into
+``u_events.u_ring_rst_sync``.
 
 In scan shift both clocks run at 10 ns, and ``scan_en`` and ``test_mode``
 are held at 1. The tester drives and samples the ports a quarter period
@@ -531,16 +564,18 @@ clock, length and flops).
      - true
 
 The chains hold 8,301 flops. The synchronizer stages are kept out of them.
-The scan flops (8,298 SDFHx1, two SDFHx2 and one SDFHx4 in the routed
+The scan flops (8,296 SDFHx1, four SDFHx2 and one SDFHx4 in the final
 database) have only an inverted output, and no inverter lies between the
 flops, only hold buffers, so every stage inverts. Each chain's last flop
-drives its ``scan_out`` pin through an output buffer, which does not
-invert. A bit shifted in reaches flop ``p`` (counted from 1 at ``scan_in``)
-inverted ``p - 1`` times, and the value held in flop ``p`` of a chain of
-``L`` flops leaves at ``scan_out`` inverted ``L - p + 1`` times. Your
-pattern generator must apply that parity to each flop. No chain crosses
-between the two clocks. In shift ``scan_en`` also opens the clock gates
-through their test enables.
+drives its ``scan_out`` pin through the output buffer at the pin (chain 15
+through two more buffers before it), and none of these inverts. A bit
+shifted in reaches flop ``p`` (counted from 1 at ``scan_in``) inverted
+``p - 1`` times, and the value held in flop ``p`` of a chain of ``L`` flops
+leaves at ``scan_out`` inverted ``L - p + 1`` times. Your pattern generator
+must apply that parity to each flop. No chain crosses between the two
+clocks. In shift ``scan_en`` also opens the clock gates through their test
+enables. The scan shift simulation of the final netlist passes with these
+inversions (16 chains, 8,301 flops, 9,987 bits compared, no mismatch).
 
 Power
 -----
@@ -578,7 +613,7 @@ The static drop limit is 3% of the 0.7 V supply on each rail, for the whole
 path from the supply to the cells. The block's drop and the slice grid's drop
 add, so the slice keeps only what the block leaves:
 
-.. list-table:: Static drop, bafa205 run
+.. list-table:: Static drop, clean run of commit 43385c2
    :header-rows: 1
 
    * - Rail
@@ -588,15 +623,15 @@ add, so the slice keeps only what the block leaves:
      - 1.890% (13.2 mV, at the queue macro of link 2)
      - 1.110% (7.8 mV)
    * - VSS
-     - 1.469% (10.3 mV, at a macro clock buffer)
-     - 1.531% (10.7 mV)
+     - 1.587% (11.1 mV, at a clock tree buffer)
+     - 1.413% (9.9 mV)
 
-In the bafa205 run the workload (``test=workload``, one beat per cycle with
-credits flowing) drew 84.67 mW at TT, about 121 mA on each rail. Of that,
-55.04 mW was the macros' (18.8 mW of it the stated power added to their
-Liberty power), 13.04 mW combinational logic, 9.41 mW flops and 7.18 mW the
-clock tree. Leakage was 1.62 mW of the total. The activity comes from a
-simulation without cell delays, so glitch power is left out.
+The workload (``test=workload``, one beat per cycle with credits flowing)
+drew 84.97 mW at TT, about 121 mA on each rail. Of that, 55.03 mW was the
+macros' (18.8 mW of it the stated power added to their Liberty power),
+13.23 mW combinational logic, 9.45 mW flops and 7.25 mW the clock tree.
+Leakage was 1.62 mW of the total. The activity comes from a simulation
+without cell delays, so glitch power is left out.
 
 Routing over the block
 ----------------------
@@ -623,8 +658,7 @@ specification's stated figure (3.5 mW for each 64x256 and 0.6 mW for each
 64x21 macro) on top of their Liberty power. These figures rest on them and
 are estimates:
 
-- the workload power of 84.67 mW, and the macros' 55.04 mW in it (bafa205
-  run)
+- the workload power of 84.97 mW, and the macros' 55.03 mW in it
 - the static drop of both rails, and with it the share left to the slice
   grid
 - the block's internal timing through the macros (read data and the
@@ -637,10 +671,9 @@ not rest on the SRAM views.
 Figures to refresh
 ------------------
 
-The figures on this page are of the clean run of commit 9276b9f, except those
-that the last column gives as of the bafa205 run. Those wait for that run's
-final database, views and sign-off, and are to be measured again on it in
-the same way.
+Every measured figure on this page is of the clean run of commit 43385c2,
+after its ECO round. After the next clean run, measure each again in the
+same way.
 
 .. list-table::
    :header-rows: 1
@@ -649,11 +682,19 @@ the same way.
      - How it is measured
      - On this page
    * - pin edges, layers and spans, supply straps
-     - the block's BTerms and the boxes of their BPins in ``final.odb``,
-       grouped by port. The signal pins are fixed from the floorplan on and
-       the supply pins from the power grid on, so an earlier database gives
-       the same.
-     - clean run of commit 9276b9f
+     - the block's BTerms and the boxes of their BPins, grouped by port. The
+       signal pins are fixed from the floorplan on and the supply pins from
+       the power grid on, so an earlier database gives the same.
+     - clean run of commit 43385c2, from ``9_global_route.odb``, and the
+       same in ``final.odb``
+   * - standard cells and macros
+     - sign-off check ``placement``, figure ``placed_cells``, and
+       ``check-size`` on ``final.odb``
+     - clean run of commit 43385c2
+   * - approved, banned and physical cells
+     - the lines of ``build/cells/approved.txt``, ``dont_use.txt`` and
+       ``physical.txt``, and ``check-cells`` on the final netlist
+     - clean run of commit 43385c2
    * - clock arrival at the port registers, and the means
      - one OpenROAD run a corner, with that corner's libraries as
        ``flow/load.tcl`` maps them for the views, ``final.odb``, the
@@ -662,21 +703,24 @@ the same way.
        clock propagated. It takes the registers reached from each port
        group, the early and late arrival at their clock pins, and
        ``mean_clock_arrival``.
-     - bafa205 run
+     - clean run of commit 43385c2
    * - largest offset from the mean
      - sign-off check ``clocks``, items ``port_skew/func``
-     - bafa205 run
+     - clean run of commit 43385c2
    * - output slack and input hold at the ports
      - sign-off check ``slack``, setup and hold reports at SS, TT and FF
-     - bafa205 run
+     - clean run of commit 43385c2
    * - static drop per rail
      - sign-off check ``ir``
-     - bafa205 run
+     - clean run of commit 43385c2
    * - workload power and its parts
      - sign-off check ``power``, run ``test=workload`` at TT
-     - bafa205 run
+     - clean run of commit 43385c2
+   * - abstract against flat timing
+     - ``make check-abstract`` on the views
+     - clean run of commit 43385c2
    * - scan chains, lengths and inversions
-     - ``build/flow/scan_chains.txt`` and the scan shift simulation
-       (``make scan-sim``) on the final netlist
-     - clean run of commit 9276b9f, traced on its routed database; the
-       scan shift simulation is still that of the bafa205 run
+     - ``build/flow/scan_chains.txt``, the chains traced through the SI pins
+       of ``final.odb``, and the scan shift simulation (``make scan-sim``)
+       on the final netlist
+     - clean run of commit 43385c2

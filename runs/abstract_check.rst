@@ -9,9 +9,9 @@ times the routed netlist with the same SPEF at each corner and compares every
 port's setup, hold and clock-to-output figure with the abstract's arc. A
 figure passes within 1% or 2 ps.
 
-The run below used the routed layout of commit bafa205 (clean run, its
-``final.odb`` and ``final.v``), with the views and the check written to a
-build folder of their own and the constraints of bafa205.
+The results below are of the clean-checkout run of commit 43385c2 after its
+ECO round (``build/views`` of that run, ``make -k own-checks`` in
+``make signoff``).
 
 Results
 -------
@@ -19,27 +19,31 @@ Results
 ======  =====  ======  ========  ===========================================
 Corner  Ports  Arcs    Failures  Worst difference
 ======  =====  ======  ========  ===========================================
-SS      2579   5858    68        27.00 ps, ``eg_data[172]`` clock to output
-TT      2579   5858    112       17.07 ps, ``eg_data[172]`` clock to output
-FF      2579   5858    117       12.19 ps, ``eg_data[172]`` clock to output
+SS      2579   5858    0         3.76 ps, ``eg_data[537]`` clock to output
+TT      2579   5858    0         3.17 ps, ``eg_data[537]`` clock to output
+FF      2579   5858    7         2.96 ps, ``eg_data[537]`` clock to output
 ======  =====  ======  ========  ===========================================
 
-Every failure is a clock-to-output arc, and the flat figure is the later one.
-At SS, 40 outputs fail: ``eg_data[166]``, ``eg_data[172]``, ``eg_data[207]``
-and ``eg_tag[11]`` by 22 to 27 ps, and 33 of the 48 ``ring_out_data`` bits,
-``ring_out_valid``, ``scan_out[9]`` and ``scan_out[15]`` by about 4 to 6 ps::
+::
 
-  check_abstract: FAIL eg_data[172] output fall from clk: flat 516.60 ps, abstract 489.60 ps
-  check_abstract: FAIL ring_out_valid output rise from ring_clk: flat 374.67 ps, abstract 369.48 ps
-  check_abstract: SS, 2579 ports, 5858 arcs compared, worst difference 27.00 ps ({eg_data[172]} clk output fall: flat 516.60, abstract 489.60)
+  check_abstract: SS, 2579 ports, 5858 arcs compared, worst difference 3.76 ps ({eg_data[537]} clk output rise: flat 495.77, abstract 492.01)
+  check_abstract: FAIL eg_data[537] output fall from clk: flat 280.09 ps, abstract 277.13 ps
+  check_abstract: FF, 2579 ports, 5858 arcs compared, worst difference 2.96 ps ({eg_data[537]} clk output fall: flat 280.09, abstract 277.13)
 
-At TT and FF the same outputs fail, and also ``eg_valid``, all 48
-``ring_out_data`` bits and more ``scan_out`` bits (56 ports at TT, 61 at FF).
-No setup or hold arc of an input fails at any corner. The cause of the output differences was not traced. The abstract
-reads an output arc at the pin's capacitance plus the load, as OpenSTA does at
-the top, so a delay that the flat timing sees past the last driver is not in
-it. The abstract is optimistic by these amounts for slice timing, and the
-check stays failing until it is fixed.
+The seven failures at FF are clock-to-output arcs of ``eg_data[537]``,
+``[539]``, ``[543]`` and ``[544]``, by 2.6 to 2.96 ps against a bound of 2.6
+to 2.8 ps, and the flat figure is the later one. These outputs leave their
+INVx1 at the west end of link 2's region, 30 to 33 um from the pin. The
+abstract lumps a port's net into the pin's capacitance and leaves out its
+resistance, so a long output wire reads early. The same cause made the
+``ring_out_data`` arcs of the layout of 9276b9f read up to 10.2 ps early at
+SS (65 failures), which the output buffers at those pins removed
+(``runs/closure_causes.rst``). The check stays failing at FF, and the miss is
+listed in ``signoff/pending``.
+
+On the layout of bafa205 the check failed on 68, 112 and 117 arcs at SS, TT
+and FF, worst 27.00 ps at ``eg_data[172]``, whose driver was then far from
+its pin.
 
 How the figures are taken
 -------------------------
@@ -65,10 +69,10 @@ Bad input
 
 ``make check-abstract-bad`` moves the rise setup arc of ``in_last`` in a copy
 of the SS abstract by 10 ps (``tests/cases/abstract_moved_arc.py``) and must
-fail on that arc::
+fail on that arc. In the clean run of commit 43385c2::
 
-  abstract_moved_arc: in_last setup rise -205.29509 -> -195.29509 in .../abstract_bad/mfe_SS.lib
-  check_abstract: FAIL in_last setup rise from clk: flat -205.30 ps, abstract -195.30 ps
+  abstract_moved_arc: in_last setup rise -178.05605 -> -168.05605 in build/views/abstract_bad/mfe_SS.lib
+  check_abstract: FAIL in_last setup rise from clk: flat -178.06 ps, abstract -168.06 ps
   check-abstract: the moved arc failed, as it must
 
 Not checked

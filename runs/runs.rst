@@ -244,6 +244,24 @@ means that the stage reached does not give the figure.
      - 1 router marker (M2 short between two signals)
      - 14,124 (global route)
      - 50,573
+   * - ``closure_causes``, global route stage of 43385c2 (second slew repair, new margins)
+     - global route
+     - +30.2
+     - 0
+     - +0.8 (FF)
+     - 0
+     - -
+     - 14,212
+     - 50,980 (53,929 instances with taps)
+   * - ``signoff_closure``, clean checkout of 43385c2, after its ECO round
+     - sign-off
+     - +4.3
+     - 0
+     - +2.8 (SS, sign-off)
+     - 0
+     - 0 router markers, sign-off drc passed
+     - 14,295
+     - 52,102
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.
