@@ -23,16 +23,12 @@ mean, the port slack and hold, the static drop and the workload power are
 its sign-off results (``build/signoff/mfe/report.json``). The list at the
 end of this page says how each figure is measured.
 
-That layout is not signed off. Its sign-off gives SIGNOFF FAIL. The slew
-limit of 320 ps is missed on 88 pins at SS (worst 660 ps at
-``u_xbar.g2784/B``), 57 at TT and 60 at FF, and its three Liberty views
-differed from those then committed under ``views/`` (check ``rebuilt``).
-Both stood as pending misses. The checks ``gatesim``, ``equiv``, ``rtl``,
-``structure``, ``crossings``, ``routing``, ``power``, ``ir``, ``lvs``,
-``slack`` and ``clocks`` fail only because rows of earlier misses remained
-in ``signoff/pending`` under which nothing fails any more (those rows have
-since been removed). Apart from those rows, setup and hold in both modes at
-every corner, the port skew, DRC, LVS and the static drop pass.
+That layout is not signed off. Its sign-off, run with the committed views
+and pending list of commit 3f6f32f, gives SIGNOFF OPEN: every check passes
+except the slew limit of 320 ps, which is missed on 88 pins at SS (worst
+660 ps at ``u_xbar.g2784/B``), 57 at TT and 60 at FF, all inside the
+crossbar. Setup and hold in both modes at every corner, the port budgets,
+the port skew, DRC, LVS and the static drop pass.
 
 Hand-off views
 --------------

@@ -12,66 +12,92 @@ cell list at 1.067 GHz (0.937 ns).
 ![Routed layout](runs/mfe_routed.png)
 
 The picture is drawn by `flow/picture.py` (`make picture`) from the final
-GDS and DEF of the routed layout of the clean-checkout run of commit
-9276b9f, before its ECO round (`runs/route_clock_tree.rst`): the SRAM banks
-and pointer queues, the egress fences, the cell density, the pins by edge
-and the M8 and M9 straps.
+GDS and DEF of the clean-checkout run of commit 43385c2, after its ECO
+round: the SRAM banks and pointer queues, the egress fences, the cell
+density, the pins by edge and the M8 and M9 straps.
 
-The design is not signed off. Commit 9276b9f changed the clock tree stage
-so that the macros, the clock gates and the late ingress registers are
-clocked ahead of the registers that feed them (`runs/clock_tree_hold.rst`).
-Its clean-checkout `make signoff` routed with one router marker; its ECO
-round did not finish and was stopped, so the layout before that round was
-signed off with `make signoff ECO=0` on a copy of the run's build, in a
-checkout of commit 0cf8410, whose flow inputs up to the views are those of
-9276b9f (`runs/route_clock_tree.rst`). That sign-off gives SIGNOFF FAIL:
-setup misses by 7.5 ps, hold by 1.2 ps on one input, slew on 449 crossbar
-pins, port skew by 1.7 ps on one ingress register, one short, and the netlist joins the logic net named `in_ready` to the
-port, which fails the equivalence, structure and gate-level checks (fixed in
-commit 1c28ec0, not yet through a routed run). The reset copies of commit
-0580d0a fail the crossing check, whose synchronizer's first stage must feed
-one flop. Every miss stands in `signoff/pending` with its figure. The last
-complete record written by `signoff run --record` is that of bafa205
-(`runs/signoff.csv`). The design is signed off only when one `make signoff`
-run from a clean checkout gives SIGNOFF PASS and the project's own checks
-pass.
+The design is not signed off. The clean-checkout `make signoff` of commit
+43385c2 (`runs/signoff_closure.rst`) routed with no router marker and meets
+setup and hold at SS, TT and FF in both modes, the port budgets, the
+port-register skew, the static drop, LVS and the equivalence checks. Its
+sign-off, run again on the same build with the pending list and committed
+views of commit 3f6f32f, gives SIGNOFF OPEN: 28 checks pass, and 88
+crossbar pins over the 320 ps slew limit at SS (worst 660 ps), 57 at TT and
+60 at FF are left. Of the project's own checks, only the timing abstract's
+comparison fails, at FF by up to 0.2 ps beyond its bound. Both misses stand
+in `signoff/pending` with their causes. The design is signed off only when
+one `make signoff` run from a clean checkout gives SIGNOFF PASS and the
+project's own checks pass.
 
-The RTL is frozen at commit e03ce0a. Commits d5b9dec and 0580d0a changed
-it after the freeze, for a failing test and for the reset timing to the
-egress outputs (see `doc/plan.rst`).
+The RTL is frozen at commit e03ce0a. Commits d5b9dec, 0580d0a and f0d21f3
+changed it after the freeze, for a failing test, for the reset timing to
+the egress outputs, and for the reset crossing (see `doc/plan.rst`).
+
+## Release 1.0
+
+Release 1.0 hands over the layout of the clean-checkout run of commit
+43385c2 after its ECO round. It is not signed off. The committed views
+(`views/`, from commit 3f6f32f) are that layout's, and the sign-off's
+`rebuilt` check proves them equal to the built ones. `signoff run --release`
+on that build gives SIGNOFF FAIL, on slew alone (`runs/signoff_release.rst`).
+
+Closed: routing and LVS (no marker, no short), setup and hold at every
+corner in both modes, output budgets, port-register skew (42.4 ps against
+46.85), static drop (VDD 1.890%, VSS 1.587%), equivalence with the
+synthesized netlist and with the RTL, gate-level simulation, the reset and
+handshake crossings, coverage, mutants, the die-area goal, and the project's
+own checks (approved cells, SLVT share, floorplan and scan targets, placed
+size, scan shift, four-state simulation, and the timing abstract at SS and
+TT).
+
+Open:
+
+- Slew on the crossbar: 88 pins over 320 ps at SS (worst `u_xbar.g2784/B`,
+  660 ps), 57 at TT and 60 at FF, in both modes. The global route's
+  estimate misses the routed slew of the long select and data nets by more
+  than its 20% margin, and three repairs (that margin, a second repair at
+  the end of global route, the ECO round's repair on the extracted wires)
+  have not closed it. The buffering of these nets is not yet planned by the
+  data flow.
+- Timing abstract at FF: `make check-abstract` passes at SS and TT and
+  fails at FF on 7 clock-to-output arcs of `eg_data[537]`, `[539]`, `[543]`
+  and `[544]`, where the abstract is 2.6 to 2.96 ps earlier than flat
+  timing (bound 2 ps or 1%). Those outputs leave their inverters 30 to 33 um
+  from the pin, and the abstract lumps that wire into the pin's capacitance.
 
 ## Targets and results
 
-The first figure column is the sign-off (`make signoff ECO=0`) of the
-routed layout of the clean-checkout run of commit 9276b9f, before its ECO
-round (`runs/route_clock_tree.rst`), in both modes at every corner. The
-second column is the clean-checkout `make signoff` of commit bafa205 after
-its ECO round, and the third the sign-off of that routed layout before its
-ECO round, both in `runs/signoff_fences.rst`, with the project's own checks
-on each final netlist. Bench figures come from the sign-off run of the
-bench.
+The first figure column is the recorded sign-off of the clean-checkout
+`make signoff` of commit 43385c2 after its ECO round, in both modes at every
+corner, with the project's own checks on its final netlist
+(`runs/signoff_closure.rst`, `runs/signoff.csv`). The second is the
+sign-off of that run's routed layout before its ECO round (`make signoff
+ECO=0` on a copy of its build), and the third that of the routed layout of
+commit 9276b9f before its ECO round (`runs/route_clock_tree.rst`). Bench
+figures come from the sign-off run of the bench.
 
-| Target | Limit | 9276b9f, routed, before the ECO round | bafa205, clean run, after the ECO round | bafa205, routed, before the ECO round |
+| Target | Limit | 43385c2, after the ECO round | 43385c2, before the ECO round | 9276b9f, before the ECO round |
 |---|---|---|---|---|
-| Sustained ingress throughput | 1.0 beat per cycle | bench passes (16 of 16 items); the gate-level runs fail on `in_ready` | 1.000 (`bench_beats_per_cycle`, `test=workload`) | 1.000 |
-| Throughput after unequal link pauses | 1.0 beat per cycle | `test=merge` passes in the bench check | `test=merge` passes in the bench check | passes |
-| Latency, ingress beat to first egress beat | 8 cycles | bench passes | 5 cycles (`bench_latency_cycles`) | 5 cycles |
-| Setup at SS with 5% OCV, func | 0 ps | -7.5 ps on 9 endpoints (`u_ingress.beat_valid_q` to `u_mask_table.mask_q`); outputs pass | -45.5 ps on 49 endpoints (allocation loop); outputs pass | -9.4 ps on 15 endpoints; `eg_valid[1]` -12.5 ps |
-| Hold at SS, TT and FF | 0 ps | -1.2 ps (SS), -1.1 ps (FF), on 1 endpoint (`in_data[1]` into `beat_data_q[1]`), both modes; TT passes | -0.37 ps at SS on 1 endpoint (`in_valid`); TT, FF pass | -14.5 ps (SS), -15.6 ps (TT), -21.7 ps (FF, 123 endpoints) |
-| Slew | 320 ps | 449 pins over at SS (worst 643 ps), 111 at TT, 79 at FF (crossbar) | 1,010 pins over at SS, worst 1.01 ns (crossbar) | 1,688 pins over at SS, worst 567 ps |
-| Port registers' clock skew | 46.85 ps | 48.6 ps from the mean at SS (`u_ingress.beat_tag_q[8]`, 1 of 2,559), over the limit | 24.5 ps from the mean at SS (pass) | 22.1 ps (pass) |
-| Static IR drop per rail | 3% | not measured: the workload run on the netlist failed on `in_ready` | VDD 1.890%, VSS 1.469% (pass) | VDD 1.889%, VSS 1.464% |
-| Ports with a buffer | every port | pass | every input; 16 outputs driven by logic (`in_ready`, 15 `scan_out`) | the same |
-| DRC | clean | sign-off drc passed; the router's report holds 1 marker | sign-off drc passed (258 rules, 62 of 308 windows); the ECO router's own report kept 17,147 markers | passed |
-| LVS, routing | clean | 1 short, `_04023_` to `_04078_` on M2 | 1 short, VDD to `_04087_` on M3 | the same short |
-| RTL equivalence | every register | `in_ready` and six ingress registers differ (netlist joins a logic net to the port; fixed in 1c28ec0) | 8,350 of 8,352 proved, 2 on random cycles (pass) | pass |
-| Approved cells only | no other cell | not yet run | check-cells passed on the final netlist | passed |
-| SLVT share | at most 28% | not yet run | 1.2% (607 of 50,607 instances) | 0.5% |
-| Utilization at the floorplan, aspect | 46%, 1.6:1 | 46.3% with taps, 1.600 (the frozen 214.27 x 135.54 um die) | 45.92%, 1.600 (214.27 x 135.54 um die) | the same |
-| Placed instances | about 48,000 (within 10%) | 50,573 standard cells (+5.4%) and 12 macros | 50,595 standard cells (+5.4%) and 12 macros | 49,881 (+3.9%) |
-| Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains, 8,301 flops (15 of 538 or 539 on `clk`, 230 on `ring_clk`); shift simulation not yet run | 16 chains, 8,301 flops; shift simulation passes on the final netlist | 16 chains, 8,301 flops; shift simulation passes |
-| Four-state simulation | no unknown control output | not yet run on this netlist | did not compile at bafa205; passes at d5b9dec (`make xcheck`) | the same |
-| Power, workload | | not measured, as above | 84.67 mW at TT (estimate: typical-only SRAM views) | 84.15 mW |
+| Sustained ingress throughput | 1.0 beat per cycle | 1.000 (`bench_beats_per_cycle`, `test=workload`) | 1.000 | bench passes; gate-level runs fail on `in_ready` |
+| Throughput after unequal link pauses | 1.0 beat per cycle | `test=merge` passes | passes | passes |
+| Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`bench_latency_cycles`) | 5 cycles | bench passes |
+| Setup at SS with 5% OCV, func | 0 ps | +4.3 ps; outputs +9.2 ps (`eg_valid[2]`) | -0.18 ps on 1 endpoint | -7.5 ps on 9 endpoints |
+| Hold at SS, TT and FF | 0 ps | +2.8 ps (SS), +5.6 ps (TT), +3.1 ps (FF), both modes | -5.9 ps (SS), -2.6 ps (TT), -4.2 ps (FF), `in_data[1]` | -1.2 ps (SS), -1.1 ps (FF) |
+| Slew | 320 ps | 88 pins over at SS (worst 660 ps), 57 at TT, 60 at FF | 244 at SS (worst 511 ps), 44 at TT, 44 at FF | 449 at SS (worst 643 ps) |
+| Port registers' clock skew | 46.85 ps | 42.4 ps at SS (`g_link[3].u_queue.read_ptr_q[1]`) | 42.9 ps | 48.6 ps (over) |
+| Static IR drop per rail | 3% | VDD 1.890%, VSS 1.587% | VDD 1.889%, VSS 1.587% | not measured |
+| Ports with a buffer | every port | pass | pass | pass |
+| DRC | clean | pass (258 rules, 62 of 308 windows); router 0 markers | pass; router 0 markers | pass; router 1 marker |
+| LVS, routing | clean | pass | pass | 1 short on M2 |
+| RTL equivalence | every register | pass (2 of 28,604 points on random cycles) | pass | `in_ready` and six registers differ |
+| Reset and handshake crossings | listed schemes | pass | pass | reset crossing fails |
+| Approved cells only | no other cell | check-cells passes on the final netlist | not run | not run |
+| SLVT share | at most 28% | 0.9% (465 of 52,114 instances) | not run | not run |
+| Utilization at the floorplan, aspect | 46%, 1.6:1 | 1.600 on the frozen 214.27 x 135.54 um die (29,042 um2, goal at most 29,100) | the same | the same |
+| Placed instances | about 48,000 (within 10%) | 52,102 standard cells (+8.5%) and 12 macros | 52,006 | 50,573 |
+| Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains, 8,301 flops; shift simulation passes on the final netlist (9,987 bits) | not run | not run |
+| Four-state simulation | no unknown control output | passes (`make xcheck`, 437 edges) | not run | not run |
+| Power, workload | | 84.97 mW at TT (estimate: typical-only SRAM views and stated macro power) | 84.94 mW | not measured |
 
 The figures that rest on the SRAMs' typical-only timing views or on the
 macros' stated power are estimates.
@@ -112,5 +138,5 @@ Other targets:
 - `doc/model_check.rst`: the protocol model check
 - `doc/verification.rst`: testbench runs, coverage, mutants and the project checks
 - `doc/integration.rst`: integration notes for the slice (views, pins, clocks, port budgets, resets, scan, power, keep-outs)
-- `views/`: the LEF abstract and the Liberty timing abstract at SS, TT and FF, written by `make views` (`mk/views.mk`) from the final layout; the committed files are those of the bafa205 layout, and `make check-abstract` compares them with flat timing (`runs/abstract_check.rst`)
+- `views/`: the LEF abstract and the Liberty timing abstract at SS, TT and FF, written by `make views` (`mk/views.mk`) from the final layout; the committed files are those of the clean run of commit 43385c2, and `make check-abstract` compares the built ones with flat timing (`runs/abstract_check.rst`)
 - `runs/`: the table of runs and a record of each run that decided something
