@@ -149,9 +149,13 @@ The pin constraint allows the whole south edge to the ingress pins, and
 ``place_pins``, run once in the floorplan stage, packs them into the 19 um
 span in the table (measured on the global route database of the clean run of
 9276b9f). Every input except the clocks drives one buffer beside its pin, so
-that no port meets logic directly. ``in_ready`` and the 16 ``scan_out``
-ports are driven by a buffer beside their pins. The other outputs are driven
-by the egress and ring flops, and ``eg_valid`` by its link's reset gate.
+that no port meets logic directly. ``in_ready``, the 16 ``scan_out`` ports,
+``ring_out_valid``, the 48 ``ring_out_data`` bits and the eight ``eg_valid``
+bits are driven by a buffer beside their pins. The ring node lies over
+100 um from its pins on the west edge, and a timing abstract leaves out the
+resistance of a port's own wire, so those wires are kept inside the block.
+The ``eg_data``, ``eg_tag`` and ``eg_last`` outputs are driven by the
+inverters after the egress flops, inside each link's region.
 
 Egress fences
 -------------
