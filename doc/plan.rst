@@ -333,4 +333,5 @@ Changes after the freeze:
   design, bench (16 items), coverage (579 of 579 lines, 185 of 185
   branches) and mutants (30 of 30, 19 of 20 in control logic) passed, as did
   ``make xcheck`` (437 edges, no unknown control output) and ``make
-  xcheck-bad``.
+  xcheck-bad``. The sign-off of the clean run of 43385c2 passed the
+  crossings, recovery and removal checks with the new stages.
