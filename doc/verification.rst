@@ -127,8 +127,9 @@ Project checks
      - ``make model-bad`` plants twelve bugs
 
 In the clean run of commit 43385c2 (``make signoff``, its own checks on the
-final netlist and database) every check above passed and every bad input
-failed as it must: 52,102 placed standard cells (+8.5%), SLVT 465 of 52,114
+final netlist and database) every check above that it runs passed, and the
+bad inputs of the size, M8 strap, scan, four-state and abstract checks
+failed as they must: 52,102 placed standard cells (+8.5%), SLVT 465 of 52,114
 instances (0.9%), the scan shift simulation through 16 chains (9,987 bits, no
 mismatch) and the four-state run (437 edges, no unknown control output). The
 timing abstract's comparison with flat timing (``make check-abstract``)
