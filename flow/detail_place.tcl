@@ -62,29 +62,6 @@ foreach port $outputs {
   $buffer setPlacementStatus PLACED
 }
 
-# Bring the far output drivers to their pins
-# The egress regions are wider than the span of their pins, and the placer
-# left data and tag drivers up to 33 um from their pins: 267 outputs over
-# 20 um on the layout of 43385c2. The clock-to-output arcs of eg_data[537],
-# [539], [543] and [544], driven from 30 to 33 um, read up to 2.96 ps early
-# in the timing abstract at FF against a bound of 2.6 to 2.8 ps. Each output
-# driver more than 20 um from its pin is put under the pin here, and the
-# legalization below keeps it inside its region.
-set moved 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
-  lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) > 20 * [$block getDbUnitsPerMicron]} {
-      [$iterm getInst] setLocation $pin_x $pin_y
-      incr moved
-    }
-  }
-}
-puts "place: $moved output drivers moved to their pins"
-
 # Repair slew, capacitance and fanout
 # The test controls are freed from their case analysis here, which would
 # hide their 8,300 loads from the repair.

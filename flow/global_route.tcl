@@ -21,19 +21,14 @@ global_route -allow_congestion -verbose -congestion_iterations 20 \
 # Repair slew and capacitance on the routed estimates
 # The constraints are read again once the routes are estimated, because the
 # ports' reference register is chosen at the mean clock arrival when they
-# are read. The margins cover what the estimate leaves out: the coupling
-# capacitance, and the detours of the detailed routes. On the long crossbar
-# nets of bafa205 the extraction gave 25% more capacitance. On the routed
-# layout of 43385c2 the 85 nets over 320 ps read 1.06 to 1.81 times their
-# slew on the global route's estimate of the same netlist (median 1.31);
-# their estimates began at 183 ps. A slew margin of 45% (176 ps) covers the
-# largest ratio.
-set slew_margin 45
+# are read. The margins cover the coupling capacitance that the estimate
+# leaves out. On the long crossbar nets of bafa205 the extraction gave 25%
+# more capacitance, and 1,688 slew misses against the estimate's 120.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 read_sdc $sdc_file
 report_corners "global route, before repair"
-repair_design -slew_margin $slew_margin -cap_margin 25
+repair_design -slew_margin 20 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_design.rpt
@@ -76,7 +71,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # with 114 buffers on that database.
 estimate_parasitics -global_routing
 read_sdc $sdc_file
-repair_design -slew_margin $slew_margin -cap_margin 25
+repair_design -slew_margin 20 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_slew.rpt
