@@ -109,6 +109,7 @@ remove_fillers
 set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_SIGNAL_LAYER) 0.12
 global_route -start_incremental
+source flow/repeaters.tcl
 repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
