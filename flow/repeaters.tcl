@@ -11,15 +11,13 @@
 # its route ran 346 um for a 118 um box (u_xbar.g2784/B, 660 ps).
 #
 # Here each such net with four loads or more is cut along the data flow:
-# the loads on each side of the driver are taken nearest first along the
-# net's longer axis, and a buffer starts a new segment at the first load more
-# than segment_um from the current segment's source. A detour on a segment
-# then costs a fraction of the slew of a detour on the whole net. A driver
-# weaker than x4 is sized up, because the first segment can reach segment_um
-# to each side of it. A net of 16 loads or more gets a copy of its driver for
-# the far half of its loads, as the scan enable leaves (58 loads over 29 um,
-# 322 ps) gain nothing from a cut. The resizer's repair that follows times
-# the old wires only, so it cannot see a cut net.
+# the loads are taken in order of distance from the driver, on each side of
+# it, along the net's longer axis, and a buffer starts a new segment at the
+# first load more than segment_um from the current segment's source. Each
+# segment then carries its own loads only, and a detour on it costs a
+# fraction of the slew of a detour on the whole net. The repair that follows
+# meets what is left, such as the single-load nets, on which a stronger
+# driver is enough.
 
 set segment_um 50
 set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
@@ -44,8 +42,6 @@ puts "eco: [dict size $slew_nets] nets over the slew limit on the extracted wire
 
 set repeaters 0
 set cut_nets 0
-set sized 0
-set copies 0
 dict for {name net} $slew_nets {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
     continue
@@ -59,59 +55,13 @@ dict for {name net} $slew_nets {
       lappend loads $iterm
     }
   }
-  if {$driver eq ""} {
-    continue
-  }
-
-  # Size up a weak buffer or inverter
-  set driver_inst [$driver getInst]
-  if {[regexp {^(BUFx2|BUFx3|INVx1|INVx2|INVx3)_ASAP7_75t_(L|SL)$} [[$driver_inst getMaster] getName] -> kind flavour]} {
-    set strong [expr {[string match BUF* $kind] ? "BUFx4f" : "INVx4"}]
-    $driver_inst swapMaster [[ord::get_db] findMaster ${strong}_ASAP7_75t_$flavour]
-    incr sized
-  }
-  if {[llength $loads] < 4} {
+  if {$driver eq "" || [llength $loads] < 4} {
     continue
   }
   set box [$net getTermBBox]
   set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
   set source_at [lindex [$driver getAvgXY] $axis]
-
-  # Copy the driver for the far half of a wide fanout
-  if {[llength $loads] >= 16 && [regexp {^(BUF|INV)x} [[$driver_inst getMaster] getName]]} {
-    set input_net ""
-    foreach iterm [$driver_inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input_net [$iterm getNet]
-        set input_pin [[$iterm getMTerm] getName]
-      }
-    }
-    if {$input_net eq ""} {
-      continue
-    }
-    set order [lsort -integer -index 0 [lmap iterm $loads {list [expr {abs([lindex [$iterm getAvgXY] $axis] - $source_at)}] $iterm}]]
-    set far [lrange $order [expr {[llength $order] / 2}] end]
-    set copy [odb::dbInst_create $block [$driver_inst getMaster] eco_copy_$copies]
-    set copy_net [odb::dbNet_create $block eco_copy_${copies}_net]
-    [$copy findITerm $input_pin] connect $input_net
-    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      set iterm [lindex $entry 1]
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    incr copies
-    continue
-  }
-
-  # Cut the loads on each side of the driver into segments
+  # Loads on each side of the driver, nearest first
   set sides {}
   foreach iterm $loads {
     set at [lindex [$iterm getAvgXY] $axis]
@@ -144,4 +94,4 @@ dict for {name net} $slew_nets {
   }
   incr cut_nets $cut
 }
-puts "eco: $sized drivers sized up, $copies drivers copied, $repeaters repeaters on $cut_nets nets, a segment at most $segment_um um"
+puts "eco: $repeaters repeaters on $cut_nets nets, a segment at most $segment_um um"

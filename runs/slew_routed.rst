@@ -62,3 +62,45 @@ the first load more than 50 um from the current segment's source starts a
 new segment. Each segment carries only its own loads, so a detour on it
 costs little. The resizer's repair then meets what is left, mainly the
 single-load nets.
+
+The first form of the step (4ba866b) only cut the nets. Its ECO round, on
+a copy of the routed database of 43385c2 in a checkout of 4ba866b, placed
+76 repeaters on 56 nets, and the resizer met 29 more nets with 28 buffers::
+
+  eco: 85 nets over the slew limit on the extracted wires
+  eco: 76 repeaters on 56 nets, a segment at most 50 um
+  eco: 125 cells added, 1 resized, 0 moved, 0 removed
+  eco: 775 nets to route again
+  eco: routed in 3638 s
+  eco: 0 router markers
+  eco, after the round: 61 slew, 0 capacitance misses
+
+Its sign-off gave 47 pins over the limit at SS, 14 at TT and 22 at FF, and
+passed every other check except ``rebuilt`` (the committed views were those
+of 43385c2). The worst pins were the inputs of the first repeaters and the
+loads of the first segments, whose BUFx2 and INVx2 drivers had an output
+slew of about 300 ps (``eco_repeater_10/A``, 415 ps). Two nets were not
+cut: a single-load INVx1 net of a bank's read data (328 ps) and a scan
+enable leaf, a BUFx24 with 58 loads over 29 um (322 ps at SS, 349 ps at
+FF). The step now sizes up every BUFx2, BUFx3, INVx1, INVx2 and INVx3
+driver of a net over the limit to BUFx4f or INVx4, and gives a net of 16
+loads or more a copy of its driver for its far half.
+
+That second form (97215a3) sized up 70 drivers, copied one and placed the
+same 76 repeaters. Its round, on another copy of the routed database,
+routed 976 nets to no marker in 2,890 s and left 21 slew misses on the
+extracted wires, but hold at SS fell to -8.0 ps on two endpoints::
+
+  eco: 70 drivers sized up, 1 drivers copied, 76 repeaters on 56 nets, a segment at most 50 um
+  eco: 91 cells added, 71 resized, 34 moved, 0 removed
+  eco: 976 nets to route again
+  eco, after the round: slow, setup WNS 3.4 ps TNS 0.0 ps, hold WNS -8.0 ps TNS -15.4 ps
+  eco, after the round: 21 slew, 0 capacitance misses
+  eco: kept the routed database, because the round left worse: hold slow -8.0 (was -5.7)
+
+The round's hold repair runs before its routes, and the 34 cells that the
+larger drivers pushed aside took their neighbours' nets with them, so the
+port paths that meet hold by under 1 ps were routed again after the
+repair. Which two endpoints failed was not reported (the stage prints the
+fast corner's hold paths only). The flow went back to the first form, whose
+run is the one recorded in ``runs/signoff_repeaters.rst``.
