@@ -98,9 +98,10 @@ extracted wires, but hold at SS fell to -8.0 ps on two endpoints::
   eco, after the round: 21 slew, 0 capacitance misses
   eco: kept the routed database, because the round left worse: hold slow -8.0 (was -5.7)
 
-The round's hold repair runs before its routes, and the 34 cells that the
-larger drivers pushed aside took their neighbours' nets with them, so the
-port paths that meet hold by under 1 ps were routed again after the
-repair. Which two endpoints failed was not reported (the stage prints the
-fast corner's hold paths only). The flow went back to the first form, whose
+The cause was not traced, and the stage prints the fast corner's hold
+paths only, so the two endpoints are not known. The round's hold repair
+runs on the wires from before its routes, and this round routed 976 nets
+against 775 in the first form, because the 34 cells that the larger
+drivers pushed aside took their neighbours' nets along. A port path that
+met hold by under 1 ps may have been among them. The flow went back to the first form, whose
 run is the one recorded in ``runs/signoff_repeaters.rst``.
