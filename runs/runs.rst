@@ -262,6 +262,24 @@ means that the stage reached does not give the figure.
      - 0 router markers, sign-off drc passed
      - 14,295
      - 52,102
+   * - ``slew_routed``, second repeater form (97215a3) on the routed layout of 43385c2 (ECO round kept the routed database)
+     - ECO round
+     - +3.4 (extracted by the ECO stage)
+     - 0
+     - -8.0 (SS, extracted)
+     - 0
+     - 0 router markers
+     - -
+     - -
+   * - ``signoff_repeaters``, ECO round of 4ba866b on the routed layout of 43385c2
+     - sign-off
+     - +3.9
+     - 0
+     - +0.6 (SS, sign-off)
+     - 0
+     - 0 router markers, sign-off drc passed
+     - 14,299
+     - 52,131
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

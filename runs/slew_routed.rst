@@ -103,5 +103,5 @@ paths only, so the two endpoints are not known. The round's hold repair
 runs on the wires from before its routes, and this round routed 976 nets
 against 775 in the first form, because the 34 cells that the larger
 drivers pushed aside took their neighbours' nets along. A port path that
-met hold by under 1 ps may have been among them. The flow went back to the first form, whose
-run is the one recorded in ``runs/signoff_repeaters.rst``.
+met hold by under 1 ps may have been among them. The flow went back to the
+first form, whose run is recorded in ``runs/signoff_repeaters.rst``.

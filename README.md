@@ -12,21 +12,24 @@ cell list at 1.067 GHz (0.937 ns).
 ![Routed layout](runs/mfe_routed.png)
 
 The picture is drawn by `flow/picture.py` (`make picture`) from the final
-GDS and DEF of the clean-checkout run of commit 43385c2, after its ECO
-round: the SRAM banks and pointer queues, the egress fences, the cell
-density, the pins by edge and the M8 and M9 straps.
+GDS and DEF of the current layout (`runs/signoff_repeaters.rst`): the SRAM
+banks and pointer queues, the egress fences, the cell density, the pins by
+edge and the M8 and M9 straps.
 
-The design is not signed off. The clean-checkout `make signoff` of commit
-43385c2 (`runs/signoff_closure.rst`) routed with no router marker and meets
-setup and hold at SS, TT and FF in both modes, the port budgets, the
-port-register skew, the static drop, LVS and the equivalence checks. Its
-sign-off, run again on the same build with the pending list and committed
-views of commit 3f6f32f, gives SIGNOFF OPEN: 28 checks pass, and 88
-crossbar pins over the 320 ps slew limit at SS (worst 660 ps), 57 at TT and
-60 at FF are left. Of the project's own checks, only the timing abstract's
-comparison fails, at FF by up to 0.2 ps beyond its bound. Both misses stand
-in `signoff/pending` with their causes. The design is signed off only when
-one `make signoff` run from a clean checkout gives SIGNOFF PASS and the
+The design is not signed off. The current layout is the clean-checkout
+`make signoff` run of commit 43385c2 up to its detailed route, followed by
+the ECO round of commit 4ba866b, which puts repeaters along the data flow
+of the crossbar nets that miss slew (`runs/slew_routed.rst`). The flow
+files of the head are those of 4ba866b. That layout routes with no router
+marker and meets setup and hold at SS, TT and FF in both modes, the port
+budgets, the port-register skew, the static drop, LVS and the equivalence
+checks. Its sign-off gives SIGNOFF OPEN: 28 checks pass, and 47 crossbar
+pins over the 320 ps slew limit at SS (worst 415 ps), 14 at TT and 22 at FF
+are left, against 88, 57 and 60 after the resizer's ECO round of 43385c2.
+Of the project's own checks, only the timing abstract's comparison fails,
+at FF by up to 0.2 ps beyond its bound. Both misses stand in
+`signoff/pending` with their causes. The design is signed off only when one
+`make signoff` run from a clean checkout gives SIGNOFF PASS and the
 project's own checks pass.
 
 The RTL is frozen at commit e03ce0a. Commits d5b9dec, 0580d0a and f0d21f3
@@ -36,10 +39,11 @@ the egress outputs, and for the reset crossing (see `doc/plan.rst`).
 ## Release 1.0
 
 Release 1.0 hands over the layout of the clean-checkout run of commit
-43385c2 after its ECO round. It is not signed off. The committed views
-(`views/`, from commit 3f6f32f) are that layout's, and the sign-off's
-`rebuilt` check proves them equal to the built ones. `signoff run --release`
-on that build gives SIGNOFF FAIL, on slew alone (`runs/signoff_release.rst`).
+43385c2 after its ECO round. It is not signed off. Its views are those of
+commit 3f6f32f, and `signoff run --release` on that build gives SIGNOFF
+FAIL, on slew alone (`runs/signoff_release.rst`). The views committed now
+(`views/`, from commit 1941b23) are those of the current layout, and the
+sign-off's `rebuilt` check proves them equal to the built ones.
 
 Closed: routing and LVS (no marker, no short), setup and hold at every
 corner in both modes, output budgets, port-register skew (42.4 ps against
@@ -67,37 +71,39 @@ Open:
 
 ## Targets and results
 
-The first figure column is the recorded sign-off of the clean-checkout
-`make signoff` of commit 43385c2 after its ECO round, in both modes at every
-corner, with the project's own checks on its final netlist
-(`runs/signoff_closure.rst`, `runs/signoff.csv`). The second is the
-sign-off of that run's routed layout before its ECO round (`make signoff
-ECO=0` on a copy of its build), and the third that of the routed layout of
-commit 9276b9f before its ECO round (`runs/route_clock_tree.rst`). Bench
-figures come from the sign-off run of the bench.
+The first figure column is the recorded sign-off of the current layout
+(`runs/signoff_repeaters.rst`, `runs/signoff.csv`): the clean-checkout run
+of commit 43385c2 up to its detailed route, with the ECO round of commit
+4ba866b, in both modes at every corner, and the project's own checks on its
+final netlist. The second is the sign-off of the clean-checkout run of
+43385c2 after its own ECO round (`runs/signoff_closure.rst`), and the third
+that of the same routed layout before any ECO round (`make signoff ECO=0`
+on a copy of its build). Bench figures come from the sign-off run of the
+bench.
 
-| Target | Limit | 43385c2, after the ECO round | 43385c2, before the ECO round | 9276b9f, before the ECO round |
+| Target | Limit | Current layout, ECO round of 4ba866b | 43385c2, after its ECO round | 43385c2, before the ECO round |
 |---|---|---|---|---|
-| Sustained ingress throughput | 1.0 beat per cycle | 1.000 (`bench_beats_per_cycle`, `test=workload`) | 1.000 | bench passes; gate-level runs fail on `in_ready` |
+| Sustained ingress throughput | 1.0 beat per cycle | 1.000 (`bench_beats_per_cycle`, `test=workload`) | 1.000 | 1.000 |
 | Throughput after unequal link pauses | 1.0 beat per cycle | `test=merge` passes | passes | passes |
-| Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`bench_latency_cycles`) | 5 cycles | bench passes |
-| Setup at SS with 5% OCV, func | 0 ps | +4.3 ps; outputs +9.2 ps (`eg_valid[2]`) | -0.18 ps on 1 endpoint | -7.5 ps on 9 endpoints |
-| Hold at SS, TT and FF | 0 ps | +2.8 ps (SS), +5.6 ps (TT), +3.1 ps (FF), both modes | -5.9 ps (SS), -2.6 ps (TT), -4.2 ps (FF), `in_data[1]` | -1.2 ps (SS), -1.1 ps (FF) |
-| Slew | 320 ps | 88 pins over at SS (worst 660 ps), 57 at TT, 60 at FF | 244 at SS (worst 511 ps), 44 at TT, 44 at FF | 449 at SS (worst 643 ps) |
-| Port registers' clock skew | 46.85 ps | 42.4 ps at SS (`g_link[3].u_queue.read_ptr_q[1]`) | 42.9 ps | 48.6 ps (over) |
-| Static IR drop per rail | 3% | VDD 1.890%, VSS 1.587% | VDD 1.889%, VSS 1.587% | not measured |
+| Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`bench_latency_cycles`) | 5 cycles | 5 cycles |
+| Setup at SS with 5% OCV, func | 0 ps | +3.9 ps; outputs +7.2 ps (`eg_valid[2]`) | +4.3 ps; outputs +9.2 ps | -0.18 ps on 1 endpoint |
+| Hold at SS, TT and FF | 0 ps | +0.6 ps (SS), +1.9 ps (TT), +3.4 ps (FF), both modes | +2.8 ps (SS), +5.6 ps (TT), +3.1 ps (FF) | -5.9 ps (SS), -2.6 ps (TT), -4.2 ps (FF), `in_data[1]` |
+| Slew | 320 ps | 47 pins over at SS (worst 415 ps), 14 at TT, 22 at FF | 88 at SS (worst 660 ps), 57 at TT, 60 at FF | 244 at SS (worst 511 ps), 44 at TT, 44 at FF |
+| Port registers' clock skew | 46.85 ps | 43.1 ps at SS (`g_link[3].u_queue.read_ptr_q[1]`) | 42.4 ps | 42.9 ps |
+| Static IR drop per rail | 3% | VDD 1.890%, VSS 1.588% | VDD 1.890%, VSS 1.587% | VDD 1.889%, VSS 1.587% |
 | Ports with a buffer | every port | pass | pass | pass |
-| DRC | clean | pass (258 rules, 62 of 308 windows); router 0 markers | pass; router 0 markers | pass; router 1 marker |
-| LVS, routing | clean | pass | pass | 1 short on M2 |
-| RTL equivalence | every register | pass (2 of 28,604 points on random cycles) | pass | `in_ready` and six registers differ |
-| Reset and handshake crossings | listed schemes | pass | pass | reset crossing fails |
-| Approved cells only | no other cell | check-cells passes on the final netlist | not run | not run |
-| SLVT share | at most 28% | 0.9% (465 of 52,114 instances) | not run | not run |
+| DRC | clean | pass (258 rules); router 0 markers | pass; router 0 markers | pass; router 0 markers |
+| LVS, routing | clean | pass | pass | pass |
+| RTL equivalence | every register | pass (2 of 8,370 register next states on random cycles) | pass | pass |
+| Reset and handshake crossings | listed schemes | pass | pass | pass |
+| Approved cells only | no other cell | check-cells passes on the final netlist | passes | not run |
+| SLVT share | at most 28% | 0.8% (422 of 52,143 instances) | 0.9% | not run |
 | Utilization at the floorplan, aspect | 46%, 1.6:1 | 1.600 on the frozen 214.27 x 135.54 um die (29,042 um2, goal at most 29,100) | the same | the same |
-| Placed instances | about 48,000 (within 10%) | 52,102 standard cells (+8.5%) and 12 macros | 52,006 | 50,573 |
-| Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains, 8,301 flops; shift simulation passes on the final netlist (9,987 bits) | not run | not run |
-| Four-state simulation | no unknown control output | passes (`make xcheck`, 437 edges) | not run | not run |
-| Power, workload | | 84.97 mW at TT (estimate: typical-only SRAM views and stated macro power) | 84.94 mW | not measured |
+| Placed instances | about 48,000 (within 10%) | 52,131 standard cells (+8.6%) and 12 macros | 52,102 | 52,006 |
+| Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains, 8,301 flops; shift simulation passes on the final netlist (9,987 bits) | passes | not run |
+| Four-state simulation | no unknown control output | passes (`make xcheck`, 437 edges) | passes | not run |
+| Timing abstract against flat timing | 2 ps or 1% | SS 3.78 ps and TT 3.21 ps pass; FF fails on 7 `eg_data` arcs (2.98 ps) | the same 7 arcs (2.96 ps) | not run |
+| Power, workload | | 84.98 mW at TT (estimate: typical-only SRAM views and stated macro power) | 84.97 mW | 84.94 mW |
 
 The figures that rest on the SRAMs' typical-only timing views or on the
 macros' stated power are estimates.
