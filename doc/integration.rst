@@ -37,7 +37,12 @@ Hand-off views
 ``build/views``. The LEF and the three Liberty files are also committed under
 ``views/`` at the root of the repository as the hand-off abstract, and the
 sign-off run proves them equal to the views of the signed-off layout. The
-committed files are those of the clean run of commit 43385c2.
+committed files are those of the current layout, which is the routed layout
+of 43385c2 with the ECO round of commit 4ba866b: 125 more cells inside the
+block (76 repeaters on the crossbar nets, 28 buffers and 21 hold buffers)
+and the same pins, supply straps, clock tree and scan chains. Its sign-off
+figures are in ``runs/signoff_repeaters.rst``. The figures on this page
+were not measured again on it.
 
 .. list-table::
    :header-rows: 1
