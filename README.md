@@ -132,7 +132,7 @@ Other targets:
 | `make bench` | every testbench run, with the project's SRAM and clock-gate models |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make place` | synthesis to detailed placement |
-| `make own-checks` | the project's own checks: approved cells and SLVT share, floorplan and scan targets, placed size, scan shift simulation, four-state simulation, each with its bad-input run |
+| `make own-checks` | the project's own checks: approved cells and SLVT share, floorplan and scan targets, placed size, scan shift simulation, four-state simulation, the timing abstract against flat timing, each with its bad-input run |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off and the project's own checks |
 
 ## Documents
