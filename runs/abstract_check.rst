@@ -80,3 +80,19 @@ Not checked
 
 Minimum clock-to-output is not compared, because the abstract has no minimum
 delay arcs. The scan shift mode has no abstract of its own.
+
+The ECO run of 4ba866b (``runs/signoff_repeaters.rst``) gave the same
+result: SS 3.78 ps and TT 3.21 ps pass, and FF fails on the same 7 arcs,
+worst 2.98 ps at ``eg_data[537]``. A trial ECO round that also moved the
+142 output drivers more than 25 um from their pins under them (on a copy of
+the routed database of 43385c2, with the repeaters of 4ba866b) had 1,512
+nets to route, against 775 without the moves::
+
+  eco: 76 repeaters on 56 nets, a segment at most 50 um
+  eco: 142 output drivers moved under their pins
+  eco: 125 cells added, 1 resized, 142 moved, 0 removed
+  eco: 1512 nets to route again
+
+Its router went from 14,403 violations after the first round to 648 after
+the eighth, about 50 minutes in, and was stopped there, so the moves' effect
+on the abstract was not measured. The trial's script was not committed.
