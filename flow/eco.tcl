@@ -92,6 +92,12 @@ if {[misses] + [dict size $marked] == 0} {
   return
 }
 
+# Swap weak drivers for their SLVT twins on the routed wires
+source flow/eco_slew.tcl
+swap_weak_drivers $build/reports/eco_slew_near.rpt
+set slew_nets [nets_over $slew_limit_ps $build/reports/eco_slew.rpt]
+puts "eco: [dict size $slew_nets] nets over the slew limit after the swaps"
+
 # Note each net's pins and each cell's master and place
 set pins_before {}
 foreach net [$block getNets] {
@@ -109,7 +115,8 @@ remove_fillers
 set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_SIGNAL_LAYER) 0.12
 global_route -start_incremental
-source flow/repeaters.tcl
+split_slew_nets $slew_nets
+source flow/eco_ports.tcl
 repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
@@ -297,6 +304,9 @@ puts "eco: [router_markers $build/reports/eco_drc.rpt] router markers"
 
 # Extract again and report
 extract repaired
+
+# Swap the weak drivers of the rerouted nets too
+swap_weak_drivers $build/reports/eco_slew_routed.rpt
 report_corners "eco, after the round"
 puts "eco: [llength [get_cells *]] instances"
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene slow
