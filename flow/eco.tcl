@@ -116,7 +116,6 @@ set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGN
 set_global_routing_layer_adjustment M2-$::env(MAX_SIGNAL_LAYER) 0.12
 global_route -start_incremental
 split_slew_nets $slew_nets
-source flow/eco_ports.tcl
 repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
