@@ -38,11 +38,12 @@ Hand-off views
 ``views/`` at the root of the repository as the hand-off abstract, and the
 sign-off run proves them equal to the views of the signed-off layout. The
 committed files are those of the current layout, which is the routed layout
-of 43385c2 with the ECO round of commit 4ba866b: 125 more cells inside the
-block (76 repeaters on the crossbar nets, 28 buffers and 21 hold buffers)
-and the same pins, supply straps, clock tree and scan chains. Its sign-off
-figures are in ``runs/signoff_repeaters.rst``. The figures on this page
-were not measured again on it.
+of 43385c2 with the ECO round of commit 72482b9: 56 more cells inside the
+block (26 repeaters and one scan enable driver copy on the crossbar nets,
+7 buffers and 22 hold buffers), 683 inverters and buffers swapped for
+their SLVT twins, and the same pins, supply straps, clock tree and scan
+chains. Its sign-off figures are in ``runs/slew_swaps.rst``. The figures
+on this page were not measured again on it.
 
 .. list-table::
    :header-rows: 1

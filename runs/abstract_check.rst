@@ -96,3 +96,11 @@ nets to route, against 775 without the moves::
 Its router went from 14,403 violations after the first round to 648 after
 the eighth, about 50 minutes in, and was stopped there, so the moves' effect
 on the abstract was not measured. The trial's script was not committed.
+
+A second trial put a BUFx4 at the pin of each of the 105 outputs whose
+driver sat more than 27 um from it, in the ECO round of 5fddaf8 with the
+SLVT swaps (``runs/slew_swaps.rst``). That round routed 864 nets, stopped
+once on DRT-1231 at a scan enable pin in link 3's region, and its second
+router session was at 336 violations after eleven rounds when it was
+stopped. The flow leaves the buffers out (72482b9), so the abstract's miss
+at FF stands.

@@ -280,6 +280,24 @@ means that the stage reached does not give the figure.
      - 0 router markers, sign-off drc passed
      - 14,299
      - 52,131
+   * - ``slew_swaps``, ECO round of 5fddaf8 with SLVT swaps and 105 output buffers, on the routed layout of 43385c2 (stopped)
+     - ECO round, detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 336 router violations after 11 rounds
+     - -
+     - -
+   * - ``slew_swaps``, ECO round of 72482b9 (SLVT swaps, repeaters at 35 um) on the routed layout of 43385c2
+     - sign-off
+     - +13.5
+     - 0
+     - +0.09 (SS, shift, sign-off)
+     - 0
+     - 0 router markers, sign-off drc passed
+     - 14,292
+     - 52,062
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

@@ -12,25 +12,26 @@ cell list at 1.067 GHz (0.937 ns).
 ![Routed layout](runs/mfe_routed.png)
 
 The picture is drawn by `flow/picture.py` (`make picture`) from the final
-GDS and DEF of the current layout (`runs/signoff_repeaters.rst`): the SRAM
+GDS and DEF of the current layout (`runs/slew_swaps.rst`): the SRAM
 banks and pointer queues, the egress fences, the cell density, the pins by
 edge and the M8 and M9 straps.
 
 The design is not signed off. The current layout is the clean-checkout
 `make signoff` run of commit 43385c2 up to its detailed route, followed by
-the ECO round of commit 4ba866b, which puts repeaters along the data flow
-of the crossbar nets that miss slew (`runs/slew_routed.rst`). The flow
-files of the head are those of 4ba866b. That layout routes with no router
-marker and meets setup and hold at SS, TT and FF in both modes, the port
-budgets, the port-register skew, the static drop, LVS and the equivalence
-checks. Its sign-off gives SIGNOFF OPEN: 28 checks pass, and 47 crossbar
-pins over the 320 ps slew limit at SS (worst 415 ps), 14 at TT and 22 at FF
-are left, against 88, 57 and 60 after the resizer's ECO round of 43385c2.
-Of the project's own checks, only the timing abstract's comparison fails,
-at FF by up to 0.2 ps beyond its bound. Both misses stand in
-`signoff/pending` with their causes. The design is signed off only when one
-`make signoff` run from a clean checkout gives SIGNOFF PASS and the
-project's own checks pass.
+the ECO round of commit 72482b9, which swaps the weak drivers of the nets
+near the slew limit for their SLVT twins on the routed wires and cuts the
+crossbar nets still over it (`runs/slew_swaps.rst`). A clean-checkout run
+of the head from an empty build folder rebuilt that routed database bit for
+bit. The layout routes with no router marker and meets setup and hold at
+SS, TT and FF in both modes, the port budgets, the port-register skew, the
+static drop, DRC, LVS and the equivalence checks. Its sign-off gives
+SIGNOFF OPEN with 28 checks passed: two loads of one crossbar net are
+0.2 ps over the 320 ps slew limit at SS (from 256 pins before the round),
+and TT and FF meet it. Of the project's own checks, only the timing
+abstract's comparison fails, at FF by up to 0.2 ps beyond its bound. Both
+misses stand in `signoff/pending` with their causes. The design is signed
+off only when one `make signoff` run from a clean checkout gives SIGNOFF
+PASS and the project's own checks pass.
 
 The RTL is frozen at commit e03ce0a. Commits d5b9dec, 0580d0a and f0d21f3
 changed it after the freeze, for a failing test, for the reset timing to
@@ -42,7 +43,7 @@ Release 1.0 hands over the layout of the clean-checkout run of commit
 43385c2 after its ECO round. It is not signed off. Its views are those of
 commit 3f6f32f, and `signoff run --release` on that build gives SIGNOFF
 FAIL, on slew alone (`runs/signoff_release.rst`). The views committed now
-(`views/`, from commit 1941b23) are those of the current layout, and the
+(`views/`, from commit 6ce1a38) are those of the current layout, and the
 sign-off's `rebuilt` check proves them equal to the built ones.
 
 Closed: routing and LVS (no marker, no short), setup and hold at every
@@ -72,38 +73,38 @@ Open:
 ## Targets and results
 
 The first figure column is the recorded sign-off of the current layout
-(`runs/signoff_repeaters.rst`, `runs/signoff.csv`): the clean-checkout run
-of commit 43385c2 up to its detailed route, with the ECO round of commit
-4ba866b, in both modes at every corner, and the project's own checks on its
-final netlist. The second is the sign-off of the clean-checkout run of
-43385c2 after its own ECO round (`runs/signoff_closure.rst`), and the third
-that of the same routed layout before any ECO round (`make signoff ECO=0`
-on a copy of its build). Bench figures come from the sign-off run of the
-bench.
+(`runs/slew_swaps.rst`, `runs/signoff.csv`): the clean-checkout run of
+commit 43385c2 up to its detailed route, with the ECO round of commit
+72482b9, in both modes at every corner, and the project's own checks on its
+final netlist. The second is the sign-off of the same routed layout with
+the ECO round of 4ba866b (`runs/signoff_repeaters.rst`), and the third that
+of the clean-checkout run of 43385c2 after its own ECO round
+(`runs/signoff_closure.rst`). Bench figures come from the sign-off run of
+the bench.
 
-| Target | Limit | Current layout, ECO round of 4ba866b | 43385c2, after its ECO round | 43385c2, before the ECO round |
+| Target | Limit | Current layout, ECO round of 72482b9 | ECO round of 4ba866b | 43385c2, after its ECO round |
 |---|---|---|---|---|
 | Sustained ingress throughput | 1.0 beat per cycle | 1.000 (`bench_beats_per_cycle`, `test=workload`) | 1.000 | 1.000 |
 | Throughput after unequal link pauses | 1.0 beat per cycle | `test=merge` passes | passes | passes |
 | Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`bench_latency_cycles`) | 5 cycles | 5 cycles |
-| Setup at SS with 5% OCV, func | 0 ps | +3.9 ps; outputs +7.2 ps (`eg_valid[2]`) | +4.3 ps; outputs +9.2 ps | -0.18 ps on 1 endpoint |
-| Hold at SS, TT and FF | 0 ps | +0.6 ps (SS), +1.9 ps (TT), +3.4 ps (FF), both modes | +2.8 ps (SS), +5.6 ps (TT), +3.1 ps (FF) | -5.9 ps (SS), -2.6 ps (TT), -4.2 ps (FF), `in_data[1]` |
-| Slew | 320 ps | 47 pins over at SS (worst 415 ps), 14 at TT, 22 at FF | 88 at SS (worst 660 ps), 57 at TT, 60 at FF | 244 at SS (worst 511 ps), 44 at TT, 44 at FF |
-| Port registers' clock skew | 46.85 ps | 43.1 ps at SS (`g_link[3].u_queue.read_ptr_q[1]`) | 42.4 ps | 42.9 ps |
-| Static IR drop per rail | 3% | VDD 1.890%, VSS 1.588% | VDD 1.890%, VSS 1.587% | VDD 1.889%, VSS 1.587% |
+| Setup at SS with 5% OCV, func | 0 ps | +13.5 ps; outputs +13.3 ps (`eg_valid[2]`) | +3.9 ps; outputs +7.2 ps | +4.3 ps; outputs +9.2 ps |
+| Hold at SS, TT and FF | 0 ps | func +0.4 ps (SS, `in_data[2]`), +4.9 ps (TT), +3.4 ps (FF); shift +0.09, +1.4, +3.4 ps | +0.6 ps (SS), +1.9 ps (TT), +3.4 ps (FF) | +2.8 ps (SS), +5.6 ps (TT), +3.1 ps (FF) |
+| Slew | 320 ps | 2 pins over at SS (320.2 ps, `u_xbar.g4346/B`); TT and FF pass (313.8 and 317.5 ps) | 47 at SS (worst 415 ps), 14 at TT, 22 at FF | 88 at SS (worst 660 ps), 57 at TT, 60 at FF |
+| Port registers' clock skew | 46.85 ps | 43.1 ps at SS (`g_link[3].u_queue.read_ptr_q[1]`) | 43.1 ps | 42.4 ps |
+| Static IR drop per rail | 3% | VDD 1.890%, VSS 1.589% | VDD 1.890%, VSS 1.588% | VDD 1.890%, VSS 1.587% |
 | Ports with a buffer | every port | pass | pass | pass |
 | DRC | clean | pass (258 rules); router 0 markers | pass; router 0 markers | pass; router 0 markers |
 | LVS, routing | clean | pass | pass | pass |
-| RTL equivalence | every register | pass (2 of 8,370 register next states on random cycles) | pass | pass |
+| RTL equivalence | every register | pass | pass | pass |
 | Reset and handshake crossings | listed schemes | pass | pass | pass |
-| Approved cells only | no other cell | check-cells passes on the final netlist | passes | not run |
-| SLVT share | at most 28% | 0.8% (422 of 52,143 instances) | 0.9% | not run |
+| Approved cells only | no other cell | check-cells passes on the final netlist | passes | passes |
+| SLVT share | at most 28% | 2.1% (1,086 of 52,074 instances) | 0.8% | 0.9% |
 | Utilization at the floorplan, aspect | 46%, 1.6:1 | 1.600 on the frozen 214.27 x 135.54 um die (29,042 um2, goal at most 29,100) | the same | the same |
-| Placed instances | about 48,000 (within 10%) | 52,131 standard cells (+8.6%) and 12 macros | 52,102 | 52,006 |
-| Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains, 8,301 flops; shift simulation passes on the final netlist (9,987 bits) | passes | not run |
-| Four-state simulation | no unknown control output | passes (`make xcheck`, 437 edges) | passes | not run |
-| Timing abstract against flat timing | 2 ps or 1% | SS 3.78 ps and TT 3.21 ps pass; FF fails on 7 `eg_data` arcs (2.98 ps) | the same 7 arcs (2.96 ps) | not run |
-| Power, workload | | 84.98 mW at TT (estimate: typical-only SRAM views and stated macro power) | 84.97 mW | 84.94 mW |
+| Placed instances | about 48,000 (within 10%) | 52,062 standard cells (+8.5%) and 12 macros | 52,131 | 52,102 |
+| Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains, 8,301 flops; shift simulation passes on the final netlist (9,987 bits) | passes | passes |
+| Four-state simulation | no unknown control output | passes (`make xcheck`, 437 edges) | passes | passes |
+| Timing abstract against flat timing | 2 ps or 1% | ABSTRACT | SS 3.78 ps and TT 3.21 ps pass; FF fails on 7 `eg_data` arcs (2.98 ps) | the same 7 arcs (2.96 ps) |
+| Power, workload | | 85.01 mW at TT (estimate: typical-only SRAM views and stated macro power) | 84.98 mW | 84.97 mW |
 
 The figures that rest on the SRAMs' typical-only timing views or on the
 macros' stated power are estimates.
