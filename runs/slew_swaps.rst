@@ -204,6 +204,35 @@ SIGNOFF OPEN.
      - 52,131
      - 52,062
 
+The project's own checks on that build: ``check-size`` 52,062 placed
+cells (+8.5%), ``check-cells`` (SLVT 1,086 of 52,074 instances, 2.1%),
+``check-floorplan``, the scan shift simulation (16 chains, 9,987 bits) and
+``xcheck`` pass, and each bad input fails. ``check-abstract`` passes at SS
+(3.81 ps) and TT (3.38 ps) and fails at FF on the same 7 ``eg_data`` arcs
+as before, worst 3.00 ps at ``eg_data[537]``.
+
+Clean-checkout run
+------------------
+
+A ``make signoff`` from a clean checkout of 65597a1 with an empty build
+folder ran synthesis to the detailed route. Its clock tree, global route
+and routed databases have the MD5 sums of those of 43385c2, and its router
+had the same count in each of its 30 rounds, ending with no marker. The
+checkout was moved to 5fddaf8 during the detailed route, the make was
+stopped, and after the router finished it was started again at 72482b9 and
+made only the ECO round and the stages after it. Its ECO round went
+exactly as the one above (2,942, 366, 174, 27, 25, 25 and 0 router
+violations, 0 markers). The views and the pending list of 6ce1a38 were in
+the checkout when its sign-off started::
+
+  OPEN  electrical   11 of 13 items passed, 352 s
+        fail slew/func/SS: 2 pins over; worst u_xbar.g4346/B 0.3202 ns (at most 0.32), u_xbar.g2955/B 0.3201 ns (at most 0.32) [open: ...]
+  PASS  rebuilt      4 of 4 items passed, 6 s
+  SIGNOFF OPEN mfe (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+Its ``runs/signoff.csv`` equals the one of the copy above, line for line.
+Its own checks had not finished when this record was written.
+
 Hold at SS is within half a picosecond at ``in_data[2]`` in the functional
 mode and 0.09 ps in the shift mode, so the ports' hold margin is the next
 thing to watch. The SLVT share rose with the 683 swaps, and the

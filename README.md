@@ -22,7 +22,7 @@ the ECO round of commit 72482b9, which swaps the weak drivers of the nets
 near the slew limit for their SLVT twins on the routed wires and cuts the
 crossbar nets still over it (`runs/slew_swaps.rst`). A clean-checkout run
 of the head from an empty build folder rebuilt that routed database bit for
-bit. The layout routes with no router marker and meets setup and hold at
+bit, and its own ECO round and sign-off gave the same figures. The layout routes with no router marker and meets setup and hold at
 SS, TT and FF in both modes, the port budgets, the port-register skew, the
 static drop, DRC, LVS and the equivalence checks. Its sign-off gives
 SIGNOFF OPEN with 28 checks passed: two loads of one crossbar net are
@@ -73,10 +73,12 @@ Open:
 ## Targets and results
 
 The first figure column is the recorded sign-off of the current layout
-(`runs/slew_swaps.rst`, `runs/signoff.csv`): the clean-checkout run of
-commit 43385c2 up to its detailed route, with the ECO round of commit
-72482b9, in both modes at every corner, and the project's own checks on its
-final netlist. The second is the sign-off of the same routed layout with
+(`runs/slew_swaps.rst`, `runs/signoff.csv`): the clean-checkout
+`make signoff` run started at commit 65597a1 and moved to 72482b9 (flow)
+and 6ce1a38 (views and pending list) before its ECO round, in both modes at
+every corner, whose routed database is that of the clean run of 43385c2 bit
+for bit. The project's own checks are those of the same ECO round on a copy
+of that database, which gave the same sign-off figures. The second is the sign-off of the same routed layout with
 the ECO round of 4ba866b (`runs/signoff_repeaters.rst`), and the third that
 of the clean-checkout run of 43385c2 after its own ECO round
 (`runs/signoff_closure.rst`). Bench figures come from the sign-off run of
@@ -103,7 +105,7 @@ the bench.
 | Placed instances | about 48,000 (within 10%) | 52,062 standard cells (+8.5%) and 12 macros | 52,131 | 52,102 |
 | Scan chains | 15 on `clk`, 1 on `ring_clk` | 16 chains, 8,301 flops; shift simulation passes on the final netlist (9,987 bits) | passes | passes |
 | Four-state simulation | no unknown control output | passes (`make xcheck`, 437 edges) | passes | passes |
-| Timing abstract against flat timing | 2 ps or 1% | ABSTRACT | SS 3.78 ps and TT 3.21 ps pass; FF fails on 7 `eg_data` arcs (2.98 ps) | the same 7 arcs (2.96 ps) |
+| Timing abstract against flat timing | 2 ps or 1% | SS 3.81 ps and TT 3.38 ps pass; FF fails on the same 7 `eg_data` arcs (3.00 ps) | SS 3.78 ps and TT 3.21 ps pass; FF fails on 7 `eg_data` arcs (2.98 ps) | the same 7 arcs (2.96 ps) |
 | Power, workload | | 85.01 mW at TT (estimate: typical-only SRAM views and stated macro power) | 84.98 mW | 84.97 mW |
 
 The figures that rest on the SRAMs' typical-only timing views or on the
