@@ -218,9 +218,11 @@ A ``make signoff`` from a clean checkout of 65597a1 with an empty build
 folder ran synthesis to the detailed route. Its clock tree, global route
 and routed databases have the MD5 sums of those of 43385c2, and its router
 had the same count in each of its 30 rounds, ending with no marker. The
-checkout was moved to 5fddaf8 during the detailed route, the make was
-stopped, and after the router finished it was started again at 72482b9 and
-made only the ECO round and the stages after it. Its ECO round went
+checkout was moved to 5fddaf8 during the detailed route and the make was
+stopped while the router went on. Started again at 5fddaf8 once the router
+had finished, it ran that commit's ECO round with the output buffers, which
+was stopped with the trial above. Started once more at 72482b9, it made
+only the ECO round and the stages after it. Its ECO round went
 exactly as the one above (2,942, 366, 174, 27, 25, 25 and 0 router
 violations, 0 markers). The views and the pending list of 6ce1a38 were in
 the checkout when its sign-off started::
