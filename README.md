@@ -22,12 +22,13 @@ the ECO round of commit 72482b9, which swaps the weak drivers of the nets
 near the slew limit for their SLVT twins on the routed wires and cuts the
 crossbar nets still over it (`runs/slew_swaps.rst`). A clean-checkout run
 of the head from an empty build folder rebuilt that routed database bit for
-bit, and its own ECO round and sign-off gave the same figures. The layout routes with no router marker and meets setup and hold at
-SS, TT and FF in both modes, the port budgets, the port-register skew, the
+bit, and its own ECO round and sign-off gave the same figures. The layout
+routes with no router marker and meets setup and hold at SS, TT and FF in
+both modes, the port budgets, the port-register skew, the
 static drop, DRC, LVS and the equivalence checks. Its sign-off gives
 SIGNOFF OPEN with 28 checks passed: two loads of one crossbar net are
-0.2 ps over the 320 ps slew limit at SS (from 256 pins before the round),
-and TT and FF meet it. Of the project's own checks, only the timing
+0.2 ps over the 320 ps slew limit at SS (244 pins at SS before any ECO
+round, 47 after the round of 4ba866b), and TT and FF meet it. Of the project's own checks, only the timing
 abstract's comparison fails, at FF by up to 0.2 ps beyond its bound. Both
 misses stand in `signoff/pending` with their causes. The design is signed
 off only when one `make signoff` run from a clean checkout gives SIGNOFF
