@@ -233,7 +233,11 @@ the checkout when its sign-off started::
   SIGNOFF OPEN mfe (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, levels, faults, record
 
 Its ``runs/signoff.csv`` equals the one of the copy above, line for line.
-Its own checks had not finished when this record was written.
+Its own checks gave the same results as those of the copy: check-size,
+check-cells, check-floorplan, the scan shift simulation and xcheck pass,
+each bad input fails, and check-abstract passes at SS (3.81 ps) and TT and
+fails at FF on the same 7 arcs (worst 3.00 ps), so ``make signoff`` ended
+with an error.
 
 Hold at SS is within half a picosecond at ``in_data[2]`` in the functional
 mode and 0.09 ps in the shift mode, so the ports' hold margin is the next

@@ -78,8 +78,7 @@ The first figure column is the recorded sign-off of the current layout
 `make signoff` run started at commit 65597a1 and moved to 72482b9 (flow)
 and 6ce1a38 (views and pending list) before its ECO round, in both modes at
 every corner, whose routed database is that of the clean run of 43385c2 bit
-for bit. The project's own checks are those of the same ECO round on a copy
-of that database, which gave the same sign-off figures. The second is the sign-off of the same routed layout with
+for bit. The project's own checks of that run gave the figures below. The second is the sign-off of the same routed layout with
 the ECO round of 4ba866b (`runs/signoff_repeaters.rst`), and the third that
 of the clean-checkout run of 43385c2 after its own ECO round
 (`runs/signoff_closure.rst`). Bench figures come from the sign-off run of
