@@ -95,8 +95,8 @@ if {[misses] + [dict size $marked] == 0} {
 # Swap weak drivers for their SLVT twins on the routed wires
 source flow/eco_slew.tcl
 swap_weak_drivers $build/reports/eco_slew_near.rpt
-set slew_nets [nets_over $slew_limit_ps $build/reports/eco_slew.rpt]
-puts "eco: [dict size $slew_nets] nets over the slew limit after the swaps"
+set slew_nets [nets_over [expr {$slew_limit_ps * $cut_fraction}] $build/reports/eco_slew.rpt]
+puts "eco: [dict size $slew_nets] nets over [expr {round($cut_fraction * 100)}]% of the slew limit after the swaps"
 
 # Note each net's pins and each cell's master and place
 set pins_before {}
@@ -309,6 +309,7 @@ swap_weak_drivers $build/reports/eco_slew_routed.rpt
 report_corners "eco, after the round"
 puts "eco: [llength [get_cells *]] instances"
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene slow
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene slow
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene fast
 
 # Keep the routed database if the round left anything worse

@@ -20,17 +20,23 @@
 # 296 nets, against 9,531 for 976 nets without swaps). The round makes them
 # again once it is routed, for the nets that it rerouted.
 #
-# The nets still over the limit are then split. A net with 16 loads or more
-# gets a copy of its driver for the far half of its loads. A net with four
-# loads or more is cut along the data flow: the loads on each side of the
-# driver are taken nearest first along the net's longer axis, and a buffer
-# starts a new segment at the first load more than segment_um from the
-# current segment's source. This runs in the incremental global route. The
-# resizer's repair that follows times the old wires only, so it cannot see a
-# cut net, and it meets the single-load nets that are left.
+# The nets still over cut_fraction of the limit are then split. A net that
+# ends just under the limit after its swap can end just over it once the
+# round has routed its neighbours again: on the layout of 43385c2, _31647_
+# read 328.6 ps before the round of 72482b9, under 320 ps after its swap, and
+# 320.2 ps at sign-off, so a 5% margin is kept below the limit. A net with
+# 16 loads or more gets a copy of its driver for the far half of its loads.
+# A net with four loads or more is cut along the data flow: the loads on
+# each side of the driver are taken nearest first along the net's longer
+# axis, and a buffer starts a new segment at the first load more than
+# segment_um from the current segment's source. This runs in the
+# incremental global route. The resizer's repair that follows times the old
+# wires only, so it cannot see a cut net, and it meets the single-load nets
+# that are left.
 
 set slew_limit_ps 320
 set near_fraction 0.8
+set cut_fraction 0.95
 set hold_guard_ps 10
 set segment_um 35
 set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
