@@ -10,6 +10,11 @@ file mkdir $build/reports
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# Give the vias the sign-off extraction's resistance
+# Without it the round's extraction counted every via as 0 ohm, while the
+# sign-off extraction and the views give the vias the kit's figures.
+source flow/cut_rc.tcl
+
 # Extract the routed wires and annotate both corners
 # extract_parasitics alone leaves the timer on its estimates, so the SPEF is
 # read back at each corner. It also reorders every wire and drops the
@@ -97,6 +102,8 @@ source flow/eco_slew.tcl
 swap_weak_drivers $build/reports/eco_slew_near.rpt
 set slew_nets [nets_over [expr {$slew_limit_ps * $cut_fraction}] $build/reports/eco_slew.rpt]
 puts "eco: [dict size $slew_nets] nets over [expr {round($cut_fraction * 100)}]% of the slew limit after the swaps"
+source flow/eco_ports.tcl
+set port_wires [slow_port_wires]
 
 # Note each net's pins and each cell's master and place
 set pins_before {}
@@ -116,6 +123,7 @@ set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGN
 set_global_routing_layer_adjustment M2-$::env(MAX_SIGNAL_LAYER) 0.12
 global_route -start_incremental
 split_slew_nets $slew_nets
+buffer_ports $port_wires
 repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]

@@ -13,12 +13,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 
 # Set the cut resistances of the sign-off extraction
-# The kit's technology LEF gives the cut layers no resistance, so OpenRCX
-# would count every via as 0 ohm. These are the kit's via figures from
-# setRC.tcl in ohm, as the sign-off extraction sets them.
-foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+source flow/cut_rc.tcl
 
 # Extract the routed wires
 # The kit has one set of extraction rules, so every corner gets the same

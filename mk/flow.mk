@@ -139,7 +139,7 @@ route: $(FLOW_BUILD)/10_route.odb
 
 # ECO round on the routed database
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/10_route.odb FORCE
-	$(call input_hash,$(FLOW_BUILD)/10_route.odb flow/eco.tcl flow/eco_slew.tcl flow/report.tcl flow/reset_hold.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+	$(call input_hash,$(FLOW_BUILD)/10_route.odb flow/eco.tcl flow/eco_slew.tcl flow/eco_ports.tcl flow/cut_rc.tcl flow/report.tcl flow/reset_hold.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
 
 # A stop on DRT-1231 (exit 3) names the nets in eco_reroute.txt, and the
 # stage runs again in a new session, at most three times.

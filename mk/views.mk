@@ -5,7 +5,7 @@ VIEW_CONSTRAINTS ?= constraints
 export VIEWS
 
 VIEW_LIBS := $(VIEWS)/mfe_SS.lib $(VIEWS)/mfe_TT.lib $(VIEWS)/mfe_FF.lib
-VIEW_INPUTS := flow/views.tcl flow/load.tcl $(FLOW_BUILD)/final.odb $(VIEW_CONSTRAINTS)/mfe_func.sdc
+VIEW_INPUTS := flow/views.tcl flow/cut_rc.tcl flow/load.tcl $(FLOW_BUILD)/final.odb $(VIEW_CONSTRAINTS)/mfe_func.sdc
 
 $(VIEWS)/views.hash: $(FLOW_BUILD)/final.gds FORCE
 	$(call input_hash,$(VIEW_INPUTS),)
