@@ -298,6 +298,24 @@ means that the stage reached does not give the figure.
      - 0 router markers, sign-off drc passed
      - 14,292
      - 52,062
+   * - ``eco_wider_cut``, ECO round of 61ab2ef (cut at 95%) on the routed layout of the clean run of 2dd3015
+     - sign-off
+     - +10.2
+     - 0
+     - -0.00047 (SS, shift, sign-off)
+     - 0
+     - 0 router markers, sign-off drc passed
+     - -
+     - -
+   * - ``eco_wider_cut``, ECO round of 8836fab (cut at 95%, 8 output buffers) on the same routed layout
+     - sign-off
+     - +8.5
+     - 0
+     - -0.00023 (SS, shift, sign-off)
+     - 0
+     - 0 router markers, sign-off drc passed
+     - -
+     - 52,109
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

@@ -17,22 +17,21 @@ banks and pointer queues, the egress fences, the cell density, the pins by
 edge and the M8 and M9 straps.
 
 The design is not signed off. The current layout is the clean-checkout
-`make signoff` run of commit 43385c2 up to its detailed route, followed by
-the ECO round of commit 72482b9, which swaps the weak drivers of the nets
-near the slew limit for their SLVT twins on the routed wires and cuts the
-crossbar nets still over it (`runs/slew_swaps.rst`). A clean-checkout run
-of the head from an empty build folder rebuilt that routed database bit for
-bit, and its own ECO round and sign-off gave the same figures. The layout
-routes with no router marker and meets setup and hold at SS, TT and FF in
-both modes, the port budgets, the port-register skew, the
-static drop, DRC, LVS and the equivalence checks. Its sign-off gives
-SIGNOFF OPEN with 28 checks passed: two loads of one crossbar net are
-0.2 ps over the 320 ps slew limit at SS (244 pins at SS before any ECO
-round, 47 after the round of 4ba866b), and TT and FF meet it. Of the project's own checks, only the timing
-abstract's comparison fails, at FF by up to 0.2 ps beyond its bound. Both
-misses stand in `signoff/pending` with their causes. The design is signed
-off only when one `make signoff` run from a clean checkout gives SIGNOFF
-PASS and the project's own checks pass.
+`make signoff` run of commit 2dd3015 from an empty build folder up to its
+detailed route (0 markers, the routed layout of 43385c2 again), followed by
+the ECO round of commit 8836fab (`runs/eco_wider_cut.rst`). That round swaps
+the weak drivers of the nets near the slew limit for their SLVT twins on the
+routed wires, cuts the crossbar nets still over 95% of the limit, and puts a
+buffer at the pin of the eight outputs whose wire takes more than 11 ps at
+FF. Its sign-off gives SIGNOFF FAIL with 26 checks passed: slew is open on
+two crossbar pins (worst `eco_repeater_63/A`, 417.9 ps at SS; 1 pin at TT
+and at FF), one `ring_rst_n` input misses hold by 0.23 fs at SS in shift
+mode, and `rebuilt` failed on the views of 6ce1a38, which are replaced by
+this round's views. The project's own checks all pass, the timing abstract
+included (worst 2.38, 2.34 and 2.19 ps at SS, TT and FF). The misses stand
+in `signoff/pending` with their causes. The design is signed off only when
+one `make signoff` run from a clean checkout gives SIGNOFF PASS and the
+project's own checks pass.
 
 The RTL is frozen at commit e03ce0a. Commits d5b9dec, 0580d0a and f0d21f3
 changed it after the freeze, for a failing test, for the reset timing to
@@ -44,8 +43,9 @@ Release 1.0 hands over the layout of the clean-checkout run of commit
 43385c2 after its ECO round. It is not signed off. Its views are those of
 commit 3f6f32f, and `signoff run --release` on that build gives SIGNOFF
 FAIL, on slew alone (`runs/signoff_release.rst`). The views committed now
-(`views/`, from commit 6ce1a38) are those of the current layout, and the
-sign-off's `rebuilt` check proves them equal to the built ones.
+(`views/`) are those written by the ECO round of 8836fab on the current
+layout; the sign-off's `rebuilt` check compares them with the built ones on
+the next run of that layout, which has not been made yet.
 
 Closed: routing and LVS (no marker, no short), setup and hold at every
 corner in both modes, output budgets, port-register skew (42.4 ps against
@@ -73,7 +73,22 @@ Open:
 
 ## Targets and results
 
-The first figure column is the recorded sign-off of the current layout
+The current layout's figures (the ECO round of 8836fab on the clean run of
+2dd3015, `runs/eco_wider_cut.rst`, `runs/signoff.csv`) where they differ
+from the first column below:
+
+| Target | Limit | Current layout, ECO round of 8836fab |
+|---|---|---|
+| Setup at SS with 5% OCV, func | 0 ps | +8.5 ps |
+| Hold at SS, TT and FF | 0 ps | -0.23 fs at SS in shift mode (`ring_rst_n`), listed open |
+| Slew | 320 ps | 2 pins over at SS (`eco_repeater_63/A` 417.9 ps, `u_xbar.g7430/A2` 359.4 ps), 1 at TT (352.2 ps), 1 at FF (322.7 ps) |
+| Placed instances | about 48,000 (within 10%) | 52,109 standard cells (+8.6%) and 12 macros |
+| Timing abstract against flat timing | 2 ps or 1% | passes at SS (2.38 ps), TT (2.34 ps) and FF (2.19 ps) |
+| Power, workload | | 85.04 mW at TT (estimate) |
+
+The table below is of the earlier layouts.
+
+The first figure column is the recorded sign-off of the ECO round of 72482b9
 (`runs/slew_swaps.rst`, `runs/signoff.csv`): the clean-checkout
 `make signoff` run started at commit 65597a1 and moved to 72482b9 (flow)
 and 6ce1a38 (views and pending list) before its ECO round, in both modes at
@@ -84,7 +99,7 @@ of the clean-checkout run of 43385c2 after its own ECO round
 (`runs/signoff_closure.rst`). Bench figures come from the sign-off run of
 the bench.
 
-| Target | Limit | Current layout, ECO round of 72482b9 | ECO round of 4ba866b | 43385c2, after its ECO round |
+| Target | Limit | ECO round of 72482b9 | ECO round of 4ba866b | 43385c2, after its ECO round |
 |---|---|---|---|---|
 | Sustained ingress throughput | 1.0 beat per cycle | 1.000 (`bench_beats_per_cycle`, `test=workload`) | 1.000 | 1.000 |
 | Throughput after unequal link pauses | 1.0 beat per cycle | `test=merge` passes | passes | passes |
