@@ -12,7 +12,7 @@ cell list at 1.067 GHz (0.937 ns).
 ![Routed layout](runs/mfe_routed.png)
 
 The picture is drawn by `flow/picture.py` (`make picture`) from the final
-GDS and DEF of the current layout (`runs/slew_swaps.rst`): the SRAM
+GDS and DEF of the current layout (`runs/eco_wider_cut.rst`): the SRAM
 banks and pointer queues, the egress fences, the cell density, the pins by
 edge and the M8 and M9 straps.
 
