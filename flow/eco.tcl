@@ -1,6 +1,19 @@
-# ECO round of mfe
+# ECO rounds of mfe
+#
+# The first round repairs the routed database, 10_route.odb, and writes
+# 11_eco.odb. The second (ECO_ROUND=2) starts from 11_eco.odb, repairs what
+# the first left on its own extraction and writes 12_eco.odb; where nothing
+# misses it writes its input again unchanged. Each round names its files,
+# cells and nets apart.
 
-set database $::env(FLOW_BUILD)/10_route.odb
+# Hold margin of the reset pins' repair, in ps
+set reset_margin_ps 2
+
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input_name [dict get {1 10_route 2 11_eco} $round]
+set stage_name [dict get {1 11_eco 2 12_eco} $round]
+set name_prefix [dict get {1 eco 2 eco2} $round]
+set database $::env(FLOW_BUILD)/$input_name.odb
 set fast_corner 1
 set ::clock_tree_built 1
 source flow/load.tcl
@@ -21,7 +34,7 @@ source flow/cut_rc.tcl
 # router's patches, so each wire is kept as its net's global wire meanwhile
 # and put back afterwards, marked unordered for the next extraction.
 proc extract {name} {
-  global block build platform
+  global block build platform stage_name
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -29,7 +42,7 @@ proc extract {name} {
     }
   }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/11_eco_$name.spef
+  write_spef $build/${stage_name}_$name.spef
   foreach net [$block getNets] {
     set copy [$net getGlobalWire]
     if {$copy ne "NULL"} {
@@ -40,7 +53,7 @@ proc extract {name} {
     }
   }
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/11_eco_$name.spef
+    read_spef -corner $corner $build/${stage_name}_$name.spef
   }
   read_sdc $::sdc_file
 }
@@ -71,16 +84,35 @@ proc figures {report} {
   return $result
 }
 
+# The markers of the route that the round starts from
+# Each round copies the router's report that describes the database it
+# writes, so that the second round reads the markers of what it starts from
+# also where the first kept its input.
+set markers_report $build/reports/[dict get {1 route_drc.rpt 2 11_eco_markers.rpt} $round]
+if {$round > 1 && ![file exists $markers_report]} {
+  error "eco: $markers_report is missing"
+}
+proc keep_markers {report} {
+  global build stage_name
+  set copy $build/reports/${stage_name}_markers.rpt
+  if {[file exists $report]} {
+    file copy -force $report $copy
+  } else {
+    close [open $copy w]
+  }
+}
+
 set start [clock seconds]
+puts "eco: round $round, from $input_name.odb"
 extract routed
 report_corners "eco, routed"
-set before [figures $build/reports/route_drc.rpt]
+set before [figures $markers_report]
 puts "eco: extracted in [expr {[clock seconds] - $start}] s"
 
 # Read the signal nets at the detailed route's markers
 set marked {}
-if {[file exists $build/reports/route_drc.rpt]} {
-  set stream [open $build/reports/route_drc.rpt]
+if {[file exists $markers_report]} {
+  set stream [open $markers_report]
   foreach {-> name} [regexp -all -inline {net:(\S+)} [read $stream]] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -93,14 +125,15 @@ puts "eco: [dict size $marked] signal nets at the detailed route's markers"
 
 if {[misses] + [dict size $marked] == 0} {
   puts "eco: nothing to repair"
-  write_db $build/11_eco.odb
+  write_db $build/$stage_name.odb
+  keep_markers $markers_report
   return
 }
 
 # Swap weak drivers for their SLVT twins on the routed wires
 source flow/eco_slew.tcl
-swap_weak_drivers $build/reports/eco_slew_near.rpt
-set slew_nets [nets_over [expr {$slew_limit_ps * $cut_fraction}] $build/reports/eco_slew.rpt]
+swap_weak_drivers $build/reports/${name_prefix}_slew_near.rpt
+set slew_nets [nets_over [expr {$slew_limit_ps * $cut_fraction}] $build/reports/${name_prefix}_slew.rpt]
 puts "eco: [dict size $slew_nets] nets over [expr {round($cut_fraction * 100)}]% of the slew limit after the swaps"
 source flow/eco_ports.tcl
 set port_wires [slow_port_wires]
@@ -130,6 +163,15 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 3
 set_case_analysis 0 [get_ports scan_en]
 source flow/reset_hold.tcl
+
+# Give the reset pins' hold paths a margin too
+# reset_hold.tcl repairs them without one. On the round of 8836fab that left
+# ring_rst_n into u_events.u_ring_rst_sync.meta_q at +0.1 ps at SS on the
+# round's extraction and 0.23 fs short at sign-off, in shift mode. The
+# minimum input delays that reset_hold.tcl set still hold.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+repair_timing -hold -hold_margin $reset_margin_ps
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 puts "eco: repaired in [expr {[clock seconds] - $start}] s"
 
 # Legalize only new and resized cells
@@ -249,7 +291,7 @@ dict for {name net} $marked {
 }
 
 # Take the wires off the nets that an earlier attempt's router could not reach
-set reroute_file $build/eco_reroute.txt
+set reroute_file $build/${name_prefix}_reroute.txt
 if {[file exists $reroute_file]} {
   set stream [open $reroute_file]
   foreach name [split [string trim [read $stream]] \n] {
@@ -271,8 +313,8 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-write_db $build/11_eco_placed.odb
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$name_prefix.rpt
+write_db $build/${stage_name}_placed.odb
 
 # Route in detail
 # The router can stop with DRT-1231 on a pin without an access point, also on
@@ -285,7 +327,7 @@ write_db $build/11_eco_placed.odb
 # violations after two rounds of a 835-net patch, and the routed database is
 # kept when the round leaves markers.
 set route_command [list detailed_route \
-  -output_drc $build/reports/eco_drc.rpt \
+  -output_drc $build/reports/${name_prefix}_drc.rpt \
   -droute_end_iter 20 \
   -verbose 1]
 if {[catch {tee -variable route_log $route_command} message]} {
@@ -307,13 +349,13 @@ global_connect
 puts "eco: routed in [expr {[clock seconds] - $start}] s"
 
 # Report the router's markers
-puts "eco: [router_markers $build/reports/eco_drc.rpt] router markers"
+puts "eco: [router_markers $build/reports/${name_prefix}_drc.rpt] router markers"
 
 # Extract again and report
 extract repaired
 
 # Swap the weak drivers of the rerouted nets too
-swap_weak_drivers $build/reports/eco_slew_routed.rpt
+swap_weak_drivers $build/reports/${name_prefix}_slew_routed.rpt
 report_corners "eco, after the round"
 puts "eco: [llength [get_cells *]] instances"
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene slow
@@ -321,7 +363,7 @@ report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -dig
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene fast
 
 # Keep the routed database if the round left anything worse
-set after [figures $build/reports/eco_drc.rpt]
+set after [figures $build/reports/${name_prefix}_drc.rpt]
 set worse {}
 foreach {name value} $after {
   set limit [dict get $before $name]
@@ -330,9 +372,11 @@ foreach {name value} $after {
   }
 }
 if {[llength $worse]} {
-  puts "eco: kept the routed database, because the round left worse: [join $worse {, }]"
-  file copy -force $build/10_route.odb $build/11_eco.odb
+  puts "eco: kept $input_name.odb, because the round left worse: [join $worse {, }]"
+  file copy -force $build/$input_name.odb $build/$stage_name.odb
+  keep_markers $markers_report
 } else {
-  write_db $build/11_eco.odb
+  write_db $build/$stage_name.odb
+  keep_markers $build/reports/${name_prefix}_drc.rpt
 }
 puts "eco: done in [expr {[clock seconds] - $start}] s"

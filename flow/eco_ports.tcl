@@ -77,15 +77,15 @@ proc slow_port_wires {} {
 # Put a buffer at the pin of each named output
 # The port keeps its own net, as in the detailed placement stage.
 proc buffer_ports {ports} {
-  global block port_buffer_master
+  global block port_buffer_master name_prefix
   dict for {port_name delay} $ports {
     set bterm [$block findBTerm $port_name]
     set port_net [$bterm getNet]
     set driver [lindex [$port_net getITerms] 0]
     lassign [$bterm getFirstPinLocation] found pin_x pin_y
     set name [string map {[ _ ] {}} $port_name]
-    set buffer [odb::dbInst_create $block $port_buffer_master ${name}_eco_output_buffer]
-    set logic [odb::dbNet_create $block ${name}_eco_logic]
+    set buffer [odb::dbInst_create $block $port_buffer_master ${name}_${name_prefix}_output_buffer]
+    set logic [odb::dbNet_create $block ${name}_${name_prefix}_logic]
     $driver disconnect
     $driver connect $logic
     [$buffer findITerm A] connect $logic

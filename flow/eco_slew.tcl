@@ -28,11 +28,12 @@
 # 16 loads or more gets a copy of its driver for the far half of its loads.
 # A net with four loads or more is cut along the data flow: the loads on
 # each side of the driver are taken nearest first along the net's longer
-# axis, and a buffer starts a new segment at the first load more than
-# segment_um from the current segment's source. This runs in the
-# incremental global route. The resizer's repair that follows times the old
-# wires only, so it cannot see a cut net, and it meets the single-load nets
-# that are left.
+# axis, and no hop from a segment's source to its next load or repeater is
+# longer than segment_um on both axes together. This runs in the incremental
+# global route. The resizer's repair that follows times the old wires only,
+# so it cannot see a cut net, and it meets the single-load nets that are
+# left. What the round's own extraction still finds after routing is left
+# to the second round.
 
 set slew_limit_ps 320
 set near_fraction 0.8
@@ -113,10 +114,75 @@ proc swap_weak_drivers {report_file} {
   return $kept
 }
 
+# The macros' outlines and the macro row's height, in database units
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macro_row [list [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]] \
+  [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 3}]]]
+
+# Move a place that falls on a macro to the nearest point beside it
+# The point is kept 1.5 um clear of the macro, beyond the 1 um keep-out in
+# front of its pins.
+proc clear_of_macros {x y} {
+  global macro_boxes units
+  set clear [expr {round(1.5 * $units)}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+      continue
+    }
+    set moves [lsort -integer -index 0 [list \
+      [list [expr {$x - $x0}] [expr {$x0 - $clear}] $y] \
+      [list [expr {$x1 - $x}] [expr {$x1 + $clear}] $y] \
+      [list [expr {$y - $y0}] $x [expr {$y0 - $clear}]] \
+      [list [expr {$y1 - $y}] $x [expr {$y1 + $clear}]]]]
+    lassign [lindex $moves 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# Return the repeaters' places on the way from a segment's source to a load
+# None where the load lies within segment_um of the source, counting both
+# axes. Otherwise the fewest evenly spaced places that leave no hop longer
+# than segment_um, along an L-shaped path. The path takes the vertical leg
+# first from a source within the macro row's height, which stands in a
+# channel between macros, and the horizontal leg first from elsewhere.
+proc repeater_points {from to} {
+  global segment_um units macro_row
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set hops [expr {int(ceil(double($length) / ($segment_um * $units)))}]
+  set vertical_first [expr {$y0 > [lindex $macro_row 0] && $y0 < [lindex $macro_row 1]}]
+  set first_leg [expr {$vertical_first ? abs($dy) : abs($dx)}]
+  set points {}
+  for {set k 1} {$k < $hops} {incr k} {
+    set along [expr {double($length) * $k / $hops}]
+    set on_first [expr {min($along, $first_leg)}]
+    set on_second [expr {$along - $on_first}]
+    if {$vertical_first} {
+      set x [expr {$x0 + ($dx < 0 ? -$on_second : $on_second)}]
+      set y [expr {$y0 + ($dy < 0 ? -$on_first : $on_first)}]
+    } else {
+      set x [expr {$x0 + ($dx < 0 ? -$on_first : $on_first)}]
+      set y [expr {$y0 + ($dy < 0 ? -$on_second : $on_second)}]
+    }
+    lappend points [clear_of_macros [expr {round($x)}] [expr {round($y)}]]
+  }
+  return $points
+}
+
 # Split the nets still over the limit
 # Returns the number of repeaters and copies.
 proc split_slew_nets {slew_nets} {
-  global block segment_um repeater_master units
+  global block segment_um repeater_master units name_prefix
   set repeaters 0
   set cut_nets 0
   set copies 0
@@ -150,8 +216,8 @@ proc split_slew_nets {slew_nets} {
         list [expr {abs([lindex [$iterm getAvgXY] $axis] - $source_at)}] $iterm
       }]]
       set far [lmap entry [lrange $order [expr {[llength $order] / 2}] end] {lindex $entry 1}]
-      set copy [odb::dbInst_create $block [$driver_inst getMaster] eco_copy_$copies]
-      set copy_net [odb::dbNet_create $block eco_copy_${copies}_net]
+      set copy [odb::dbInst_create $block [$driver_inst getMaster] ${name_prefix}_copy_$copies]
+      set copy_net [odb::dbNet_create $block ${name_prefix}_copy_${copies}_net]
       [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
       [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
       set sum_x 0
@@ -170,6 +236,13 @@ proc split_slew_nets {slew_nets} {
     }
 
     # Cut the loads on each side of the driver into segments
+    # A segment's length is measured from its source, the driver or the
+    # last repeater, to each load, on both axes. Where the next load is
+    # farther than segment_um, repeaters are spaced evenly along the way to
+    # it, so that no hop is longer than segment_um. Before, the distance was
+    # taken along the net's longer axis alone, and each repeater stood at
+    # the first load beyond segment_um, so a hop could be any length.
+    lassign [$driver getAvgXY] found driver_x driver_y
     set sides {}
     foreach iterm $loads {
       set at [lindex [$iterm getAvgXY] $axis]
@@ -178,19 +251,20 @@ proc split_slew_nets {slew_nets} {
     set cut 0
     dict for {side entries} $sides {
       set segment_net $net
-      set segment_from 0
+      set from [list $driver_x $driver_y]
       foreach entry [lsort -integer -index 0 $entries] {
         lassign $entry distance iterm
-        if {$distance - $segment_from > $segment_um * $units} {
-          lassign [$iterm getAvgXY] found x y
-          set repeater [odb::dbInst_create $block $repeater_master eco_repeater_$repeaters]
-          set next_net [odb::dbNet_create $block eco_repeater_${repeaters}_net]
+        lassign [$iterm getAvgXY] found x y
+        set points [repeater_points $from [list $x $y]]
+        foreach point $points {
+          set repeater [odb::dbInst_create $block $repeater_master ${name_prefix}_repeater_$repeaters]
+          set next_net [odb::dbNet_create $block ${name_prefix}_repeater_${repeaters}_net]
           [$repeater findITerm A] connect $segment_net
           [$repeater findITerm Y] connect $next_net
-          $repeater setLocation $x $y
+          $repeater setLocation {*}$point
           $repeater setPlacementStatus PLACED
           set segment_net $next_net
-          set segment_from $distance
+          set from $point
           incr repeaters
           set cut 1
         }

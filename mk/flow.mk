@@ -137,22 +137,36 @@ $(FLOW_BUILD)/10_route.odb: $(FLOW_BUILD)/detail_route.hash
 
 route: $(FLOW_BUILD)/10_route.odb
 
-# ECO round on the routed database
+# ECO rounds on the routed database
+ECO_INPUTS := flow/eco.tcl flow/eco_slew.tcl flow/eco_ports.tcl flow/cut_rc.tcl flow/report.tcl flow/reset_hold.tcl $(STAGE_INPUTS)
+
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/10_route.odb FORCE
-	$(call input_hash,$(FLOW_BUILD)/10_route.odb flow/eco.tcl flow/eco_slew.tcl flow/eco_ports.tcl flow/cut_rc.tcl flow/report.tcl flow/reset_hold.tcl $(STAGE_INPUTS), $(STAGE_SETTINGS))
+	$(call input_hash,$(FLOW_BUILD)/10_route.odb $(ECO_INPUTS), $(STAGE_SETTINGS))
 
-# A stop on DRT-1231 (exit 3) names the nets in eco_reroute.txt, and the
-# stage runs again in a new session, at most three times.
-$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/eco.hash
-	@rm -f $(FLOW_BUILD)/eco_reroute.txt
-	$(call run_stage,11_eco,(for attempt in 1 2 3; do \
-	  $(OPENROAD) flow/eco.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; \
+# A stop on DRT-1231 (exit 3) names the nets in the round's reroute file, and
+# the round runs again in a new session, at most three times.
+define eco_round
+	@rm -f $(FLOW_BUILD)/$(2)_reroute.txt
+	$(call run_stage,$(3),(for attempt in 1 2 3; do \
+	  ECO_ROUND=$(1) $(OPENROAD) flow/eco.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; \
 	  echo "flow: attempt $$attempt stopped on DRT-1231"; done; exit 3))
+endef
 
-eco: $(FLOW_BUILD)/11_eco.odb
+$(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/eco.hash
+	$(call eco_round,1,eco,11_eco)
+
+# The second round repairs what the first left, and copies its input when
+# nothing misses.
+$(FLOW_BUILD)/eco2.hash: $(FLOW_BUILD)/11_eco.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/11_eco.odb $(ECO_INPUTS), $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/eco2.hash
+	$(call eco_round,2,eco2,12_eco)
+
+eco: $(FLOW_BUILD)/12_eco.odb
 
 # Final database, DEF and netlist, from the ECO's database when it runs
-ROUTED_DB := $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/11_eco.odb,$(FLOW_BUILD)/10_route.odb)
+ROUTED_DB := $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/12_eco.odb,$(FLOW_BUILD)/10_route.odb)
 export ROUTED_DB
 
 $(FLOW_BUILD)/final.hash: $(ROUTED_DB) FORCE
