@@ -275,10 +275,10 @@ markers in ``build/flow/reports/route_drc.rpt``.
 An ECO round (``flow/eco.tcl``) extracts the routed wires, and only where
 setup, hold or slew still miss at SS or FF does it repair them, take the wires
 off every net whose pins changed or moved, and route those nets again. A
-second round does the same to what the first leaves on its own extraction
-after routing, and writes its input again where nothing misses. The final
-stage starts from the second round's database, unless ``ECO=0`` is given to
-make.
+second and a third round each do the same to what the round before leaves on
+its own extraction after routing, and write their input again where nothing
+misses. The final stage starts from the third round's database, unless
+``ECO=0`` is given to make.
 It fills the rows with decap and then filler cells of the neighbours' implant,
 connects their supply pins, and writes ``final.odb``, ``final.def``,
 ``final.v`` and ``final.gds`` under ``build/flow``. The GDS is streamed by
@@ -303,8 +303,8 @@ The stages and their targets are:
      - ``flow/detail_route.tcl``
      - ``10_route.odb``
    * - ``make eco``
-     - ``flow/eco.tcl``, in two rounds
-     - ``11_eco.odb``, then ``12_eco.odb``
+     - ``flow/eco.tcl``, in three rounds
+     - ``11_eco.odb``, ``12_eco.odb``, ``13_eco.odb``
    * - ``make final``
      - ``flow/final.tcl``
      - ``final.odb``, with the DEF, netlist and GDS

@@ -2,17 +2,18 @@
 #
 # The first round repairs the routed database, 10_route.odb, and writes
 # 11_eco.odb. The second (ECO_ROUND=2) starts from 11_eco.odb, repairs what
-# the first left on its own extraction and writes 12_eco.odb; where nothing
-# misses it writes its input again unchanged. Each round names its files,
-# cells and nets apart.
+# the first left on its own extraction and writes 12_eco.odb, and the third
+# does the same from 12_eco.odb to 13_eco.odb. A round where nothing misses
+# writes its input again unchanged. Each round names its files, cells and
+# nets apart.
 
 # Hold margin of the reset pins' repair, in ps
 set reset_margin_ps 2
 
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set input_name [dict get {1 10_route 2 11_eco} $round]
-set stage_name [dict get {1 11_eco 2 12_eco} $round]
-set name_prefix [dict get {1 eco 2 eco2} $round]
+set input_name [dict get {1 10_route 2 11_eco 3 12_eco} $round]
+set stage_name [dict get {1 11_eco 2 12_eco 3 13_eco} $round]
+set name_prefix [dict get {1 eco 2 eco2 3 eco3} $round]
 set database $::env(FLOW_BUILD)/$input_name.odb
 set fast_corner 1
 set ::clock_tree_built 1
@@ -86,9 +87,9 @@ proc figures {report} {
 
 # The markers of the route that the round starts from
 # Each round copies the router's report that describes the database it
-# writes, so that the second round reads the markers of what it starts from
+# writes, so that the next round reads the markers of what it starts from
 # also where the first kept its input.
-set markers_report $build/reports/[dict get {1 route_drc.rpt 2 11_eco_markers.rpt} $round]
+set markers_report $build/reports/[expr {$round == 1 ? "route_drc.rpt" : "${input_name}_markers.rpt"}]
 if {$round > 1 && ![file exists $markers_report]} {
   error "eco: $markers_report is missing"
 }
@@ -164,13 +165,26 @@ repair_timing -hold -hold_margin 3
 set_case_analysis 0 [get_ports scan_en]
 source flow/reset_hold.tcl
 
-# Give the reset pins' hold paths a margin too
-# reset_hold.tcl repairs them without one. On the round of 8836fab that left
-# ring_rst_n into u_events.u_ring_rst_sync.meta_q at +0.1 ps at SS on the
-# round's extraction and 0.23 fs short at sign-off, in shift mode. The
-# minimum input delays that reset_hold.tcl set still hold.
-unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+# Repair the reset pins' hold paths of test mode, with a margin
+# In scan shift test_mode bypasses the reset synchronizers, and ring_rst_n
+# reaches u_events.u_ring_rst_sync.meta_q, a core register, through the
+# bypass. The functional constraints hold test_mode at 0, so no repair saw
+# that path, and on the round of 8836fab it ended 0.23 fs short of hold at
+# SS in shift mode. This repair holds test_mode at 1, with the reset pins'
+# minimum input delays of reset_hold.tcl, which each reading of the
+# constraints drops.
+# The view is left again at top level, because OpenSTA's set_false_path
+# fails inside a procedure here (sdc_file_line reads the calling frames).
+proc reset_test_view {} {
+  unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
+  set_case_analysis 1 [get_ports test_mode]
+}
+reset_test_view
+report_checks -from [get_ports {rst_n ring_rst_n}] -path_delay min -group_path_count 2 -format end -digits 2 -scene slow
 repair_timing -hold -hold_margin $reset_margin_ps
+set_case_analysis 0 [get_ports test_mode]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 puts "eco: repaired in [expr {[clock seconds] - $start}] s"
 
@@ -361,6 +375,12 @@ puts "eco: [llength [get_cells *]] instances"
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene slow
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene slow
 report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene fast
+puts "eco: hold from the reset pins in test mode, after the round"
+reset_test_view
+report_checks -from [get_ports {rst_n ring_rst_n}] -path_delay min -group_path_count 2 -format end -digits 2 -scene slow
+report_checks -from [get_ports {rst_n ring_rst_n}] -path_delay min -group_path_count 2 -format end -digits 2 -scene fast
+set_case_analysis 0 [get_ports test_mode]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Keep the routed database if the round left anything worse
 set after [figures $build/reports/${name_prefix}_drc.rpt]

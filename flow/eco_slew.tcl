@@ -186,6 +186,7 @@ proc split_slew_nets {slew_nets} {
   set repeaters 0
   set cut_nets 0
   set copies 0
+  set inherited 0
   dict for {name net} $slew_nets {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
       continue
@@ -196,6 +197,24 @@ proc split_slew_nets {slew_nets} {
       continue
     }
     set driver_inst [$driver getInst]
+
+    # Leave a net whose driver's input is over the cut limit already
+    # Its slew comes from the net before it, which is itself on the list, and
+    # a copy would load that net further while its parasitics are dropped,
+    # so that the resizer's repair no longer sees it. On the first round's
+    # layout of fa365e9 eco_copy_0's input read 350 ps at SS, and 22
+    # scan-enable pins of u_mask_table read 306 to 333 ps.
+    set input_slew 0.0
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [get_pins [$iterm getName]]
+        set input_slew [expr {max($input_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    if {$input_slew > $::slew_limit_ps * $::cut_fraction} {
+      incr inherited
+      continue
+    }
     set box [$net getTermBBox]
     set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
     set source_at [lindex [$driver getAvgXY] $axis]
@@ -276,6 +295,6 @@ proc split_slew_nets {slew_nets} {
     }
     incr cut_nets $cut
   }
-  puts "eco: $copies drivers copied, $repeaters repeaters on $cut_nets nets, a segment at most $segment_um um"
+  puts "eco: $copies drivers copied, $repeaters repeaters on $cut_nets nets, a segment at most $segment_um um; $inherited nets left whose driver's input is over the cut limit"
   return [expr {$repeaters + $copies}]
 }

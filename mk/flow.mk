@@ -155,18 +155,24 @@ endef
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/eco.hash
 	$(call eco_round,1,eco,11_eco)
 
-# The second round repairs what the first left, and copies its input when
-# nothing misses.
+# The second and third rounds repair what the round before left, and copy
+# their input when nothing misses.
 $(FLOW_BUILD)/eco2.hash: $(FLOW_BUILD)/11_eco.odb FORCE
 	$(call input_hash,$(FLOW_BUILD)/11_eco.odb $(ECO_INPUTS), $(STAGE_SETTINGS))
 
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/eco2.hash
 	$(call eco_round,2,eco2,12_eco)
 
-eco: $(FLOW_BUILD)/12_eco.odb
+$(FLOW_BUILD)/eco3.hash: $(FLOW_BUILD)/12_eco.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/12_eco.odb $(ECO_INPUTS), $(STAGE_SETTINGS))
+
+$(FLOW_BUILD)/13_eco.odb: $(FLOW_BUILD)/eco3.hash
+	$(call eco_round,3,eco3,13_eco)
+
+eco: $(FLOW_BUILD)/13_eco.odb
 
 # Final database, DEF and netlist, from the ECO's database when it runs
-ROUTED_DB := $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/12_eco.odb,$(FLOW_BUILD)/10_route.odb)
+ROUTED_DB := $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/13_eco.odb,$(FLOW_BUILD)/10_route.odb)
 export ROUTED_DB
 
 $(FLOW_BUILD)/final.hash: $(ROUTED_DB) FORCE
