@@ -128,7 +128,7 @@ if {[misses] + [dict size $marked] == 0} {
   puts "eco: nothing to repair"
   write_db $build/$stage_name.odb
   keep_markers $markers_report
-  return
+  exit 0
 }
 
 # Swap weak drivers for their SLVT twins on the routed wires
