@@ -37,13 +37,14 @@ Hand-off views
 ``build/views``. The LEF and the three Liberty files are also committed under
 ``views/`` at the root of the repository as the hand-off abstract, and the
 sign-off run proves them equal to the views of the signed-off layout. The
-committed files are those of the current layout, which is the routed layout
-of 43385c2 with the ECO round of commit 72482b9: 56 more cells inside the
-block (26 repeaters and one scan enable driver copy on the crossbar nets,
-7 buffers and 22 hold buffers), 683 inverters and buffers swapped for
-their SLVT twins, and the same pins, supply straps, clock tree and scan
-chains. Its sign-off figures are in ``runs/slew_swaps.rst``. The figures
-on this page were not measured again on it.
+committed files are those of the signed-off layout, which is the routed
+layout of the clean run of f5af5f8 (the same stages as 43385c2) with the
+three ECO rounds of commit cf5f9e2: 192 more cells inside the block (146 repeaters
+and 4 driver copies on the crossbar and scan-enable nets, 8 output buffers
+on ``eg_data``, 7 buffers and 27 hold buffers), 697 inverters and buffers
+swapped for their SLVT twins, and the same pins, supply straps, clock tree
+and scan chains. Its sign-off figures are in ``runs/eco_rounds.rst``. The
+figures on this page were not measured again on it.
 
 .. list-table::
    :header-rows: 1

@@ -316,6 +316,33 @@ means that the stage reached does not give the figure.
      - 0 router markers, sign-off drc passed
      - -
      - 52,109
+   * - ``eco_rounds``, two ECO rounds of fa365e9 (spaced repeaters, second round) on the routed layout of the clean run of f5af5f8
+     - sign-off
+     - +10.95
+     - 0
+     - +1.59 (SS, shift, sign-off)
+     - 0
+     - 0 router markers, sign-off drc passed
+     - -
+     - 52,192
+   * - ``eco_rounds``, three ECO rounds of 2c85521 (test-mode reset repair) on the same routed layout, trial sign-off
+     - sign-off, SIGNOFF PASS
+     - +11.04
+     - 0
+     - +3.12 (FF, sign-off)
+     - 0
+     - 0 router markers, sign-off drc passed
+     - -
+     - -
+   * - ``eco_rounds``, ``make signoff`` of 22ff95c (ECO rounds of cf5f9e2 on the same routed layout)
+     - sign-off, SIGNOFF PASS
+     - +11.04
+     - 0
+     - +3.12 (FF, sign-off)
+     - 0
+     - 0 router markers, sign-off drc passed
+     - -
+     - 52,198
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

@@ -12,26 +12,32 @@ cell list at 1.067 GHz (0.937 ns).
 ![Routed layout](runs/mfe_routed.png)
 
 The picture is drawn by `flow/picture.py` (`make picture`) from the final
-GDS and DEF of the current layout (`runs/eco_wider_cut.rst`): the SRAM
+GDS and DEF of the signed-off layout (`runs/eco_rounds.rst`): the SRAM
 banks and pointer queues, the egress fences, the cell density, the pins by
 edge and the M8 and M9 straps.
 
-The design is not signed off. The current layout is the clean-checkout
-`make signoff` run of commit 2dd3015 from an empty build folder up to its
-detailed route (0 markers, the routed layout of 43385c2 again), followed by
-the ECO round of commit 8836fab (`runs/eco_wider_cut.rst`). That round swaps
-the weak drivers of the nets near the slew limit for their SLVT twins on the
-routed wires, cuts the crossbar nets still over 95% of the limit, and puts a
-buffer at the pin of the eight outputs whose wire takes more than 11 ps at
-FF. Its sign-off gives SIGNOFF FAIL with 26 checks passed: slew is open on
-two crossbar pins (worst `eco_repeater_63/A`, 417.9 ps at SS; 1 pin at TT
-and at FF), one `ring_rst_n` input misses hold by 0.23 fs at SS in shift
-mode, and `rebuilt` failed on the views of 6ce1a38, which are replaced by
-this round's views. The project's own checks all pass, the timing abstract
-included (worst 2.38, 2.34 and 2.19 ps at SS, TT and FF). The misses stand
-in `signoff/pending` with their causes. The design is signed off only when
-one `make signoff` run from a clean checkout gives SIGNOFF PASS and the
-project's own checks pass.
+The design is signed off: `make signoff` of commit 22ff95c gives SIGNOFF
+PASS for `mfe` with 29 checks passed, in both modes at every corner, and the
+project's own checks pass (`runs/eco_rounds.rst`, `runs/signoff.csv`).
+`signoff/pending` is empty. The run was made in clean checkouts of the
+project with one build folder: a checkout of f5af5f8 from an empty build
+folder ran synthesis to the detailed route (0 markers; its make was stopped
+while the router ran and started again at fa365e9 once it had ended); a
+copy of that build folder in a clean checkout of 2c85521 then ran, at
+cf5f9e2, the three ECO rounds, the final stage and the views, and at
+22ff95c, which commits those views and the empty pending list,
+`make signoff`, which kept every stage by its input content and ran the
+sign-off and the own checks. Later commits change only records and
+documents. No single `make signoff` from an empty build folder has been
+run on the head; it takes about three hours here.
+
+The ECO rounds swap the weak drivers of the nets near the slew limit for
+their SLVT twins, cut the crossbar nets over 95% of the limit with
+repeaters no more than 35 um apart, buffer the eight outputs whose wire
+takes more than 11 ps at FF, repair hold with a 3 ps margin and the reset
+pins' test-mode hold with 2 ps, and route the changed nets again; the
+second round repairs what the first left on its own extraction, and the
+third found nothing to repair.
 
 The RTL is frozen at commit e03ce0a. Commits d5b9dec, 0580d0a and f0d21f3
 changed it after the freeze, for a failing test, for the reset timing to
@@ -43,9 +49,7 @@ Release 1.0 hands over the layout of the clean-checkout run of commit
 43385c2 after its ECO round. It is not signed off. Its views are those of
 commit 3f6f32f, and `signoff run --release` on that build gives SIGNOFF
 FAIL, on slew alone (`runs/signoff_release.rst`). The views committed now
-(`views/`) are those written by the ECO round of 8836fab on the current
-layout; the sign-off's `rebuilt` check compares them with the built ones on
-the next run of that layout, which has not been made yet.
+(`views/`) are those of the signed-off layout of 22ff95c.
 
 Closed: routing and LVS (no marker, no short), setup and hold at every
 corner in both modes, output budgets, port-register skew (42.4 ps against
@@ -73,18 +77,22 @@ Open:
 
 ## Targets and results
 
-The current layout's figures (the ECO round of 8836fab on the clean run of
-2dd3015, `runs/eco_wider_cut.rst`, `runs/signoff.csv`) where they differ
-from the first column below:
+The signed-off layout's figures (`make signoff` of 22ff95c,
+`runs/eco_rounds.rst`, `runs/signoff.csv`) where they differ from the first
+column of the table of earlier layouts below:
 
-| Target | Limit | Current layout, ECO round of 8836fab |
+| Target | Limit | Signed-off layout, 22ff95c |
 |---|---|---|
-| Setup at SS with 5% OCV, func | 0 ps | +8.5 ps |
-| Hold at SS, TT and FF | 0 ps | -0.23 fs at SS in shift mode (`ring_rst_n`), listed open |
-| Slew | 320 ps | 2 pins over at SS (`eco_repeater_63/A` 417.9 ps, `u_xbar.g7430/A2` 359.4 ps), 1 at TT (352.2 ps), 1 at FF (322.7 ps) |
-| Placed instances | about 48,000 (within 10%) | 52,109 standard cells (+8.6%) and 12 macros |
-| Timing abstract against flat timing | 2 ps or 1% | passes at SS (2.38 ps), TT (2.34 ps) and FF (2.19 ps) |
-| Power, workload | | 85.04 mW at TT (estimate) |
+| Setup at SS with 5% OCV, func | 0 ps | +15.7 ps; outputs +11.0 ps (`eg_valid[2]`) |
+| Hold at SS, TT and FF | 0 ps | +4.95 ps (SS, `in_data[232]`), +5.78 ps (TT), +3.12 ps (FF), the same in shift mode; removal in shift +11.7 ps (SS) |
+| Slew | 320 ps | 0 pins over; worst 304.6 ps at SS (`u_xbar.g10168/A2`), 295.8 ps at TT, 301.7 ps at FF |
+| Port registers' clock skew | 46.85 ps | 43.1 ps at SS (`g_link[3].u_queue.read_ptr_q[1]`) |
+| Static IR drop per rail | 3% | VDD 1.890%, VSS 1.589% |
+| DRC, LVS, routing | clean | pass (258 rules); router 0 markers |
+| Placed instances | about 48,000 (within 10%) | 52,198 standard cells (+8.7%) and 12 macros |
+| SLVT share | at most 28% | 2.1% (1,103 of 52,210 instances) |
+| Timing abstract against flat timing | 2 ps or 1% | passes at SS (2.38 ps), TT (2.34 ps) and FF (2.22 ps) |
+| Power, workload | | 85.06 mW at TT (estimate) |
 
 The table below is of the earlier layouts.
 
@@ -162,5 +170,5 @@ Other targets:
 - `doc/model_check.rst`: the protocol model check
 - `doc/verification.rst`: testbench runs, coverage, mutants and the project checks
 - `doc/integration.rst`: integration notes for the slice (views, pins, clocks, port budgets, resets, scan, power, keep-outs)
-- `views/`: the LEF abstract and the Liberty timing abstract at SS, TT and FF, written by `make views` (`mk/views.mk`) from the final layout; the committed files are those of the clean run of commit 43385c2, and `make check-abstract` compares the built ones with flat timing (`runs/abstract_check.rst`)
+- `views/`: the LEF abstract and the Liberty timing abstract at SS, TT and FF, written by `make views` (`mk/views.mk`) from the final layout; the committed files are those of the signed-off layout of 22ff95c, and `make check-abstract` compares the built ones with flat timing (`runs/abstract_check.rst`)
 - `runs/`: the table of runs and a record of each run that decided something
