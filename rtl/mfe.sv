@@ -81,7 +81,8 @@ module mfe #(
   logic [7:0]                        head_last;
   logic [7:0][LINE_BITS-1:0]         head_line;
   logic [7:0][11:0]                  head_tag;
-  logic [7:0][6:0]                   occupancy;
+  logic [7:0][5:0]                   head_age;
+  logic                              epoch_end;
   logic [7:0][2:0]                   queue_room;
 
   logic [7:0]                        credit_ok;
@@ -142,6 +143,7 @@ module mfe #(
     .next_addr1          (next_addr1),
     .store_first         (store_first),
     .store_mask          (store_mask),
+    .epoch_end           (epoch_end),
     .store_tag           (store_tag),
     .write_bank          (write_bank),
     .write_block         (write_block),
@@ -214,6 +216,7 @@ module mfe #(
       .clk                 (clk),
       .rst_n               (core_rst_n),
       .push                (store_first & store_mask[d]),
+      .epoch_end           (epoch_end),
       .push_tag            (store_tag),
       .push_line           (next_line),
       .push_bank0          (next_bank0),
@@ -228,7 +231,7 @@ module mfe #(
       .head_last           (head_last[d]),
       .head_line           (head_line[d]),
       .head_tag            (head_tag[d]),
-      .occupancy           (occupancy[d]),
+      .age                 (head_age[d]),
       .room                (queue_room[d])
     );
 
@@ -257,7 +260,7 @@ module mfe #(
     .head_addr      (head_addr),
     .head_last      (head_last),
     .head_tag       (head_tag),
-    .occupancy      (occupancy),
+    .head_age       (head_age),
     .credit_ok      (credit_ok),
     .write_block    (write_block),
     .grant          (grant),

@@ -13,7 +13,7 @@ module mfe_alloc #(
   input  logic [7:0][5:0]                   head_addr,
   input  logic [7:0]                        head_last,
   input  logic [7:0][11:0]                  head_tag,
-  input  logic [7:0][6:0]                   occupancy,
+  input  logic [7:0][5:0]                   head_age,
 
   // credits, and the banks kept for the write of the captured beat
   input  logic [7:0]                        credit_ok,
@@ -36,9 +36,10 @@ module mfe_alloc #(
 
   logic [NUM_BANKS-1:0]      bank [8];
   logic [5:0]                addr [8];
-  logic [6:0]                waiting [8];
-  logic [63:0]               ahead_q;      // bit 8*j+d: link j is ahead of link d
+  logic [5:0]                age [8];
+  logic [63:0]               ahead_q;      // bit 8*j+d, j < d: link j is ahead of link d
   logic [63:0]               ahead_next;
+  logic [63:0]               ahead;        // bit 8*j+d: link j is ahead of link d
   logic [7:0]                same_bank [8];
   logic [7:0]                same_beat [8];
   logic [7:0]                request;
@@ -52,29 +53,38 @@ module mfe_alloc #(
     for (int d = 0; d < 8; d++) begin
       bank[d] = head_bank[d];
       addr[d] = head_addr[d];
-      waiting[d] = occupancy[d];
+      age[d] = head_age[d];
     end
   end
 
-  // Order the links by replies waiting, lowest index first on a tie. The
-  // order is registered, so it lags the counts by one cycle and stays out of
-  // the allocation loop.
+  // Order the links by the age of their heads, lowest index first on a tie.
+  // The order is registered, so it lags the ages by one cycle and stays out
+  // of the allocation loop. Only the lower link of each pair has a bit,
+  // since the other order is its complement.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       for (int d = 0; d < 8; d++) begin
-        if (j == d) begin
-          ahead_next[8*j+d] = 1'b0;
-        end else if (j < d) begin
-          ahead_next[8*j+d] = waiting[j] >= waiting[d];
-        end else begin
-          ahead_next[8*j+d] = waiting[j] > waiting[d];
-        end
+        ahead_next[8*j+d] = (j < d) && (age[j] >= age[d]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     ahead_q <= ahead_next;
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      for (int d = 0; d < 8; d++) begin
+        if (j < d) begin
+          ahead[8*j+d] = ahead_q[8*j+d];
+        end else if (j > d) begin
+          ahead[8*j+d] = !ahead_q[8*d+j];
+        end else begin
+          ahead[8*j+d] = 1'b0;
+        end
+      end
+    end
   end
 
   // Request the head's bank unless the captured beat writes it
@@ -102,7 +112,7 @@ module mfe_alloc #(
       beaten = 1'b0;
       for (int j = 0; j < 8; j++) begin
         if (j != d) begin
-          beaten = beaten | (request[j] & same_bank[j][d] & ahead_q[8*j+d]);
+          beaten = beaten | (request[j] & same_bank[j][d] & ahead[8*j+d]);
         end
       end
       win[d] = request[d] & !beaten;

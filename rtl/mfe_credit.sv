@@ -64,7 +64,7 @@ module mfe_credit (
   assign count_granted = returned ? count_q : count_down;
   assign count_idle = (returned & !at_limit) ? count_up : count_q;
   assign ok_granted = more_than_one | returned;
-  assign ok_idle = credit_ok_q | returned;
+  assign ok_idle = credit_ok_q | (returned & !at_limit);
   assign count_next = grant ? count_granted : count_idle;
   assign credit_ok_next = grant ? ok_granted : ok_idle;
 

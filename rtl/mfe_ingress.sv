@@ -34,6 +34,7 @@ module mfe_ingress #(
   // first beat stored: line taken, mask row set, pointer pushed
   output logic                 store_first,
   output logic [7:0]           store_mask,
+  output logic                 epoch_end,
   output logic [11:0]          store_tag,
 
   // bank write two edges later, and the banks kept from reads for it
@@ -81,6 +82,7 @@ module mfe_ingress #(
   logic [1:0]           line_need;
   logic [7:0]           room_ok;
   logic                 lines_ok;
+  logic [1:0]           epoch_count_q;
   logic                 rst_n;
 
   // Release the reset through a synchronizer of the ingress's own
@@ -123,6 +125,17 @@ module mfe_ingress #(
   assign store_second = accepted & expect_second_q & open_stored_q;
   assign store_mask = beat_mask_q;
   assign store_tag = beat_tag_q;
+
+  // Count stored replies in epochs of four, the unit of the bank pick's ages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_count_q <= '0;
+    end else if (store_first) begin
+      epoch_count_q <= epoch_count_q + 2'd1;
+    end
+  end
+
+  assign epoch_end = store_first & (&epoch_count_q);
 
   // Steer the beat to its bank
   always_comb begin

@@ -7,8 +7,10 @@ module mfe_ptr_queue #(
   input  logic                 clk,
   input  logic                 rst_n,
 
-  // pointer pushed by a stored first beat
+  // pointer pushed by a stored first beat, and the end of an epoch of
+  // stored replies
   input  logic                 push,
+  input  logic                 epoch_end,
   input  logic [11:0]          push_tag,
   input  logic [LINE_BITS-1:0] push_line,
   input  logic [NUM_BANKS-1:0] push_bank0,
@@ -30,8 +32,10 @@ module mfe_ptr_queue #(
   output logic [LINE_BITS-1:0] head_line,
   output logic [11:0]          head_tag,
 
-  // replies waiting, and free entries thermometer-coded up to three
-  output logic [6:0]           occupancy,
+  // epochs ended since the head's reply, for the bank pick
+  output logic [5:0]           age,
+
+  // free entries, thermometer-coded up to three
   output logic [2:0]           room
 );
 
@@ -49,12 +53,16 @@ module mfe_ptr_queue #(
   logic                 head_last_q;
   logic [LINE_BITS-1:0] head_line_q;
   logic [11:0]          head_tag_q;
+  logic [5:0]           age_q;
+  logic [1:0]           epochs_q;
   logic                 next_valid_q;
   logic [LINE_BITS-1:0] next_line_q;
   logic [11:0]          next_tag_q;
+  logic [1:0]           next_step_q;
   logic                 tail_valid_q;
   logic [LINE_BITS-1:0] tail_line_q;
   logic [11:0]          tail_tag_q;
+  logic [1:0]           tail_step_q;
   logic                 read_valid_q;
   logic [6:0]           stored_q;
   logic [5:0]           write_ptr_q;
@@ -74,6 +82,10 @@ module mfe_ptr_queue #(
   logic                 next_valid_next;
   logic [LINE_BITS-1:0] next_line_next;
   logic [11:0]          next_tag_next;
+  logic [1:0]           next_step_next;
+  logic [1:0]           pop_step;
+  logic [6:0]           age_kept;
+  logic [6:0]           age_popped;
 
   logic                 pop;
   logic                 advance;
@@ -88,6 +100,7 @@ module mfe_ptr_queue #(
   logic                 unused_read_bits;
   logic [LINE_BITS-1:0] read_line;
   logic [11:0]          read_tag;
+  logic [1:0]           read_step;
   logic [NUM_BANKS-1:0] second_bank;
   logic [5:0]           second_addr;
   logic [NUM_BANKS-1:0] next_bank0;
@@ -139,7 +152,8 @@ module mfe_ptr_queue #(
   assign {next_bank0, next_addr0} = place(next_line_q, 1'b0);
   assign read_line = macro_data[LINE_BITS-1:0];
   assign read_tag = macro_data[19:8];
-  assign unused_read_bits = ^{macro_data[20], macro_data[7:0]};
+  assign read_step = {macro_data[20], macro_data[7]};
+  assign unused_read_bits = ^macro_data[6:0];
   assign {read_bank0, read_addr0} = place(read_line, 1'b0);
 
   // Advance the head with this cycle's grant
@@ -188,17 +202,21 @@ module mfe_ptr_queue #(
     next_valid_next = next_valid_q;
     next_line_next = next_line_q;
     next_tag_next = next_tag_q;
+    next_step_next = next_step_q;
     if (!next_valid_q || pop) begin
       next_valid_next = 1'b1;
       if (read_valid_q && !pop) begin
         next_line_next = read_line;
         next_tag_next = read_tag;
+        next_step_next = read_step;
       end else if (tail_direct) begin
         next_line_next = tail_line_q;
         next_tag_next = tail_tag_q;
+        next_step_next = tail_step_q;
       end else if (push_to_next) begin
         next_line_next = push_line;
         next_tag_next = push_tag;
+        next_step_next = epochs_q;
       end else begin
         next_valid_next = 1'b0;
       end
@@ -224,6 +242,7 @@ module mfe_ptr_queue #(
     head_tag_q <= head_tag_next;
     next_line_q <= next_line_next;
     next_tag_q <= next_tag_next;
+    next_step_q <= next_step_next;
   end
 
   // Hold a push in the tail register until the macro port is free
@@ -241,6 +260,7 @@ module mfe_ptr_queue #(
     if (push_to_tail) begin
       tail_line_q <= push_line;
       tail_tag_q <= push_tag;
+      tail_step_q <= epochs_q;
     end
   end
 
@@ -268,9 +288,50 @@ module mfe_ptr_queue #(
     .enable     (read_issue | write_issue),
     .write      (write_issue),
     .address    (write_issue ? write_ptr_q : read_ptr_q),
-    .write_data ({1'b0, tail_tag_q, 8'(tail_line_q)}),
+    .write_data ({tail_step_q[1], tail_tag_q, tail_step_q[0], 7'(tail_line_q)}),
     .read_data  (macro_data)
   );
+
+  // Count the epochs ended since the last push, up to three. Each entry
+  // keeps this step from the entry before it, so the head's age follows the
+  // queue without a sequence number per line. Three or more epochs apart
+  // reads as three, which can only make the head look older.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epochs_q <= '0;
+    end else if (push) begin
+      epochs_q <= 2'(epoch_end);
+    end else if (epoch_end && epochs_q != 2'd3) begin
+      epochs_q <= epochs_q + 2'd1;
+    end
+  end
+
+  // Age the head by every epoch that ends after it, and step back when the
+  // next entry takes its place. Both outcomes come from registered state, so
+  // that the late pop only selects.
+  assign pop_step = next_valid_q ? next_step_q : read_step;
+  assign age_kept = {1'b0, age_q} + 7'(epoch_end);
+  assign age_popped = age_kept - 7'(pop_step);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_q <= '0;
+    end else if (!head_valid_q) begin
+      age_q <= 6'(epoch_end);
+    end else if (pop) begin
+      if (!(next_valid_q || read_valid_q)) begin
+        age_q <= 6'(epoch_end);
+      end else if (age_popped[6]) begin
+        age_q <= '0;
+      end else begin
+        age_q <= age_popped[5:0];
+      end
+    end else if (age_kept[6]) begin
+      age_q <= 6'h3f;
+    end else begin
+      age_q <= age_kept[5:0];
+    end
+  end
 
   // Count the replies waiting, head included, with the late pop as the last
   // select and no adder shared between both directions
@@ -298,7 +359,7 @@ module mfe_ptr_queue #(
     end
   end
 
-  assign occupancy = occupancy_q;
+  assign age = age_q;
   assign room[0] = occupancy_q <= 7'(CAPACITY - 1);
   assign room[1] = occupancy_q <= 7'(CAPACITY - 2);
   assign room[2] = occupancy_q <= 7'(CAPACITY - 3);
