@@ -93,9 +93,11 @@ First review
        which falls as the reset is asserted, with a bounded maximum delay on
        that asynchronous path. ``eg_valid`` is gated the same way. The
        ingress and each egress link take the reset from their own two-stage
-       synchronizer (``u_reset_sync``), which is placed by their pins and
-       releases on the same edge as ``u_core_reset``.
-     - ``test=core_reset`` (``in_ready`` checked 0 at every edge with ``rst_n`` low, with a beat offered) and ``test=model_resets``; the bounds on ``in_ready`` and ``eg_valid`` in the sign-off timing of the routed layout
+       synchronizer (``u_reset_sync``), which is placed by their pins. A
+       metastable release can put one of them one edge apart from the rest
+       of the core, which no port shows, because ``in_ready`` stays 0 until
+       the limit load ends.
+     - ``test=core_reset`` (``in_ready`` checked 0 at every edge with ``rst_n`` low, with a beat offered) and ``test=model_resets``; the bounds on ``in_ready`` and ``eg_valid`` in the sign-off timing of the routed layout; the sign-off crossings check, which takes each of the ten ``rst_n`` synchronizers as a reset crossing
    * - R10
      - At 6 banks, six macros with their channels need about 290 um in a
        die about 245 um wide.

@@ -64,8 +64,12 @@ figures on this page were not measured again on it.
    * - ``mfe_SS.lib``, ``mfe_TT.lib``, ``mfe_FF.lib``
      - timing abstract of each corner (SS 0.63 V 100 C, TT 0.7 V 25 C,
        FF 0.77 V 0 C)
-   * - ``mfe_func_integration.sdc``, ``mfe_shift_integration.sdc``
-     - stand-alone constraints of the functional and the scan shift mode
+   * - ``mfe_func_integration_SS.sdc``, ``mfe_func_integration_TT.sdc``,
+       ``mfe_func_integration_FF.sdc``
+     - stand-alone constraints of the functional mode, one file a corner
+   * - ``mfe_shift_integration_SS.sdc``, ``mfe_shift_integration_TT.sdc``,
+       ``mfe_shift_integration_FF.sdc``
+     - stand-alone constraints of the scan shift mode, one file a corner
 
 Each Liberty file is written by a separate OpenROAD run, with only that
 corner's cells loaded, from a copy of the functional constraints without
@@ -76,9 +80,38 @@ therefore supplies the real drivers of the block's inputs.
 
 The block's constraints count each port budget from the mean clock
 arrival at its registers, which the sign-off procedure ``at_mean_arrival``
-finds on the built tree. The two integration SDC files give the built tree's
-mean arrival as a number in its place, so that they read without the
-sign-off command.
+finds on the built tree at each corner. The integration constraints give
+that mean as a number instead, so that they read without the sign-off
+procedure. Because the mean falls by about 40% from SS to FF, each
+file holds the mean of one corner, measured with that corner's libraries and
+parasitics, and is right at that corner only. With both clocks propagated,
+each input delay in a file is the budget plus the mean and each output
+delay the budget less the mean. A file read at another corner therefore
+moves the setup and hold of every port by the difference between the two
+means, about 138 ps on ``clk`` between SS and FF.
+
+To time the block alone at a corner, read the file of that corner and mode
+with ``mfe.v``, the SPEF of the same corner and the kit's cell and SRAM
+Liberty files of that corner, for example ``mfe_func_integration_FF.sdc``
+with ``mfe_FF.spef`` and the FF libraries. Time each corner in a session of
+its own, because a session that loads several corners applies one set of
+port delays to all of them. The files serve only with the netlist, not with
+the Liberty abstract, because their exceptions name cells inside the block.
+Slice timing through the abstract needs none of them, because each Liberty
+file already holds its corner's clock tree.
+
+``make views`` writes each file in an OpenROAD run of its own that loads
+only the corner's libraries and reads the corner's SPEF. The run stops if a
+library of another corner is loaded or a net with loads has no parasitics.
+The header of each file gives its corner and the means it holds, which are
+those of the layout that the views are built from. OpenSTA then reads each
+file back with the netlist and the same libraries, and any warning or error
+while reading it, such as a name that matches nothing, stops the build.
+Earlier builds wrote one file a mode (``mfe_func_integration.sdc`` and
+``mfe_shift_integration.sdc``) with the SS mean for every corner. Do not use
+such a file, since at FF it credits every ``clk`` input with about 138 ps of
+hold that the block does not have. ``make views`` removes them from
+``build/views``.
 
 ``make check-abstract`` times the port paths once through the Liberty
 abstract and once flat on the netlist and parasitics, and fails where the
@@ -299,7 +332,8 @@ clock, the macros and clock gates left out.
      - SS
      - TT
      - FF
-   * - ``clk``, mean of all registers
+   * - ``clk``, mean of all registers, as the functional integration
+       constraints of each corner carry it
      - 342.5
      - 253.9
      - 204.1
@@ -331,7 +365,8 @@ clock, the macros and clock gates left out.
      - 42.4
      - 35.2
      - 31.9
-   * - ``ring_clk``, mean of all registers
+   * - ``ring_clk``, mean of all registers, as the functional integration
+       constraints of each corner carry it
      - 222.5
      - 170.3
      - 141.2
@@ -460,10 +495,10 @@ logic leaves reset at the second rising edge after the pin rises. The
 ingress port and each egress link take ``rst_n`` through a two-stage
 synchronizer of their own (``u_ingress.u_reset_sync`` and
 ``g_egress[d].u_egress.u_reset_sync``) beside the core's
-(``u_core_reset``), and all of them release at the same edge. Up to the
-9276b9f run these ports took a copy of the core synchronizer's last stage
-instead, with the same behaviour at the ports. The other registers with a
-reset take it synchronously, and data registers have none. The clock must
+(``u_core_reset``). A metastable release can put one of them one edge apart
+from the rest of the core, which no port shows, because ``in_ready`` stays 0
+until the limit load ends. The other registers with a reset take it
+synchronously, and data registers have none. The clock must
 therefore run while the reset is low, for at least one rising edge. The
 testbench holds ``rst_n`` low for 2 to 100 ``clk`` edges and
 ``ring_rst_n`` for 2 to 4 ``ring_clk`` edges. The ports behave as follows.
@@ -487,7 +522,11 @@ testbench holds ``rst_n`` low for 2 to 100 ``clk`` edges and
      - 0 until a reply is sent
    * - ``eg_credit``
      - ignored
-     - ignored until the limit load ends, then counted from the loaded limit
+     - ignored until the counters take the limits, when the ring's
+       acknowledge first arrives, 16 or 17 ``clk`` cycles before ``in_ready``
+       rises. From then on counted from the loaded limit, so a return before
+       ``in_ready`` rises meets the full count and is dropped and counted in
+       ``CREDIT_OVERFLOW``.
    * - ring ports
      - not disturbed
      - not disturbed
@@ -496,10 +535,10 @@ A core reset loses all replies in the engine and clears the event counters.
 The egress receivers must be reset with ``rst_n`` and flush their buffers,
 because the credit counters restart from the limits. A credit that a
 receiver returns before ``rst_n`` falls must reach the block before the
-limit load ends, because a return after it is counted and would let the link
-overrun its receiver. A source that presents the second beat of a reply
-after the reset sees it taken as a first beat with ``in_last`` at 1, dropped
-and counted.
+counters take the limits, because a later one can be counted once beats flow
+and let the link overrun its receiver. A source that presents the second
+beat of a reply after the reset sees it taken as a first beat with
+``in_last`` at 1, dropped and counted.
 
 .. list-table:: Ring reset, ``ring_rst_n`` on ``ring_clk``
    :header-rows: 1
@@ -508,9 +547,10 @@ and counted.
      - While ``ring_rst_n`` is low
      - After release
    * - ``ring_out_valid``
-     - 0
-     - frames again from the third ``ring_clk`` rising edge after
-       ``ring_rst_n`` rises
+     - 0 from the first ``ring_clk`` edge after ``ring_rst_n`` falls, so the
+       frame on the port until then is still taken by the next node
+     - frames again from the fourth ``ring_clk`` rising edge after
+       ``ring_rst_n`` rises, the first being the frame sampled at the third
    * - ``ring_in_*``
      - frames dropped
      - the frame sampled at that third edge is acted on

@@ -155,7 +155,9 @@ same cycle. It is 0 while ``rst_n`` is low, falls as soon as ``rst_n`` falls
 (before the next edge), and stays 0 after reset until the credit limits have
 been loaded from the ring (see Resets). After that it is 1 whenever a free line
 and room in every destination queue are guaranteed for the beat, counting the
-beats already in flight. The source may hold ``in_valid`` high across cycles in
+beats already in flight and taking every beat as one that may open a line.
+The second beat of the reply that took the last free line therefore waits
+until a line is freed. The source may hold ``in_valid`` high across cycles in
 which ``in_ready`` is 0; a beat is taken only at an edge with both high.
 
 The engine keeps a framing state that starts at "first beat" after reset.
@@ -200,8 +202,8 @@ for the first beat or 1 for the second. The link has no ready: the receiver must
 take every valid beat. When ``eg_valid[d]`` is 0 the other outputs of link
 ``d`` are don't-care.
 
-Each link has a credit counter. It is loaded with the link's credit limit when
-the limit load ends (see Resets), falls by one for every beat that the engine
+Each link has a credit counter. It is loaded with the link's credit limit
+during the limit load (see Resets), falls by one for every beat that the engine
 commits to the link, and rises by one for every cycle in which
 ``eg_credit[d]`` is 1. A beat is committed three cycles before it appears, so at any edge the beats sent on link ``d`` and not yet returned
 never exceed the limit. The next count is ``count - committed + returned``;
@@ -218,14 +220,16 @@ its links five cycles after it is accepted: a first beat taken at edge 0 is
 presented from edge 5 (``FIGURE latency_cycles 5``). The second beat follows one
 cycle later on each link.
 
-With credits returned at least as fast as beats are sent, the engine accepts
+With every link's credit limit at least 4 more than the cycles from the edge
+that presents a beat to the edge that samples its credit (the reset value of
+16 covers 12 cycles), the engine accepts
 one beat every cycle under any sequence of masks. After links have fallen
 behind by different amounts, for example while some links' credits were held
-back, each bank serves first the link with the most replies waiting in its
-queue, and grants with it every link whose next beat is the same one. Links
-that are ahead then wait for those behind, so that the links merge again and the rate
-returns to one beat per cycle once credits flow. While they catch up
-``in_ready`` may fall.
+back, each bank serves first the link whose head reply is the oldest, and
+grants with it every link whose next beat is the same one. Links that are
+ahead then wait for those behind, so that the links merge again and the rate
+returns to one beat per cycle once credits flow, under any masks. While they
+catch up ``in_ready`` may fall.
 
 Order and requests that meet
 ----------------------------
@@ -246,12 +250,16 @@ Order and requests that meet
    * - several links waiting for one beat
      - one read serves every such link that holds a credit, in one cycle
    * - several links waiting for different beats of one bank
-     - the link with the most replies waiting is served first, the others wait
+     - one is served and the others wait. Which one is free. The design
+       serves the link whose head reply is the oldest, counted in epochs of
+       four stored replies as the ages stood in the previous cycle, and the
+       lower link on equal ages (see *Kabale-MFE plan*, Pipeline)
    * - new reply pushed to a link while its queue refills the head
      - both take effect, order kept
    * - beat committed and credit returned in one cycle
      - both counted, next count is ``count - 1 + 1``
-   * - last copy of a line sent and a new first beat in one cycle
+   * - last copy of a line granted (three cycles before it appears) and a
+       new first beat in one cycle
      - the freed line is counted free at the next edge and may raise
        ``in_ready`` one cycle later
    * - event and snapshot within a few cycles
@@ -269,9 +277,10 @@ Register ring
 
 The engines of all slices sit on one daisy-chained ring. Every node registers
 ``ring_in_*`` at a ``ring_clk`` edge and presents the frame, changed or not, on
-``ring_out_*`` from the next edge, so a frame sampled at edge ``k`` leaves at
-edge ``k + 1``. A node takes a frame every cycle. ``ring_out_valid`` is 0 in a
-cycle that carries no frame, and ``ring_out_data`` is then don't-care.
+``ring_out_*`` from the next edge. A frame sampled at edge ``k`` is driven
+after edge ``k + 1``, so the next node samples it at edge ``k + 2``. A node
+takes a frame every cycle. ``ring_out_valid`` is 0 in a cycle that carries no
+frame, and ``ring_out_data`` is then don't-care.
 
 .. list-table:: Frame fields
    :header-rows: 1
@@ -328,8 +337,8 @@ count is not 0 on arrival is forwarded with its hop count less one and is not
 acted on. A request whose hop count is 0 on arrival is acted on by this node and
 leaves as a response with the same hop count (0) and address:
 
-- ``WRITE``: the register is written, and ``WRITE_ACK`` leaves with the data
-  that was written.
+- ``WRITE``: the register is written, and ``WRITE_ACK`` leaves with the
+  request's 32 data bits unchanged.
 - ``READ``: ``READ_DATA`` leaves with the register's value. A counter read while
   a snapshot is pending leaves as ``BUSY`` with data 0.
 - A reserved request leaves as ``ERROR`` with data 0 and changes nothing.
@@ -374,13 +383,14 @@ returns an undefined value.
      - Counts
    * - 0
      - ``REPLIES_STORED``
-     - replies accepted with a non-zero mask
+     - replies accepted with a non-zero mask, counted when the first beat is
+       taken
    * - 1
      - ``BEATS_ACCEPTED``
      - beats transferred at ingress, dropped ones too
    * - 2
      - ``ZERO_MASK``
-     - replies accepted with mask 0
+     - replies accepted with mask 0, counted when the first beat is taken
    * - 3
      - ``FIRST_BEAT_LAST``
      - beats dropped because ``in_last`` was 1 on a first beat
@@ -392,7 +402,8 @@ returns an undefined value.
      - credit returns dropped at the limit, all links
    * - 6
      - ``INGRESS_STALL``
-     - cycles with ``in_valid`` 1 and ``in_ready`` 0, after the limit load
+     - cycles with ``in_valid`` 1 and ``in_ready`` 0, from the cycle before
+       ``in_ready`` first rises after a core reset
    * - 7
      - ``CREDITS_RETURNED``
      - credit returns taken, all links
@@ -412,9 +423,11 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own domain. Every port is quiet while the logic behind it
-is in reset: ``in_ready`` and ``eg_valid`` are 0 while the core is in reset, and
-``ring_out_valid`` is 0 while the ring node is in reset.
+synchronizer in their own domain. ``in_ready`` and ``eg_valid`` are 0 while
+the core is in reset. ``ring_out_valid`` falls only at the first ``ring_clk``
+edge after ``ring_rst_n`` falls and stays 0 while the ring node is in reset, so
+the next node still takes the frame that is on the port when the reset is
+asserted.
 
 Core reset (``rst_n`` low) alone:
 
@@ -422,19 +435,24 @@ Core reset (``rst_n`` low) alone:
   event counters are 0. ``rst_n`` also resets the egress receivers: their
   buffers must be flushed with it, because the credit counters restart from
   their limits.
-- Credit returns are ignored from the assertion of ``rst_n`` until the limit
-  load ends. Every credit that a receiver sends before ``rst_n`` is asserted
-  must arrive before the load ends; a return that arrives after it would be
-  counted and let the link overrun its receiver.
+- Credit returns are ignored from the assertion of ``rst_n`` until the
+  counters take the limits (see below). Every credit that a receiver sends
+  before ``rst_n`` is asserted must arrive before the counters take the
+  limits. A later one can be counted once beats flow and let the link overrun
+  its receiver.
 - The framing state returns to "first beat". If the source presents the second
   beat of a reply after the reset, it is taken as a first beat and, since
   ``in_last`` is 1, dropped and counted.
 - The ring registers keep their values, and ring traffic goes on.
 - After ``rst_n`` rises, the core requests the credit limits from the ring node
-  and ``in_ready`` stays 0 until they are loaded. The four-phase handshake
+  and ``in_ready`` stays 0 until the load ends. The four-phase handshake
   crosses a synchronizer four times, so the load ends about 40 ns (eight
-  ``ring_clk`` cycles) after ``rst_n`` rises. A beat offered at the first edge
-  with ``in_ready`` 1 is accepted.
+  ``ring_clk`` cycles) after ``rst_n`` rises. The counters take the limits,
+  and count returns from then on, when the ring node's acknowledge first
+  arrives, 16 or 17 ``clk`` cycles before ``in_ready`` rises. A return in that
+  window meets the full count, so it is dropped and counted in
+  ``CREDIT_OVERFLOW``. A beat offered at the first edge with ``in_ready`` 1 is
+  accepted.
 - The snapshot handshake and the snapshot copy have no core reset. A snapshot
   pending in the ring node when the core is reset is completed as usual, and
   holds the counts of the one edge at which the core took it, which may be

@@ -112,22 +112,52 @@ serves every destination whose head points at the beat read and that holds a
 credit. With the links in step, steady traffic needs one read per cycle.
 
 Links that have fallen behind by different amounts need different beats. Each
-bank then serves first the destination with the most replies waiting. Links
-that are ahead wait, and join the link behind them once their heads meet,
-after which one read serves both again. They do so until the distinct beats
-still needed fit into the read ports that the write leaves free. A rotating
-pick would keep the gaps: with 4 banks, links 9 beats apart would need 8 reads
-and a write per cycle from 4 ports, which holds ingress at 4/9 of a beat per
-cycle. With lags of 0, 9 ... 63 beats the bench sees the links settle in three
-groups and ingress return to one beat per cycle (``test=merge``). The waiting
-counts are registered, so the order is taken from the previous cycle and stays
-out of the allocation loop.
+bank then serves first the link whose head reply is the oldest, and grants with
+it every link whose head is on the same beat. A link ahead waits wherever an
+older head needs its bank, so the links behind catch up and join it, after
+which one read serves them all again. They do so until the distinct beats still
+needed fit into the read ports that the write leaves free. A rotating pick
+would keep the gaps: with 4 banks, links 9 beats apart would need 8 reads and a
+write per cycle from 4 ports, which holds ingress at 4/9 of a beat per cycle.
 
-This pick needs at least 4 banks. With 3 banks only two read ports are left
-beside the write, and random masks after unequal pauses recovered to about
-0.6 beats per cycle in a trial run, because the groups no longer fit. An
-oldest-reply-first pick recovered there, but needs the arrival order of every
-line in registers. The block is built with 4 banks.
+The order must follow the age of the heads, not the replies waiting. With masks
+that name different links, a link can have fewer replies waiting than a link
+ahead of it, and once the queues are nearly full the waiting counts are about
+equal and say nothing of the order. With masks of six or seven links and
+unequal pauses, an order by waiting counts kept four groups of links apart and
+held ingress at 0.73 to 0.77 beats per cycle for as long as the traffic lasted
+(``runs/bank_pick_age.rst``).
+
+The age of a head is counted in epochs of four stored replies:
+
+- The ingress counts stored replies and marks every fourth as the end of an
+  epoch.
+- Each pointer-queue entry keeps, in the two spare bits of the 64x21 macro, the
+  number of epochs that ended from the previous entry of its link up to its own
+  reply, saturating at three.
+- Each queue keeps the age of its head, the epochs ended from the head's reply
+  on, in 6 bits saturating at 63. It adds every epoch that ends and, when the
+  next entry takes the head's place, subtracts that entry's step. A reply
+  pushed straight into an empty head starts at 0, or at 1 if it ended an
+  epoch.
+
+The age is exact unless four epochs end between two replies of one link (at
+least 12 replies in a row without it), where its head can only read older than
+it is, or its head is more than 63 epochs old. Both errors end when the queue
+empties.
+The allocator registers one order bit for each pair of links from these ages
+(link ``j`` goes first when its age is larger, or equal and ``j`` is lower), so
+the order is taken from the previous cycle and stays out of the allocation
+loop. Within one epoch the order falls back to the link index. Epochs of one
+reply saturated the step too often under random masks, epochs of two let the
+ages drift, and epochs of eight tied too many links under masks of six to
+eight links (``runs/bank_pick_age.rst``). The cost is 12 flops a link (the
+steps of the next and tail registers, the epochs since the last push and the
+age), 2 in the ingress, and the 28 order flops, which replace 56.
+
+The bank count stays at 4. With 3 banks only two read ports are left beside
+the write, and random masks after unequal pauses recovered to about 0.6 beats
+per cycle in a trial run of the earlier pick.
 
 Buffers and credits
 -------------------
@@ -191,13 +221,13 @@ acknowledge through ``mfe_sync``:
 - the ring node's synchronized reset, into the core, so that a limit load that
   meets a ring reset is repeated.
 
-The ``in_ready`` pin is the ``in_ready`` flop ANDed with the core's
-synchronized reset, so it falls as ``rst_n`` falls, and each ``eg_valid`` pin
-is gated the same way. That asynchronous path is timed with a bounded maximum
-delay. To keep it short, the ingress and each egress link take the reset from
-their own copy of the synchronizer's last stage, which is placed by their pins.
-Every copy is loaded from the first stage and cleared by ``rst_n``, so it
-releases on the same edge as the synchronizer's own last stage.
+The ``in_ready`` pin is the ``in_ready`` flop ANDed with a synchronized core
+reset, so it falls as ``rst_n`` falls, and each ``eg_valid`` pin is gated the
+same way. That asynchronous path is timed with a bounded maximum delay. To
+keep it short, the ingress and each egress link hold a two-stage reset
+synchronizer of their own, placed by their pins. A metastable release can put
+one of them one edge apart from the rest of the core. No port shows it,
+because ``in_ready`` stays 0 until the limit load ends.
 
 Scan is full scan with 16 chains, 15 on ``clk`` and 1 on ``ring_clk``,
 stitched by placement and balanced. Synchronizer and reset synchronizer stages
@@ -335,3 +365,17 @@ Changes after the freeze:
   ``make xcheck`` (437 edges, no unknown control output) and ``make
   xcheck-bad``. The sign-off of the clean run of 43385c2 passed the
   crossings, recovery and removal checks with the new stages.
+- ``rtl/mfe_alloc.sv``, ``rtl/mfe_ptr_queue.sv``, ``rtl/mfe_ingress.sv``,
+  ``rtl/mfe.sv``: the bank pick orders the links by the age of their heads
+  (see Pipeline) in place of the replies waiting, with one order bit per
+  pair of links. Reason: a failing case. After unequal credit pauses with
+  masks of six or seven links, ingress stayed at 0.73 to 0.77 beats per cycle
+  (``runs/bank_pick_age.rst``).
+- ``rtl/mfe_credit.sv``: a credit return dropped at the limit no longer
+  raises the credit flag. Reason: a failing case. At limit 0 a return set the
+  flag with the count at 0, and the link's next reply was granted without
+  credit.
+- ``flow/synth.tcl``: the crossbar is mapped by its own ABC call without the
+  buffer step. Reason: a report. ABC's fanout buffers in the crossbar were
+  about 1,400 cells, which with the pick above would have taken the placed
+  design past 52,800 instances.

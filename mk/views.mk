@@ -26,7 +26,10 @@ $(VIEWS)/mfe_TT.lib: $(VIEWS)/mfe_views.sdc
 $(VIEWS)/mfe_FF.lib: $(VIEWS)/mfe_views.sdc
 	$(call run_stage,views_fast,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 
-$(VIEWS)/mfe.lef $(VIEWS)/mfe_SS.spef: $(VIEWS)/mfe_SS.lib
+$(VIEWS)/mfe.lef: $(VIEWS)/mfe_SS.lib
+	@test -f $@
+
+$(VIEWS)/mfe_SS.spef $(VIEWS)/mfe_TT.spef $(VIEWS)/mfe_FF.spef: $(VIEWS)/mfe_%.spef: $(VIEWS)/mfe_%.lib
 	@test -f $@
 
 # Layout and netlist
@@ -38,13 +41,21 @@ $(VIEWS)/mfe.v: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $(FLOW_BUILD)/final.v $@
 
-# Constraints of each mode with the measured mean clock arrival
-$(VIEWS)/mfe_%_integration.sdc: $(VIEW_CONSTRAINTS)/mfe_%.sdc scripts/integration_sdc.py $(VIEWS)/mfe.v $(VIEWS)/mfe_SS.spef
-	$(call run_stage,integration_$*,python3 scripts/integration_sdc.py --sdc $< \
-	  --netlist $(VIEWS)/mfe.v --spef $(VIEWS)/mfe_SS.spef --out $@)
+# Constraints of each mode and corner with that corner's mean clock arrival
+INTEGRATION_SDC := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEWS)/mfe_$(mode)_integration_$(corner).sdc))
 
-views: $(VIEWS)/mfe.lef $(VIEW_LIBS) $(VIEWS)/mfe.gds $(VIEWS)/mfe.v \
-  $(VIEWS)/mfe_func_integration.sdc $(VIEWS)/mfe_shift_integration.sdc
+$(VIEWS)/mfe_func_integration_%.sdc: $(VIEW_CONSTRAINTS)/mfe_func.sdc scripts/integration_sdc.py $(VIEWS)/mfe.v $(VIEWS)/mfe_%.spef
+	$(call run_stage,integration_func_$*,python3 scripts/integration_sdc.py --sdc $< --corner $* \
+	  --netlist $(VIEWS)/mfe.v --spef $(VIEWS)/mfe_$*.spef --out $@)
+
+$(VIEWS)/mfe_shift_integration_%.sdc: $(VIEW_CONSTRAINTS)/mfe_shift.sdc scripts/integration_sdc.py $(VIEWS)/mfe.v $(VIEWS)/mfe_%.spef
+	$(call run_stage,integration_shift_$*,python3 scripts/integration_sdc.py --sdc $< --corner $* \
+	  --netlist $(VIEWS)/mfe.v --spef $(VIEWS)/mfe_$*.spef --out $@)
+
+# Remove the one-corner files of earlier builds
+# They carried the SS arrival for every corner and must not be handed off.
+views: $(VIEWS)/mfe.lef $(VIEW_LIBS) $(VIEWS)/mfe.gds $(VIEWS)/mfe.v $(INTEGRATION_SDC)
+	rm -f $(VIEWS)/mfe_func_integration.sdc $(VIEWS)/mfe_shift_integration.sdc
 	@ls -l $(VIEWS)
 
 # Copy the abstract of a signed-off layout into the repository
