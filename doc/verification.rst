@@ -32,9 +32,12 @@ Runs
        limit load and with a snapshot pending
    * - ``test=errors``
      - misframing, zero masks, returns beyond the limit, full line buffer,
-       full queue and recovery, limits 0 and 255
+       full queue and recovery, limits 0 and 255, returns on a link at
+       limit 0 before its replies
    * - ``test=merge``
-     - links 0, 9 ... 63 beats behind, then throughput with credits flowing
+     - links 0, 9 ... 63 beats behind, then throughput with credits
+       flowing, and throughput after unequal pauses under masks of any
+       value, of six to eight links and of all eight (see below)
    * - ``test=multicast``
      - exact per-reply delay of 5, all-eight masks at full rate, a low limit
    * - ``test=random``, seed 1
@@ -51,16 +54,44 @@ Runs
        other pair
 
 ``make bench`` runs them with the project's SRAM and clock-gate models. All
-twelve take about 4 s together.
+twelve take about 5 s together, 2.7 s of it in the merge run.
 
 The sign-off command accepts at most twelve runs, so the test mode run takes
-the second random seed rather than a run of its own. The interface defines no
-behaviour for ``test_mode`` = 1 beyond the bypass of the reset synchronizers.
+the second random seed rather than a run of its own. For the same reason the
+unequal pauses extend the merge run, and the returns on a link at limit 0
+extend the errors run. The interface defines no behaviour for ``test_mode`` =
+1 beyond the bypass of the reset synchronizers.
 The run therefore checks what the bypass implies, and it also expects the rest
 of the engine to behave as in functional mode. Note that the limit load still
 holds ``in_ready`` at 0 after ``rst_n`` rises (for 40 to 44 edges in the
 sign-off run described below), so the two edges that the bypass saves are not
 checked at the ports.
+
+Throughput after unequal pauses
+-------------------------------
+
+After its first check, the merge run holds the links' credits for times of
+their own and then measures whether the links merge again. Every receiver
+returns each credit at the second edge after the edge that presents the beat,
+the limits are at their reset value of 16, and the source offers a beat in
+every cycle. The masks come from three styles:
+
+- any value from 0 to 255, three patterns
+- all links but zero, one or two chosen at random, four patterns
+- all eight links, three patterns
+
+For each pattern the traffic runs for 300 cycles, every link's credits are
+then held at once, and each link is released after its own pause. The first
+pattern of each style is fixed (links 0, 2 and 7 held for 559, 247 and 534
+cycles under any value, and links 0 to 7 held for 30, 65, 19, 14, 60, 31, 16
+and 49 cycles under the other two). The second holds every link for 10 to 70
+cycles and the rest hold each link for 100 to 600 cycles or not at all, drawn
+from the run's seed. The links get 1,000 cycles to settle after the last
+release, and the run then counts the beats accepted in the next 4,000 cycles.
+A window with fewer than 4,000 beats fails the run. Every pattern is measured
+before the run fails, so the log gives the rate of each window, and the
+deliveries that each link still has waiting at the end of the window show
+whether the links merged.
 
 Coverage and mutants
 --------------------

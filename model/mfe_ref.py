@@ -9,6 +9,10 @@ from pathlib import Path
 
 LINKS = 8
 
+# unequal pause segments of the merge case, by mask style
+PAUSE_PATTERNS = {"any": 3, "most": 4, "all": 3}
+PAUSE_REPLIES = 3000
+
 # Beat outcomes, as the bench counts them
 FIRST_STORED = 1
 FIRST_ZERO_MASK = 2
@@ -135,6 +139,13 @@ class Case:
     def mask(self, style, count=0):
         if style == "random":
             return self.rng.randrange(1, 256)
+        if style == "any":
+            return self.rng.randrange(256)
+        if style == "most":
+            mask = 0xFF
+            for link in self.rng.sample(range(LINKS), self.rng.randrange(3)):
+                mask &= ~(1 << link)
+            return mask
         if style == "all":
             return 0xFF
         if style == "single":
@@ -317,6 +328,15 @@ def case_merge():
 
     # segment 0: every mask 0xFF, ingress full
     case.stream(900, "all")
+
+    # segments 1 to 10: pause patterns for masks of any value, of six to
+    # eight links and of all eight. At one beat per cycle a segment lasts
+    # past the warm-up, the longest pause, the settling time and the window
+    # of the bench.
+    for style, patterns in PAUSE_PATTERNS.items():
+        for _ in range(patterns):
+            case.next_segment()
+            case.stream(PAUSE_REPLIES, style)
     return case
 
 

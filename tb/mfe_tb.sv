@@ -3,8 +3,8 @@
 module mfe_tb;
 
   localparam int LINKS = 8;
-  localparam int MAX_BEATS = 16384;
-  localparam int MAX_DELIVERIES = 65536;
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_DELIVERIES = 524288;
   localparam int MAX_SEGMENTS = 256;
   localparam int RETURN_SLOTS = 512;
   localparam int RING_SLOTS = 4096;
@@ -14,6 +14,11 @@ module mfe_tb;
   localparam int HISTORY = 32;
   localparam int COUNT_LAG = 16;
   localparam int BUFFER_LINES = 128;
+
+  // unequal pauses of the merge run, in cycles
+  localparam int PAUSE_WARM = 300;
+  localparam int PAUSE_SETTLE = 1000;
+  localparam int PAUSE_WINDOW = 4000;
 
   // Take each bank pair a little past half its 64 slots, so that a partial
   // fill uses a line whose neighbours a few slots above stay unused.
@@ -235,6 +240,7 @@ module mfe_tb;
   int   spurious_request [LINKS];
   int   spurious_done [LINKS];
   int   spurious_next [LINKS];
+  int   burst_left [LINKS];
   logic credit_storm [LINKS];
   int   stale_request [LINKS];
   int   stale_done [LINKS];
@@ -467,6 +473,7 @@ module mfe_tb;
       spurious_request[link] = 0;
       spurious_done[link] = 0;
       spurious_next[link] = 0;
+      burst_left[link] = 0;
       sb_ptr[link] = link_start[link];
       acc_ptr[link] = link_start[link];
       reply_first[link] = -1;
@@ -862,12 +869,17 @@ module mfe_tb;
       due_head[link] = due_tail[link];
       spurious_done[link] = spurious_request[link];
       stale_done[link] = stale_request[link];
+      burst_left[link] = 0;
       return;
     end
     if (credit_storm[link]) begin
       return;
     end
-    if (stale_done[link] < stale_request[link]) begin
+    if (burst_left[link] > 0) begin
+      eg_credit[link] = 1;
+      credit_kind[link] = 2;
+      burst_left[link]--;
+    end else if (stale_done[link] < stale_request[link]) begin
       eg_credit[link] = 1;
       credit_kind[link] = 4;
       stale_done[link]++;
@@ -1229,21 +1241,22 @@ module mfe_tb;
     return acc_ptr[link] == sb_ptr[link];
   endfunction
 
-  function automatic logic all_idle();
+  // A waiting link is left out, for one whose replies stay in its queue.
+  function automatic logic all_idle(input int waiting_link = -1);
     if (stim_next < send_until) begin
       return 0;
     end
     for (int link = 0; link < LINKS; link++) begin
-      if (!link_delivered(link) || outstanding[link] != 0 || due_head[link] != due_tail[link]
-          || spurious_done[link] != spurious_request[link]) begin
+      if (link != waiting_link && (!link_delivered(link) || outstanding[link] != 0 || due_head[link] != due_tail[link]
+                                   || spurious_done[link] != spurious_request[link] || burst_left[link] != 0)) begin
         return 0;
       end
     end
     return 1;
   endfunction
 
-  task automatic wait_idle(input int bound = 20000);
-    for (int waited = 0; !all_idle(); waited++) begin
+  task automatic wait_idle(input int bound = 20000, input int waiting_link = -1);
+    for (int waited = 0; !all_idle(waiting_link); waited++) begin
       if (waited > bound) begin
         for (int link = 0; link < LINKS; link++) begin
           note($sformatf("link %0d: %0d deliveries due, %0d held, limit %0d, hold %0d", link,
@@ -1369,10 +1382,10 @@ module mfe_tb;
   endtask
 
   // Compare a snapshot taken with the engine idle against the bench's counts.
-  task automatic check_counters();
+  task automatic check_counters(input int waiting_link = -1);
     longint expected;
 
-    wait_idle();
+    wait_idle(20000, waiting_link);
     tick(4);
     snapshot();
     for (int index = 0; index < COUNTERS; index++) begin
@@ -1835,6 +1848,11 @@ module mfe_tb;
     limits = '{16, 16, 16, 16, 16, 0, 255, 16};
     set_limits(limits);
     core_reset();
+
+    // return three credits for no beat, each dropped at the limit of 0
+    note("three credit returns in a row on link 5 before its replies");
+    burst_left[5] = 3;
+    tick(4);
     send(5);
     wait_sent();
     tick(400);
@@ -1846,8 +1864,15 @@ module mfe_tb;
         fail($sformatf("link %0d waits behind link 5 with limit 0", link));
       end
     end
+
+    // every reply of the segment names link 5
     waiting = acc_ptr[5] - sb_ptr[5];
+    if (waiting != segment_end[5] - segment_first[5]) begin
+      fail($sformatf("link 5 with limit 0: %0d deliveries wait in its queue, expected %0d", waiting,
+                     segment_end[5] - segment_first[5]));
+    end
     note($sformatf("link 5 carried nothing, %0d deliveries wait in its queue", waiting));
+    check_counters(5);
     probe_limit(6, 6, 255, 0);
 
     note("limits restored, held replies lost in the reset");
@@ -1934,6 +1959,97 @@ module mfe_tb;
       fail($sformatf("%0d beats accepted in 600 cycles after the links merged", beats));
     end
     wait_sent();
+    check_counters();
+  endtask
+
+  // Hold every link's credits after warm traffic and release each link after
+  // its own pause, then measure the rate once the links had time to merge.
+  // A shortfall is listed, and the run goes on so that every window is measured.
+  task automatic pause_links(input int segment, input string style, input int holds [LINKS],
+                             inout string shortfalls);
+    int start;
+    int released;
+    logic holding;
+    longint beats;
+    string pattern;
+
+    pattern = $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d", holds[0], holds[1], holds[2], holds[3], holds[4],
+                        holds[5], holds[6], holds[7]);
+    send(segment);
+    tick(PAUSE_WARM);
+
+    // a hold of h cycles keeps eg_credit low at h edges
+    note($sformatf("%s masks: links held for %s cycles", style, pattern));
+    start = cycle;
+    for (int link = 0; link < LINKS; link++) begin
+      credit_hold[link] = holds[link] > 0;
+    end
+    holding = 1;
+    while (holding) begin
+      tick();
+      holding = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        if (credit_hold[link] && cycle - start >= holds[link]) begin
+          credit_hold[link] = 0;
+        end
+        holding |= credit_hold[link];
+      end
+    end
+    released = cycle;
+
+    tick(PAUSE_SETTLE);
+    measure(PAUSE_WINDOW, beats);
+    note($sformatf("beats_per_cycle after %s masks and pauses of %s cycles %s (%0d cycles from %0d after the release)",
+                   style, pattern, rate_text(beats, PAUSE_WINDOW), PAUSE_WINDOW, cycle - PAUSE_WINDOW - released));
+    note($sformatf("deliveries waiting at the end of the window: %0d %0d %0d %0d %0d %0d %0d %0d",
+                   acc_ptr[0] - sb_ptr[0], acc_ptr[1] - sb_ptr[1], acc_ptr[2] - sb_ptr[2], acc_ptr[3] - sb_ptr[3],
+                   acc_ptr[4] - sb_ptr[4], acc_ptr[5] - sb_ptr[5], acc_ptr[6] - sb_ptr[6], acc_ptr[7] - sb_ptr[7]));
+    if (beats < PAUSE_WINDOW) begin
+      note("rate below one beat per cycle");
+      shortfalls = {shortfalls, $sformatf("; %s masks, links held for %s cycles: %s beats per cycle from %0d to %0d cycles after the release",
+                                          style, pattern, rate_text(beats, PAUSE_WINDOW),
+                                          cycle - PAUSE_WINDOW - released, cycle - released)};
+    end
+    wait_sent();
+    wait_idle();
+  endtask
+
+  // Unequal pauses under masks of any value, of six to eight links and of all
+  // eight. The first pattern of each style is written out, then one of short
+  // holds on every link and the rest of long holds on some links are drawn.
+  task automatic run_pauses();
+    string styles [3];
+    int patterns [3];
+    string shortfalls;
+    int holds [LINKS];
+    int segment;
+
+    styles = '{"uniform", "six to eight link", "all-eight"};
+    patterns = '{3, 4, 3};
+    shortfalls = "";
+    segment = 1;
+    for (int style = 0; style < 3; style++) begin
+      for (int pattern = 0; pattern < patterns[style]; pattern++) begin
+        if (pattern == 0 && style == 0) begin
+          holds = '{559, 0, 247, 0, 0, 0, 0, 534};
+        end else if (pattern == 0) begin
+          holds = '{30, 65, 19, 14, 60, 31, 16, 49};
+        end else if (pattern == 1) begin
+          for (int link = 0; link < LINKS; link++) begin
+            holds[link] = random_range(10, 70);
+          end
+        end else begin
+          for (int link = 0; link < LINKS; link++) begin
+            holds[link] = random_range(0, 1) == 0 ? 0 : random_range(100, 600);
+          end
+        end
+        pause_links(segment, styles[style], holds, shortfalls);
+        segment++;
+      end
+    end
+    if (shortfalls != "") begin
+      fail({"rate after unequal pauses", shortfalls});
+    end
     check_counters();
   endtask
 
@@ -2442,6 +2558,11 @@ module mfe_tb;
     period_ns = 0.937;
     max_cycles = 60000;
     void'($value$plusargs("test=%s", test_name));
+
+    // the pause windows of the merge run take about 66,000 cycles
+    if (test_name == "merge") begin
+      max_cycles = 120000;
+    end
     void'($value$plusargs("seed=%d", seed));
     test_mode_run = 0;
     void'($value$plusargs("test_mode=%d", test_mode_run));
@@ -2489,7 +2610,10 @@ module mfe_tb;
       "core_reset": run_core_reset();
       "ring": run_ring();
       "errors": run_errors();
-      "merge": run_merge();
+      "merge": begin
+        run_merge();
+        run_pauses();
+      end
       "multicast": run_multicast();
       "random": run_random();
       "model_bypass": run_model_bypass();
