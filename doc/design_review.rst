@@ -140,8 +140,9 @@ Second review
        rotating pick serves them equally, the gaps stay, and ingress is held
        at 4/9 of a beat per cycle after the credits return.
      - high
-     - Each bank serves first the link with the most replies waiting, taken
-       from registered counts. Links ahead wait and merge with those behind.
+     - Each bank serves first the link whose head reply is the oldest, taken
+       from registered ages (see T1). Links ahead wait and merge with those
+       behind.
      - ``test=merge`` (lags of 0, 9 ... 63 beats, then 1.000 beats per cycle over 600 cycles)
    * - S2
      - A counter read in the frame after a snapshot request must be answered
@@ -153,3 +154,68 @@ Second review
        synchronized acknowledge, and counter reads while it is set answer
        ``BUSY`` with no data.
      - ``test=ring`` (counter reads answered ``BUSY`` while a snapshot is pending)
+
+Third review
+------------
+
+The pick by head age, which replaced the pick by replies waiting, was
+reviewed against the requirements and the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With masks of six or seven links, credits returned one cycle after
+       each beat and every link paused for its own time, the queues fill to
+       60 to 66 replies and their waiting counts are about equal. The order
+       by waiting counts keeps four groups of links apart, and ingress stays
+       at 0.73 to 0.77 beats per cycle.
+     - high
+     - Order the links by the age of their heads, counted in epochs of four
+       stored replies from a 2-bit step per queue entry and a 6-bit age per
+       link.
+     - ``test=merge``, ten pause windows under uniform, six-to-eight and
+       all-eight masks, each 1.0000 beats per cycle over 4,000 cycles;
+       ``runs/bank_pick_age.rst``
+   * - T2
+     - The plan gave a queue entry as 20 bits with bit 20 unused. The step
+       needs both spare bits, which a 7-bit line leaves free, and at 5 or 6
+       banks the line takes 8 bits and the entry no longer fits the 64x21
+       macro.
+     - medium
+     - The entry is given as 21 bits, and the plan states that the pick as
+       built serves 3 or 4 banks.
+     - ``doc/plan.rst``, Buffers and credits
+   * - T3
+     - "From the previous entry up to its own reply" can be read to leave out
+       the previous reply's epoch end. With epochs ending at replies 3 and 7,
+       entries at replies 2 and 3 would then get a step of 1 and the new head
+       would read one epoch too young.
+     - low
+     - The step is defined as the epoch ends from the previous reply,
+       included, to its own, excluded, and the count restarts at 1 after a
+       push whose reply ended an epoch. The RTL counts this way.
+     - ``doc/plan.rst``, Pipeline; the ten pause windows of ``test=merge``
+   * - T4
+     - Nothing said what an empty queue's age holds or whether a subtraction
+       below 0 wraps. A head read at 0 while 3 epochs old would wrap to 61
+       on its next step and rank first.
+     - low
+     - An empty queue holds 0, the subtraction stops at 0 and the core
+       reset clears the ages, as the RTL does. The plan states all three.
+     - ``doc/plan.rst``, Pipeline; ``make xcheck`` (no unknown control output
+       after reset)
+   * - T5
+     - The order bits are registered from the ages, so for one cycle after a
+       head moves on its link is ranked by the reply it left and can win a
+       bank against an older head.
+     - low
+     - None in the design: the lag keeps the order out of the allocation
+       loop, and it delays the older head by one cycle. The plan states it.
+     - ``doc/plan.rst``, Pipeline

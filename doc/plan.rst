@@ -132,14 +132,16 @@ The age of a head is counted in epochs of four stored replies:
 
 - The ingress counts stored replies and marks every fourth as the end of an
   epoch.
-- Each pointer-queue entry keeps, in the two spare bits of the 64x21 macro, the
-  number of epochs that ended from the previous entry of its link up to its own
-  reply, saturating at three.
-- Each queue keeps the age of its head, the epochs ended from the head's reply
-  on, in 6 bits saturating at 63. It adds every epoch that ends and, when the
-  next entry takes the head's place, subtracts that entry's step. A reply
-  pushed straight into an empty head starts at 0, or at 1 if it ended an
-  epoch.
+- Each pointer-queue entry keeps, in the two spare bits of the 64x21 macro, its
+  step: the epoch ends from the previous reply of its link, that reply
+  included, to its own reply, excluded, saturating at three. The count of each
+  link restarts at 1 on a push whose reply ended an epoch and at 0 otherwise.
+- Each queue keeps the age of its head, the epoch ends from the head's reply
+  on, that reply included, in 6 bits saturating at 63. It adds every epoch that
+  ends and, when the next entry takes the head's place, subtracts that entry's
+  step, stopping at 0. A reply pushed straight into an empty head starts at 0,
+  or at 1 if it ended an epoch, and an empty queue holds 0. The core reset
+  clears the counts and ages.
 
 The age is exact unless four epochs end between two replies of one link (at
 least 12 replies in a row without it), where its head can only read older than
@@ -148,7 +150,8 @@ empties.
 The allocator registers one order bit for each pair of links from these ages
 (link ``j`` goes first when its age is larger, or equal and ``j`` is lower), so
 the order is taken from the previous cycle and stays out of the allocation
-loop. Within one epoch the order falls back to the link index. Epochs of one
+loop. In the cycle after a head moves on, its link is still ranked by the age
+of the reply it left. Within one epoch the order falls back to the link index. Epochs of one
 reply saturated the step too often under random masks, epochs of two let the
 ages drift, and epochs of eight tied too many links under masks of six to
 eight links (``runs/bank_pick_age.rst``). The cost is 12 flops a link (the
@@ -175,8 +178,10 @@ Buffers and credits
      - 64 in the macro, plus the next and head registers
      - one 64x21 macro per destination
    * - queue entry
-     - {tag 12 bits, line 7 or 8 bits}, 20 bits
-     - bit 20 of the macro is written 0 and not read
+     - {step bit 1, tag 12 bits, step bit 0, line 7 bits}, 21 bits
+     - the step of the bank pick's age fills the two bits that a 7-bit line
+       leaves free, so the pick as built serves 3 or 4 banks. At 5 or 6 banks
+       the line takes 8 bits and the step no longer fits the 64x21 macro
    * - credit limit
      - 0 to 255 per link, 16 after a ring reset
      - a beat is committed three cycles before it leaves, and a credit is
