@@ -380,10 +380,3 @@ Changes after the freeze:
   raises the credit flag. Reason: a failing case. At limit 0 a return set the
   flag with the count at 0, and the link's next reply was granted without
   credit.
-- ``flow/synth.tcl``: the crossbar is mapped by its own ABC call without the
-  buffer step. Reason: a report. The pick above adds about 750 cells to the
-  synthesized netlist (45,572 to 46,318 in trial syntheses with the same
-  script). The routed design of 22ff95c had 52,198 instances, 14.5% more than
-  its synthesized netlist, against the limit of 52,800. ABC's fanout buffers
-  were about 1,400 of the crossbar's 12,746 cells, and without them the
-  netlist has 44,769 cells.

@@ -80,12 +80,7 @@ foreach lib $libs {
   lappend liberty_args -liberty $lib
 }
 # The script maps for delay with buffering and sizing, which the default
-# script leaves out, against the core clock period. The crossbar is mapped
-# first without ABC's fanout buffers. Its selects and read data fan out to
-# every bit of a link and to eight links, which ABC buffered with about 1,400
-# cells by load alone, while the placer's repair buffers them by distance.
-abc -D $::env(PERIOD_PS) {*}$liberty_args {*}$dont_use_args -constr $constraints \
-  -script {+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c} mfe_xbar*
+# script leaves out, against the core clock period.
 abc -D $::env(PERIOD_PS) {*}$liberty_args {*}$dont_use_args -constr $constraints \
   -script {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
 opt_clean -purge
