@@ -17,30 +17,29 @@ Running the models
 You need the Debian package ``rumur`` (``apt-get install rumur``). Then run
 ``make model``. It turns each model into C with ``rumur``, compiles it with
 ``gcc -O2 -mcx16``, runs it with 4 threads and fails on the first finding.
-Logs and checkers go to ``build/model``. The run is not part of CI.
+Logs and checkers go to ``build/model``, or to the folder that you give as
+``MODEL_BUILD`` on the make command line. The run is not part of CI.
 
 ``make model-bad`` plants each known bug of the table below through the
 model's ``BUG`` constant and passes only if every checker reports the
 expected finding. ``make model-free-pick`` reruns the pipeline model with
 the per-bank pick left open, so that its safety results hold for any pick
-rule.
+rule. That run has no use for the head ages and keeps them at 0.
 
 Every model reaches a list of ``cover`` states (two heads on different lines
 of one bank, one read granted to both links, a head held off by the write or
 by the open line, a full queue, every line in use, and in the message model
 a ring reset under traffic and in a limit load). The pipeline model also
-reaches two heads on different lines of one bank with equal counts, and two
-such heads whose registered order differs from their present counts. A cover
+reaches two heads on different lines of one bank with equal ages, and two
+such heads whose registered order differs from their present ages. A cover
 that is never reached fails the run, so that no check passes for want of a
 collision.
 
 Results
 -------
 
-Measured on the project machine with 4 threads, rumur 2025.02.02. The
-pipeline rows come from runs of the present model on commit 75933bd, on a
-machine shared with flow runs (load average 3 to 17), so their run times are
-upper bounds. The message row is from an earlier run of the same model.
+Measured with 4 threads and rumur 2025.02.02 on a machine shared with other
+runs (load average 4 to 7), so the run times are upper bounds.
 
 .. list-table::
    :header-rows: 1
@@ -54,23 +53,24 @@ upper bounds. The message row is from an earlier run of the same model.
      - 2 links, 2 banks, 3 lines, queue depth 2, credit limit 1 or 2, 4 tags
      - 448,480
      - 3,881,872
-     - 70 s
+     - 69 s
    * - ``mfe_pipeline``
      - 2 links, 2 banks, 5 lines, head, next and 2 macro entries per link,
-       2 credits per link
-     - 82,990
-     - 779,567
-     - 57 s
+       2 credits per link, one reply per epoch, steps up to 1, ages up to 3
+     - 345,394
+     - 3,351,186
+     - 175 s
    * - ``mfe_pipeline``, free pick
-     - as above
-     - 85,598
-     - 1,579,258
-     - 78 s
+     - as above, ages held at 0
+     - 85,603
+     - 1,579,348
+     - 69 s
 
-Generating and compiling each checker takes about 10 s more, and each model
-stays well within the five minutes allowed for one. Lines and tags
-are scalarsets, so that states that differ only in their numbering are
-stored once. Most of each run is the liveness proof.
+Generating and compiling each checker takes 10 to 15 s more. The pipeline
+model uses about three of the five minutes allowed for one model. Lines and
+tags are scalarsets, so that states that differ only in their numbering are
+stored once. Most of each run is the liveness proof (145 of the 175 s of the
+pipeline model).
 
 Reply message model
 -------------------
@@ -122,9 +122,12 @@ state holds every table of the allocation path:
      - free bits, the register, and the count taken from both
    * - mask table
      - 2 bits per line, set at edge 1, cleared on a last-beat grant
-   * - occupancy counts, pick order
-     - replies waiting per link (head, next register and macro), and an
-       ahead bit per pair of links loaded from those counts at every edge
+   * - occupancy counts, epoch count, head ages, pick order
+     - replies waiting per link (head, next register and macro) for the
+       queue room, the stored replies of the open epoch, the epochs since
+       each link's last push, a step in every entry behind the head, the
+       age of each head, and an ahead bit per pair of links loaded from the
+       ages at every edge
    * - pointer queues
      - head (line, beat), next register, macro of 2 entries, read in flight
    * - grant flops, credit counters, ``in_ready``
@@ -179,11 +182,19 @@ RTL must take the same or show that it is equivalent.
        registered state. ``c`` is a stored first beat in the capture flops,
        ``r`` is ``in_ready`` itself (a first beat assumed at the next edge).
    * - pick
-     - As in the RTL. Each bank serves the eligible head that no other
-       eligible head of the bank is ahead of, and grants every head on that
-       beat. Link ``j`` is ahead of link ``d`` when it has more replies
-       waiting, or as many and the lower index. The order is loaded from the
-       counts before each edge, so it is one cycle behind them.
+     - Each bank serves the eligible head that no other eligible head of the
+       bank is ahead of, and grants every head on that beat. Link ``j`` is
+       ahead of link ``d`` when its head is older, or as old and ``j`` is
+       the lower index. The order is loaded from the ages before each edge,
+       so it is one cycle behind them.
+   * - head age
+     - A pushed entry keeps as its step the epochs ended since the previous
+       push to its link, up to ``STEP_MAX``. The age adds every epoch that
+       ends, up to ``AGE_MAX``. On a pop it drops by the step of the entry
+       that takes the head's place, and never below 0. A push into an empty
+       queue starts it at 0, or at 1 when that reply ends an epoch. The
+       model's head can stay empty for a cycle while the next entry is read
+       from the macro. The age then goes on counting for that entry.
    * - framing
      - Decided when the beat is captured. The model checks the same outcome
        that the capture flops give one edge later.
@@ -205,8 +216,7 @@ RTL must take the same or show that it is equivalent.
 
 The ``r`` term of ``in_ready`` is not needed for safety, because framing
 never accepts two stored first beats at consecutive edges. A run of the
-pipeline model with the term removed, and with the oldest-first pick that the
-model had then, also passed (159,559 states, 161 s).
+pipeline model with the term removed also passed (402,362 states, 312 s).
 That run is not kept as a target. The term stays as decided, and it costs
 one line of margin out of 128.
 
@@ -291,8 +301,8 @@ Planted bugs
      - ``in_ready`` without the queue room term
      - push into a full queue
    * - pipeline, 6
-     - no index tie-break, so each of two links with equal counts beats
-       the other
+     - no index tie-break, so each of two links with equal ages beats the
+       other
      - liveness violated
    * - message, 1
      - no open-line rule
@@ -313,14 +323,16 @@ Planted bugs
      - ring may write a limit of 0
      - liveness violated
 
-The last ``make model-bad`` caught all twelve in 5 minutes. Message bug 6
-takes 125 s of that and pipeline bug 6 48 s, because a liveness
-finding needs the whole state space. The other findings come within 10 s.
+The last ``make model-bad`` caught all twelve in 7 min 22 s. Pipeline bug 6
+takes 193 s of that and message bug 6 107 s, because a liveness finding needs
+the whole state space. The other findings come within 7 s.
 
-With pipeline bug 6, each link is owed three replies, all five lines are in
-use, both heads wait on different lines of one bank with equal counts, and no
-grant is ever made. ``in_ready`` is 0 for want of lines, so no push can break
-the tie.
+With pipeline bug 6, both heads wait on their second beats, on different
+lines of bank 1, and both ages are at 3. Link 0 is owed one reply and link 1
+three, and the first beat in the capture flops pushes a fourth to link 1,
+which fills its queue and holds ``in_ready`` at 0. No grant is ever made.
+Ages at their limit stay equal whatever ends later, so nothing breaks the
+tie.
 
 What the models leave out
 -------------------------
@@ -350,25 +362,42 @@ What the models leave out
 Pick rule of the RTL
 --------------------
 
-The RTL serves first, in each bank, the link with the most replies waiting
-(:doc:`interface`, section Latency and throughput), from registered counts.
-The pipeline model takes the same rule, so order and drain are proved for
-it with two links. The free-pick run shows that every safety check holds
-whatever the pick.
+The RTL serves first, in each bank, the link whose head is oldest. The
+ingress counts stored replies (first beats with a non-zero mask) in epochs of
+four. Each pointer-queue entry keeps its step in two spare bits of the
+pointer macro, up to 3, and each queue keeps the age of its head in 6 bits,
+up to 63, by the head age rule of Decisions taken in the models. The
+allocator registers the order from the ages, so it lags them by one cycle.
+
+An epoch of four replies is close to the whole model buffer of five
+lines, so nearly every age would be 0 and the index would decide nearly every
+pick. The model therefore takes one stored reply per epoch (``EPOCH``), steps up to 1
+(``STEP_MAX``) and ages up to 3 (``AGE_MAX``). Every step is then 1, because
+the push before an entry always ends an epoch. The order follows arrival
+until a step or an age reaches its limit. A head behind a step at its limit
+looks older than it is, and two heads can then tie, as replies of one epoch
+tie in the RTL. Order and drain are proved for this rule with two links.
+The free-pick run shows that every safety check holds whatever the pick.
+
+Wider fields multiply the states of the liveness proof. With steps up to 2
+and ages up to 3, the state search alone, without the liveness proof, took
+573 s on one thread for 1,678,828 states. With steps up to 3 and ages up to
+7, a run explored 9,699,858 states and was stopped after 30 minutes, in its
+liveness proof.
 
 The model cannot tell the registered order from one taken from the present
-counts. A run with the order taken from the present counts, and without the
-cover of an order one cycle behind, which it can never reach, passed every
-check (82,653 states, 57 s). That variant is therefore not kept as a planted
-bug. The registered order matters for the timing of the allocation loop,
-which the setup checks of sign-off cover.
+ages. A run with the order taken from the present ages, and without the cover
+of an order one cycle behind, which it can never reach, passed every check
+(330,276 states, 193 s). That variant is therefore not kept as a planted bug.
+The registered order matters for the timing of the allocation loop, which the
+setup checks of sign-off cover.
 
 With two links the order is one comparison and its tie-break. The model
 leaves out the order among three or more links (a link ahead of one and
-behind another, ties among several), and counts beyond 4, where the RTL
-counts to 66. The testbench covers these with all eight links:
-``test=merge`` sets lags of 0, 9 ... 63 beats and requires the links to
-settle and ingress to return to full rate, ``test=workload`` and
+behind another, ties among several), epochs of more than one reply, steps of
+0, 2 and 3, and ages beyond 3. The testbench runs the RTL's own rule with
+all eight links: ``test=merge`` sets lags of 0, 9 ... 63 beats and requires
+the links to settle and ingress to return to full rate, ``test=workload`` and
 ``test=multicast`` run all eight links under full and mixed masks,
 ``test=errors`` fills a queue and recovers, and ``test=random`` (seeds 1
 and 2) holds credits on random links. Their scoreboards fail on any copy

@@ -5,6 +5,11 @@ const
   LINES: 5;
   QUEUE_DEPTH: 2;
   LIMIT: 2;
+  -- Pick ages count one stored reply per epoch. Steps saturate at 1 and
+  -- ages at 3, because wider fields multiply the states of the liveness proof.
+  EPOCH: 1;
+  STEP_MAX: 1;
+  AGE_MAX: 3;
   -- planted bug for make model-bad, 0 for none
   BUG: 0;
   -- open pick for make model-free-pick
@@ -17,6 +22,9 @@ type
   beat_t: 0..1;
   credit_t: 0..LIMIT;
   depth_t: 0..QUEUE_DEPTH;
+  epoch_t: 0..EPOCH - 1;
+  step_t: 0..STEP_MAX;
+  age_t: 0..AGE_MAX;
   waiting_t: 0..QUEUE_DEPTH + 3;
   owed_t: 0..LINES;
   kind_t: enum { EMPTY, FIRST, SECOND };
@@ -33,14 +41,21 @@ type
     beat: beat_t;
   end;
 
-  -- pointer queue: head and next registers, then the macro
+  -- pointer queue: head and next registers, then the macro. Every entry
+  -- behind the head keeps its step, the epochs ended between the push
+  -- before it and its own.
   queue_t: record
     head: head_t;
     next: slot_t;
+    next_step: step_t;
     count: depth_t;
     entry: array [0..QUEUE_DEPTH - 1] of line_t;
+    step: array [0..QUEUE_DEPTH - 1] of step_t;
     reading: boolean;
     landing: line_t;
+    landing_step: step_t;
+    epochs: step_t;
+    age: age_t;
   end;
 
   capture_t: record
@@ -86,6 +101,7 @@ type
     open: open_t;
     write: write_t;
     next_line: slot_t;
+    epoch: epoch_t;
     free: array [line_t] of boolean;
     mask: array [line_t] of mask_t;
     written: array [bank_t] of array [line_t] of boolean;
@@ -135,7 +151,19 @@ begin
   return total;
 end;
 
--- Order the links by replies waiting, lowest index first on a tie
+-- Step of the entry that takes the head's place
+function behind(q: queue_t): step_t;
+begin
+  if q.next.valid then
+    return q.next_step;
+  end;
+  if BUG = 4 & q.reading then
+    return q.landing_step;
+  end;
+  return q.step[0];
+end;
+
+-- Order the links by head age, lowest index first on a tie
 procedure rank(var ahead: order_t; queue: queues_t);
 begin
   for j: dest_t do
@@ -143,9 +171,9 @@ begin
       if j = d then
         ahead[j][d] := false;
       elsif j < d | BUG = 6 then
-        ahead[j][d] := waiting(queue[j]) >= waiting(queue[d]);
+        ahead[j][d] := queue[j].age >= queue[d].age;
       else
-        ahead[j][d] := waiting(queue[j]) > waiting(queue[d]);
+        ahead[j][d] := queue[j].age > queue[d].age;
       end;
     end;
   end;
@@ -228,6 +256,10 @@ var
   available: 0..LINES + 1;
   occupied: waiting_t;
   margin: -2..LINES + 1;
+  epoch_end: boolean;
+  popped: boolean;
+  empty: boolean;
+  older: -STEP_MAX..AGE_MAX + 1;
 begin
   n := s;
   in_mask[0] := mask0;
@@ -413,6 +445,12 @@ begin
     undefine n.write.line;
   end;
 
+  -- count stored replies into epochs
+  epoch_end := pushing & s.epoch = EPOCH - 1;
+  if pushing then
+    n.epoch := (s.epoch + 1) % EPOCH;
+  end;
+
   -- capture the ingress beat and apply the framing rule
   n.capture.kind := EMPTY;
   undefine n.capture.line;
@@ -483,25 +521,32 @@ begin
         if q.reading & BUG = 4 then
           nq.next.valid := true;
           nq.next.line := q.landing;
+          nq.next_step := q.landing_step;
           undefine nq.landing;
+          undefine nq.landing_step;
         elsif q.reading then
           nq.next.valid := true;
           nq.next.line := q.entry[0];
+          nq.next_step := q.step[0];
           for i := 0 to QUEUE_DEPTH - 1 do
             if i + 1 < q.count then
               nq.entry[i] := q.entry[i + 1];
+              nq.step[i] := q.step[i + 1];
             else
               undefine nq.entry[i];
+              undefine nq.step[i];
             end;
           end;
           nq.count := q.count - 1;
         elsif push & !placed & q.count = 0 then
           nq.next.valid := true;
           nq.next.line := pushed;
+          nq.next_step := q.epochs;
           placed := true;
         else
           nq.next.valid := false;
           undefine nq.next.line;
+          undefine nq.next_step;
         end;
       end;
 
@@ -510,6 +555,7 @@ begin
           error "push into a full queue";
         end;
         nq.entry[nq.count] := pushed;
+        nq.step[nq.count] := q.epochs;
         nq.count := nq.count + 1;
       end;
 
@@ -527,14 +573,52 @@ begin
         nq.reading := !q.reading & !push & q.count > 0 & !q.next.valid;
         if nq.reading then
           nq.landing := nq.entry[0];
+          nq.landing_step := nq.step[0];
           for i := 0 to QUEUE_DEPTH - 1 do
             if i + 1 < nq.count then
               nq.entry[i] := nq.entry[i + 1];
+              nq.step[i] := nq.step[i + 1];
             else
               undefine nq.entry[i];
+              undefine nq.step[i];
             end;
           end;
           nq.count := nq.count - 1;
+        end;
+      end;
+
+      -- count the epochs since the last push, up to STEP_MAX
+      if push then
+        nq.epochs := epoch_end ? 1 : 0;
+      elsif epoch_end & q.epochs < STEP_MAX then
+        nq.epochs := q.epochs + 1;
+      end;
+
+      -- Age the head by every epoch that ends, and step it back by the
+      -- entry that takes its place. The model's head can stay empty for a
+      -- cycle while an older entry is still on its way out of the macro, so
+      -- the age then belongs to that entry and is not restarted. FREE_PICK
+      -- has no use for the ages and keeps them at 0.
+      if !FREE_PICK then
+        empty := !q.head.valid & !q.next.valid & q.count = 0 & !q.reading;
+        popped := granted[d] & q.head.beat = 1;
+        older := q.age;
+        if epoch_end then
+          older := older + 1;
+        end;
+        if empty | (popped & !q.next.valid & q.count = 0 & !q.reading) then
+          nq.age := epoch_end ? 1 : 0;
+        else
+          if popped then
+            older := older - behind(q);
+          end;
+          if older < 0 then
+            nq.age := 0;
+          elsif older > AGE_MAX then
+            nq.age := AGE_MAX;
+          else
+            nq.age := older;
+          end;
         end;
       end;
     end;
@@ -574,8 +658,10 @@ begin
     end;
   end;
 
-  -- register the order from the counts before this edge
-  rank(n.ahead, s.queue);
+  -- register the order from the ages before this edge
+  if !FREE_PICK then
+    rank(n.ahead, s.queue);
+  end;
 
   s := n;
 end;
@@ -596,6 +682,7 @@ begin
   undefine s.write.line;
   s.next_line.valid := false;
   undefine s.next_line.line;
+  s.epoch := 0;
   for l: line_t do
     s.free[l] := true;
     for d: dest_t do
@@ -611,10 +698,15 @@ begin
     undefine s.queue[d].head.beat;
     s.queue[d].next.valid := false;
     undefine s.queue[d].next.line;
+    undefine s.queue[d].next_step;
     s.queue[d].count := 0;
     undefine s.queue[d].entry;
+    undefine s.queue[d].step;
     s.queue[d].reading := false;
     undefine s.queue[d].landing;
+    undefine s.queue[d].landing_step;
+    s.queue[d].epochs := 0;
+    s.queue[d].age := 0;
     s.credit[d] := LIMIT;
     s.held[d] := 0;
     s.expect[d].count := 0;
@@ -642,19 +734,21 @@ cover "two heads on different lines of one bank"
 cover "one read granted to both links"
   exists b: bank_t do s.grant[b].valid & s.grant[b].dest[0] & s.grant[b].dest[1] end;
 
-cover "two heads of one bank with equal counts"
+cover "two heads of one bank with equal ages"
   s.queue[0].head.valid & s.queue[1].head.valid &
   s.queue[0].head.beat = s.queue[1].head.beat &
   s.queue[0].head.line != s.queue[1].head.line &
   s.credit[0] > 0 & s.credit[1] > 0 &
-  waiting(s.queue[0]) = waiting(s.queue[1]);
+  s.queue[0].age = s.queue[1].age;
 
-cover "two heads of one bank ordered one cycle behind the counts"
+-- FREE_PICK keeps no order, so this one holds there at once
+cover "two heads of one bank ordered one cycle behind the ages"
+  FREE_PICK |
   s.queue[0].head.valid & s.queue[1].head.valid &
   s.queue[0].head.beat = s.queue[1].head.beat &
   s.queue[0].head.line != s.queue[1].head.line &
   s.credit[0] > 0 & s.credit[1] > 0 &
-  s.ahead[0][1] != (waiting(s.queue[0]) >= waiting(s.queue[1]));
+  s.ahead[0][1] != (s.queue[0].age >= s.queue[1].age);
 
 cover "both banks read at one edge"
   s.grant[0].valid & s.grant[1].valid;
