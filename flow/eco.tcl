@@ -339,7 +339,9 @@ write_db $build/${stage_name}_placed.odb
 # substitution, so the command is built as one. The iterations are bounded
 # at 20, because on the layout of 9276b9f the router still had 8,727
 # violations after two rounds of a 835-net patch, and the routed database is
-# kept when the round leaves markers.
+# kept when the round leaves markers. The router gets 14 threads, as in the
+# detailed route stage, since nothing runs beside it.
+set_thread_count 14
 set route_command [list detailed_route \
   -output_drc $build/reports/${name_prefix}_drc.rpt \
   -droute_end_iter 20 \
