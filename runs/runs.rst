@@ -343,6 +343,24 @@ means that the stage reached does not give the figure.
      - 0 router markers, sign-off drc passed
      - -
      - 52,198
+   * - ``bank_pick_age``, clean run of 72e49cc (pick by head age, crossbar mapped without ABC's buffers), stopped
+     - global route; CI floorplan check failed (starting utilization 44.81%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 49,553 (clock tree stage)
+   * - ``bank_pick_age_layout``, clean run of a33950c (pick by head age), global route
+     - global route
+     - +18.2
+     - 0
+     - +1.5 (FF)
+     - 0
+     - -
+     - -
+     - 51,377
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.
