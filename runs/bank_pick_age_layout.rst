@@ -17,8 +17,10 @@ Before its ECO rounds began, the checkout was moved to 8538928, which gives
 each round's router 14 threads; no stage before the ECO reads that script.
 Detailed route took 6,277 s at 14 threads (32 iterations): 30,918
 violations after the first, 11 from the 13th to the 16th, 2 from the 22nd, and
-0 at the 32nd. The ECO's first round added 178 cells and routed 1,101 nets
-again.
+0 at the 32nd. The ECO's first round added 178 cells (output buffers on the
+eg_data pins whose wire takes over 11 ps at FF among them) and routed 1,101
+nets again. Its router had 9,724 violations after the first iteration and 86
+after the ninth, about 50 minutes into the round, when the run was stopped.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +64,10 @@ tree 657, global route 1,436. detailed route 6,277.
 Open
 ----
 
-- The ECO rounds, the views and the sign-off of this layout had not ended
-  when this record was written, so its routed slew, setup and hold at every
-  corner, skew, drop, power, abstract and own checks are not measured.
+- The run was stopped in the first ECO round, so the ECO rounds, the views
+  and the sign-off of this layout did not run. Its routed slew, setup and
+  hold at every corner, skew, drop, power, abstract and own checks are not
+  measured. ``make signoff`` rebuilds it from a clean checkout.
 - ``mfe_ptr_queue``: a head at age 63 whose queue pops in a cycle that ends
   an epoch, with a step of 0 behind it, computes 64 and takes it for an
   underflow, so the head reads 0. It costs pick order only, for a head more

@@ -361,6 +361,15 @@ means that the stage reached does not give the figure.
      - -
      - -
      - 51,377
+   * - ``bank_pick_age_layout``, the same run, detailed route; stopped in the first ECO round
+     - detailed route
+     - +28.1
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0 router markers
+     - -
+     - 52,048
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

@@ -22,9 +22,9 @@ the credit-flag mend (commit 72e49cc) changed the RTL after the sign-off of
 ran the flow from an empty build folder (moved to 8538928, which gives the
 ECO router 14 threads, before the ECO rounds): detailed route ended with
 0 markers, setup +28.1 ps at SS and hold +14.8 ps at FF after its hold
-repair, and 52,048 placed cells; its ECO rounds, views and sign-off had not
-ended when this was written (`runs/bank_pick_age_layout.rst`). The views in
-`views/` are still those of 22ff95c.
+repair, and 52,048 placed cells. It was stopped in its first ECO round, so
+this layout has no views and no sign-off (`runs/bank_pick_age_layout.rst`).
+The views in `views/` are still those of 22ff95c.
 
 Each bank serves first the link whose queue head holds the oldest reply,
 counted in epochs of four stored replies, so that links that fell behind by
