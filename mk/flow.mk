@@ -169,26 +169,27 @@ $(FLOW_BUILD)/eco3.hash: $(FLOW_BUILD)/12_eco.odb FORCE
 $(FLOW_BUILD)/13_eco.odb: $(FLOW_BUILD)/eco3.hash
 	$(call eco_round,3,eco3,13_eco)
 
-# Clock ECO after the third round: clock pins move between leaves where the
-# routed tree puts a port register too far from the mean or a clock pin's
-# slew too high, with the hold that the moves cost repaired. The first
-# session chooses the moves, the second makes them and routes.
-ECO_CLOCK_INPUTS := flow/eco_clock.tcl flow/cut_rc.tcl flow/report.tcl $(STAGE_INPUTS)
+# Port timing ECO after the third round: clock pins move between leaves where
+# the routed tree puts a port register too far from the mean or a clock
+# pin's slew too high, outputs with slow wires to their pins get buffers,
+# and the hold that the moves cost is repaired. The first session chooses
+# the moves, the second makes them and routes.
+ECO_PORT_INPUTS := flow/eco_port_timing.tcl flow/eco_ports.tcl flow/cut_rc.tcl flow/report.tcl $(STAGE_INPUTS)
 
-$(FLOW_BUILD)/eco_clock.hash: $(FLOW_BUILD)/13_eco.odb FORCE
-	$(call input_hash,$(FLOW_BUILD)/13_eco.odb $(ECO_CLOCK_INPUTS), $(STAGE_SETTINGS))
+$(FLOW_BUILD)/eco_port.hash: $(FLOW_BUILD)/13_eco.odb FORCE
+	$(call input_hash,$(FLOW_BUILD)/13_eco.odb $(ECO_PORT_INPUTS), $(STAGE_SETTINGS))
 
-$(FLOW_BUILD)/14_clock.odb: $(FLOW_BUILD)/eco_clock.hash
-	@rm -f $(FLOW_BUILD)/eco_clock_reroute.txt
-	$(call run_stage,14_clock,(ECO_CLOCK_STEP=choose $(OPENROAD) flow/eco_clock.tcl || exit $$?; \
+$(FLOW_BUILD)/14_port.odb: $(FLOW_BUILD)/eco_port.hash
+	@rm -f $(FLOW_BUILD)/eco_port_reroute.txt
+	$(call run_stage,14_port,(ECO_PORT_STEP=choose $(OPENROAD) flow/eco_port_timing.tcl || exit $$?; \
 	  for attempt in 1 2 3; do \
-	  ECO_CLOCK_STEP=apply $(OPENROAD) flow/eco_clock.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; \
+	  ECO_PORT_STEP=apply $(OPENROAD) flow/eco_port_timing.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; \
 	  echo "flow: attempt $$attempt stopped on DRT-1231"; done; exit 3))
 
-eco: $(FLOW_BUILD)/14_clock.odb
+eco: $(FLOW_BUILD)/14_port.odb
 
 # Final database, DEF and netlist, from the ECO's database when it runs
-ROUTED_DB := $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/14_clock.odb,$(FLOW_BUILD)/10_route.odb)
+ROUTED_DB := $(if $(filter 1,$(ECO)),$(FLOW_BUILD)/14_port.odb,$(FLOW_BUILD)/10_route.odb)
 export ROUTED_DB
 
 $(FLOW_BUILD)/final.hash: $(ROUTED_DB) FORCE

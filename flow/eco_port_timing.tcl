@@ -1,28 +1,31 @@
-# Clock ECO of mfe: move clock pins between leaves of the routed tree
+# Port timing ECO of mfe
 #
-# Runs after the third ECO round, from 13_eco.odb, and writes 14_clock.odb.
+# Runs after the third ECO round, from 13_eco.odb, and writes 14_port.odb.
 # Sign-off holds the clock arrival of every register on a port path within
 # 5% of the period (46.85 ps) of the mean at each corner, and every clock
-# pin's slew at TT within 60 ps. The tree is built before routing, and the
-# routed wires can move a few registers out of either limit. A port register
-# too far from the mean moves its clock pin to the nearest leaf of the same
-# gating that is clocked between the mean and the target, and a clock pin
-# with high slew moves to a nearby leaf clocked close to its own arrival.
-# A register clocked earlier launches earlier, so the hold that its paths
-# lose, mostly its scan shift path to the next register of its chain, is
-# repaired with the ECO rounds' margin. The moved nets, the new cells' nets
-# and their neighbours' nets are routed again.
+# pin's slew at TT within 60 ps, and make check-abstract holds the Liberty
+# abstract's arcs within 1% or 2 ps of flat timing. The tree is built before
+# routing, and the routed wires can move a few registers out of either
+# clock limit. A port register too far from the mean moves its clock pin to
+# the nearest leaf of the same gating that is clocked between the mean and
+# the target, and a clock pin with high slew moves to a nearby leaf clocked
+# close to its own arrival. A register clocked earlier launches earlier, so
+# the hold that its paths lose, mostly its scan shift path to the next
+# register of its chain, is repaired with the ECO rounds' margin. Outputs
+# whose wire to the pin is slow get a buffer at the pin, as in the rounds
+# (flow/eco_ports.tcl), at a lower threshold. The moved nets, the new
+# cells' nets and their neighbours' nets are routed again.
 #
-# The stage runs in two sessions. The first (ECO_CLOCK_STEP=choose)
-# extracts the routed wires, chooses the moves and writes them to
-# 14_clock_moves.txt, and reports the timing with the moves made on the
+# The stage runs in two sessions. The first (ECO_PORT_STEP=choose)
+# extracts the routed wires, chooses the clock moves and writes them to
+# 14_port_moves.txt, and reports the timing with the moves made on the
 # extracted parasitics. The extraction reorders the wires, so the first
-# session writes no database. The second (ECO_CLOCK_STEP=apply) reads the
+# session writes no database. The second (ECO_PORT_STEP=apply) reads the
 # first one's parasitics and moves, makes the moves on the database as
-# routed, repairs hold, routes, writes 14_clock.odb, and only then extracts
-# and reports.
+# routed, buffers the outputs, repairs hold, routes, writes 14_port.odb, and
+# only then extracts and reports.
 
-set step $::env(ECO_CLOCK_STEP)
+set step $::env(ECO_PORT_STEP)
 set database $::env(FLOW_BUILD)/13_eco.odb
 set fast_corner 1
 set ::clock_tree_built 1
@@ -31,7 +34,7 @@ source flow/report.tcl
 source flow/cut_rc.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-set moves_file $build/14_clock_moves.txt
+set moves_file $build/14_port_moves.txt
 
 # Limits of the moves, in ps
 # A port register further than 38 ps (0.8 of the 46.85 ps limit) from the
@@ -87,8 +90,8 @@ proc report_moves {stage} {
 }
 
 if {$step eq "choose"} {
-  extract_to $build/14_clock_routed.spef
-  report_corners "eco_clock, routed"
+  extract_to $build/14_port_routed.spef
+  report_corners "eco_port, routed"
 
   # Mean arrival and each register's arrival at SS, as sign-off counts them
   set latency {}
@@ -99,7 +102,7 @@ if {$step eq "choose"} {
     dict for {pin corners} $pins {
       dict set latency [get_full_name [$pin instance]] [list $clock [expr {[dict get $corners slow] * 1e12}]]
     }
-    puts [format "eco_clock: %s mean %.1f ps at SS" $clock [dict get $means $clock]]
+    puts [format "eco_port: %s mean %.1f ps at SS" $clock [dict get $means $clock]]
   }
 
   # Registers on port paths, by a walk through combinational cells
@@ -145,7 +148,7 @@ if {$step eq "choose"} {
     }
     walk $net [expr {[$bterm getIoType] eq "INPUT" ? "out" : "in"}] 0
   }
-  puts "eco_clock: [dict size $port_registers] registers on port paths"
+  puts "eco_port: [dict size $port_registers] registers on port paths"
 
   # Leaf nets: nets of a clock buffer that clock registers, with the source
   # of their gating, their registers' mean arrival, fanout and place
@@ -202,7 +205,7 @@ if {$step eq "choose"} {
       [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $fanout \
       [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
-  puts "eco_clock: [dict size $leaves] leaf nets"
+  puts "eco_port: [dict size $leaves] leaf nets"
 
   # The nearest leaf of the same gating with its registers' mean arrival in
   # [low, high], other than the register's own
@@ -255,10 +258,10 @@ if {$step eq "choose"} {
       continue
     }
     if {$target eq ""} {
-      error "eco_clock: no leaf for $name ($why)"
+      error "eco_port: no leaf for $name ($why)"
     }
     lassign [dict get $leaves $target] - target_time
-    puts [format "eco_clock: move %s/CLK (%s) to %s, registers at %.1f ps, %.1f um away" $name $why $target $target_time $distance]
+    puts [format "eco_port: move %s/CLK (%s) to %s, registers at %.1f ps, %.1f um away" $name $why $target $target_time $distance]
     lappend moves [list $name CLK $target]
   }
   set stream [open $moves_file w]
@@ -266,7 +269,7 @@ if {$step eq "choose"} {
     puts $stream $move
   }
   close $stream
-  puts "eco_clock: [llength $moves] moves written to $moves_file"
+  puts "eco_port: [llength $moves] moves written to $moves_file"
 
   # Report the timing with the moves made, on the extracted parasitics of
   # the old wires; the second session reports it on the new ones
@@ -278,13 +281,13 @@ if {$step eq "choose"} {
     $iterm connect [$block findNet $net]
     lappend moved $name
   }
-  report_moves "eco_clock, moves estimated"
+  report_moves "eco_port, moves estimated"
   exit
 }
 
 # Make the moves on the routed database, timed with the first session's
 # parasitics
-read_parasitics $build/14_clock_routed.spef
+read_parasitics $build/14_port_routed.spef
 set stream [open $moves_file]
 set moves [split [string trim [read $stream]] \n]
 close $stream
@@ -303,16 +306,29 @@ foreach move $moves {
   dict set touched $net [$block findNet $net]
   lappend moved $name
 }
-puts "eco_clock: [llength $moves] moves"
-report_moves "eco_clock, moves made"
+puts "eco_port: [llength $moves] moves"
+report_moves "eco_port, moves made"
 
-if {[llength $moves]} {
+# Measure the outputs' wires to their pins at FF
+# The rounds buffer an output whose wire takes over 11 ps. On the layout of
+# a33950c after the rounds, eg_data[779] still read 2.74 ps early in the
+# abstract at FF (bound 2.47 ps) with a wire of 9.87 ps, driven by an INVx1
+# at 67 ps of slew, while eg_data[553] and [1361] passed at 10.81 and
+# 10.57 ps. The miss grows with the driver's slew as well as the wire, so
+# this stage takes every output over 9.8 ps.
+source flow/eco_ports.tcl
+set port_wire_ps 9.8
+set name_prefix eco_port
+set port_wires [slow_port_wires]
+
+if {[llength $moves] || [dict size $port_wires]} {
   # Repair the hold that the moves cost, with the ECO rounds' margin
   # Scan enable is freed, so that the shift paths are repaired too.
   remove_fillers
   set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
   set_global_routing_layer_adjustment M2-$::env(MAX_SIGNAL_LAYER) 0.12
   global_route -start_incremental
+  buffer_ports $port_wires
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 3
   set_case_analysis 0 [get_ports scan_en]
@@ -342,7 +358,7 @@ if {[llength $moves]} {
       lappend changed $inst
     }
   }
-  puts "eco_clock: [llength $changed] cells added or changed"
+  puts "eco_port: [llength $changed] cells added or changed"
   foreach inst $changed {
     set box [$inst getBBox]
     foreach other [$block getInsts] {
@@ -361,7 +377,7 @@ if {[llength $moves]} {
   }
 
   # And the nets that an earlier attempt's router could not reach
-  set reroute_file $build/eco_clock_reroute.txt
+  set reroute_file $build/eco_port_reroute.txt
   if {[file exists $reroute_file]} {
     set stream [open $reroute_file]
     foreach name [split [string trim [read $stream]] \n] {
@@ -378,43 +394,44 @@ if {[llength $moves]} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco_clock: [dict size $touched] nets to route again"
+  puts "eco_port: [dict size $touched] nets to route again"
   global_route -end_incremental
 
   # Route in detail, and on DRT-1231 name the pins' nets and stop, so that
   # make runs the step again in a new session (see flow/eco.tcl)
   set_thread_count 14
-  set route_command [list detailed_route -output_drc $build/reports/eco_clock_drc.rpt \
+  set route_command [list detailed_route -output_drc $build/reports/eco_port_drc.rpt \
     -droute_end_iter 20 -verbose 1]
   if {[catch {tee -variable route_log $route_command} message]} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {[llength $pins] == 0} {
-      error "eco_clock: detailed_route failed: $message"
+      error "eco_port: detailed_route failed: $message"
     }
     set stream [open $reroute_file a]
     foreach {line pin} $pins {
       set net [[$block findITerm $pin] getNet]
-      puts "eco_clock: DRT-1231 on $pin, net [$net getName]"
+      puts "eco_port: DRT-1231 on $pin, net [$net getName]"
       puts $stream [$net getName]
     }
     close $stream
     exit 3
   }
   global_connect
-  puts "eco_clock: [router_markers $build/reports/eco_clock_drc.rpt] router markers"
+  puts "eco_port: [router_markers $build/reports/eco_port_drc.rpt] router markers"
 }
-write_db $build/14_clock.odb
+write_db $build/14_port.odb
 
 # Extract and report, after the database is written
-extract_to $build/14_clock_repaired.spef
-report_moves "eco_clock, routed"
+extract_to $build/14_port_repaired.spef
+report_moves "eco_port, routed"
+slow_port_wires
 foreach clock {clk ring_clk} {
   lassign [::clock_arrival::measure $clock] name pins clock_means
-  puts [format "eco_clock: %s mean %.1f ps at SS" $clock [expr {[dict get $clock_means slow] * 1e12}]]
+  puts [format "eco_port: %s mean %.1f ps at SS" $clock [expr {[dict get $clock_means slow] * 1e12}]]
   foreach name $moved {
     set pin [get_pins -quiet "$name/CLK"]
     if {$pin ne "" && [dict exists $pins [sta::find_pin "$name/CLK"]]} {
-      puts [format "eco_clock: %s at %.1f ps at SS, slew %.1f ps" $name \
+      puts [format "eco_port: %s at %.1f ps at SS, slew %.1f ps" $name \
         [expr {[dict get $pins [sta::find_pin "$name/CLK"] slow] * 1e12}] [get_property $pin slew_max]]
     }
   }
