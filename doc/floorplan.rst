@@ -277,8 +277,13 @@ setup, hold or slew still miss at SS or FF does it repair them, take the wires
 off every net whose pins changed or moved, and route those nets again. A
 second and a third round each do the same to what the round before leaves on
 its own extraction after routing, and write their input again where nothing
-misses. The final stage starts from the third round's database, unless
-``ECO=0`` is given to make.
+misses. A port timing ECO (``flow/eco_port_timing.tcl``) then moves the
+clock pin of each port register clocked over 38 ps from the mean at SS, and
+of each clock pin over 58 ps of slew at SS, to a nearby leaf of the same
+gating, buffers each output whose wire to the pin takes over 9.8 ps at FF,
+repairs the hold that the moves cost with the rounds' 3 ps margin, and routes
+the changed nets. The final stage starts from its database, unless ``ECO=0``
+is given to make.
 It fills the rows with decap and then filler cells of the neighbours' implant,
 connects their supply pins, and writes ``final.odb``, ``final.def``,
 ``final.v`` and ``final.gds`` under ``build/flow``. The GDS is streamed by
@@ -303,15 +308,16 @@ The stages and their targets are:
      - ``flow/detail_route.tcl``
      - ``10_route.odb``
    * - ``make eco``
-     - ``flow/eco.tcl``, in three rounds
-     - ``11_eco.odb``, ``12_eco.odb``, ``13_eco.odb``
+     - ``flow/eco.tcl``, in three rounds, and the port timing ECO
+     - ``11_eco.odb``, ``12_eco.odb``, ``13_eco.odb``; then
+       ``flow/eco_port_timing.tcl``, ``14_port.odb``
    * - ``make final``
      - ``flow/final.tcl``
      - ``final.odb``, with the DEF, netlist and GDS
    * - ``make views``
      - ``flow/views.tcl``
-     - ``build/views``: GDS, LEF abstract, Liberty and SPEF for SS and FF,
-       netlist and both SDC files
+     - ``build/views``: GDS, LEF abstract, Liberty and SPEF for SS, TT and
+       FF, netlist, and the SDC files of each mode and corner
 
 Each stage redoes itself only when the content of its inputs changes, so a
 change to one script restarts the flow from that stage. ``make signoff``

@@ -7,44 +7,25 @@ banks, and sends a copy to every graphics processing cluster named in the
 reply's 8-bit mask over eight credit-based egress links. A register ring on
 its own 200 MHz clock sets the credit limits and reads the event counters.
 The slice takes ``mfe`` as one flat hardened block of 214.272 by 135.54 um on
-ASAP7, with about 52,100 standard cells and 12 SRAM macros, clocked at
+ASAP7, with about 52,250 standard cells and 12 SRAM macros, clocked at
 1.067 GHz. Its behaviour at the ports is specified in *Kabale-MFE interface*.
 This page tells you how to place, connect, time and power it in the slice.
 
-The measured figures on this page are those of the clean run of commit
-43385c2 (``make signoff`` from a clean checkout), after its ECO round. The
-pins and supply straps were read from its global-route database
-(``build/flow/9_global_route.odb``), since no later stage moves them, and
-its final database holds them in the same places, which are also those of
-the 9276b9f run. The scan chains are those of its
-``build/flow/scan_chains.txt``. The clock arrivals were timed on its final
-database with the parasitics of its views, and the largest offsets from the
-mean, the port slack and hold, the static drop and the workload power are
-its sign-off results (``build/signoff/mfe/report.json``). The list at the
-end of this page says how each figure is measured.
-
-That layout is not signed off. Its sign-off, run with the committed views
-and pending list of commit 3f6f32f, gives SIGNOFF OPEN: every check passes
-except the slew limit of 320 ps, which is missed on 88 pins at SS (worst
-660 ps at ``u_xbar.g2784/B``), 57 at TT and 60 at FF, all inside the
-crossbar. Setup and hold in both modes at every corner, the port budgets,
-the port skew, DRC, LVS and the static drop pass.
+The measured figures on this page are those of the signed-off layout: the
+clean run of commit a33950c from an empty build folder, with its three ECO
+rounds and the port timing ECO of commit 7de9ad4. Its sign-off, ``make
+signoff`` at commit eec95b2 with the committed views and an empty pending
+list, gives SIGNOFF PASS, and the project's own checks pass on it. The
+list at the end of this page says how each figure is measured.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into
 ``build/views``. The LEF and the three Liberty files are also committed under
-``views/`` at the root of the repository as the hand-off abstract, and the
-sign-off run proves them equal to the views of the signed-off layout. The
-committed files are those of the signed-off layout, which is the routed
-layout of the clean run of f5af5f8 (the same stages as 43385c2) with the
-three ECO rounds of commit cf5f9e2: 192 more cells inside the block (146 repeaters
-and 4 driver copies on the crossbar and scan-enable nets, 8 output buffers
-on ``eg_data``, 7 buffers and 27 hold buffers), 697 inverters and buffers
-swapped for their SLVT twins, and the same pins, supply straps, clock tree
-and scan chains. Its sign-off figures are in ``runs/eco_rounds.rst``. The
-figures on this page were not measured again on it.
+``views/`` at the root of the repository as the hand-off abstract. The
+sign-off run proves the committed files equal to those that ``make views``
+builds from the signed-off layout.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +69,7 @@ parasitics, and is right at that corner only. With both clocks propagated,
 each input delay in a file is the budget plus the mean and each output
 delay the budget less the mean. A file read at another corner therefore
 moves the setup and hold of every port by the difference between the two
-means, about 138 ps on ``clk`` between SS and FF.
+means, about 131 ps on ``clk`` between SS and FF.
 
 To time the block alone at a corner, read the file of that corner and mode
 with ``mfe.v``, the SPEF of the same corner and the kit's cell and SRAM
@@ -109,24 +90,25 @@ file back with the netlist and the same libraries, and any warning or error
 while reading it, such as a name that matches nothing, stops the build.
 Earlier builds wrote one file a mode (``mfe_func_integration.sdc`` and
 ``mfe_shift_integration.sdc``) with the SS mean for every corner. Do not use
-such a file, since at FF it credits every ``clk`` input with about 138 ps of
-hold that the block does not have. ``make views`` removes them from
+such a file, since at FF it credits every ``clk`` input with the SS mean
+less the FF mean (about 131 ps on this layout) of hold that the block does
+not have. ``make views`` removes them from
 ``build/views``.
 
 ``make check-abstract`` times the port paths once through the Liberty
 abstract and once flat on the netlist and parasitics, and fails where the
-two differ by more than 1% or 2 ps. In the clean run of commit 43385c2 it
-passed at SS and TT (worst 3.76 ps and 3.17 ps, both at ``eg_data[537]``)
-and failed at FF on 7 clock-to-output arcs of ``eg_data[537]``,
-``eg_data[539]``, ``eg_data[543]`` and ``eg_data[544]``, where the abstract
-is 2.6 to 3.0 ps earlier than flat timing.
+two differ by more than 1% or 2 ps. On the signed-off layout it passes at
+SS, TT and FF (worst 2.65, 2.44 and 2.37 ps, all on the clock-to-output arc
+of ``eg_data[1356]``, where the abstract is the earlier).
 
 Approved cells
 --------------
 
 The block holds no standard cell outside the approved list except filler,
-decap and tap cells (``check-cells`` passed on the final netlist of the
-clean run of commit 43385c2). The list is built by
+decap and tap cells. ``check-cells`` passed on the final netlist of the
+signed-off layout, which is the clean run of commit a33950c with its three
+ECO rounds and the port timing ECO of commit 7de9ad4
+(``runs/bank_pick_age_layout.rst``). The list is built by
 ``scripts/approved_cells.py``, which you can run alone against the installed
 Liberty files::
 
@@ -174,8 +156,8 @@ views and no layout. It writes four files into the output folder:
      - every cell with its flavour, kind, input count, verdict and reason
 
 On the installed kit it approves 332 cells (the two macros counted), bans
-505 and lists 30 physical cells, in the clean run of commit 43385c2 and in
-a run of the same script alone. The bans are 207 fractional drives, 39
+505 and lists 30 physical cells, in the lists of the signed-off layout and
+in a run of the same script alone. The bans are 207 fractional drives, 39
 compound gates, 17 SLVT flops, 6 SLVT latches, 7 SLVT clock gates, 202
 SRAM-flavour cells and 27 multi-bit flops.
 
@@ -190,7 +172,7 @@ pin sits on the die edge, at least two tracks from its neighbour, and no pin
 lies within 4.32 um of a corner. A pin shape is 0.024 um wide and 0.084 um
 deep on M4 and M5, and 0.032 um by 0.069 um on M7.
 
-.. list-table:: Pins of the clean run of commit 43385c2, by group
+.. list-table:: Pins of the signed-off layout, by group
    :header-rows: 1
 
    * - Ports
@@ -233,7 +215,7 @@ the west end, so link 0 is at the west end and link 7 at the east end. An
 eighth is 26.784 um wide. The pins of links 0 to 3 stand at the east end of
 their eighth and those of links 4 to 7 at its west end.
 
-.. list-table:: North edge of the clean run of commit 43385c2
+.. list-table:: North edge of the signed-off layout
    :header-rows: 1
 
    * - Link
@@ -325,7 +307,7 @@ clock pin, with 5% OCV, midway between the early and the late arrival, as
 ``at_mean_arrival`` counts it. The mean is taken over all registers of the
 clock, the macros and clock gates left out.
 
-.. list-table:: Clock arrival in ps, clean run of commit 43385c2, functional mode
+.. list-table:: Clock arrival in ps, signed-off layout, functional mode
    :header-rows: 1
 
    * - Registers
@@ -334,70 +316,75 @@ clock, the macros and clock gates left out.
      - FF
    * - ``clk``, mean of all registers, as the functional integration
        constraints of each corner carry it
-     - 342.5
-     - 253.9
-     - 204.1
+     - 324.8
+     - 241.0
+     - 194.1
    * - ingress capture flops (278)
-     - 316.3 to 363.5
-     - 233.8 to 270.5
-     - 187.5 to 218.4
+     - 302.2 to 363.3
+     - 224.8 to 271.9
+     - 181.5 to 220.6
    * - ``in_ready`` flop
-     - 382.4
-     - 287.0
-     - 234.3
+     - 338.8
+     - 252.1
+     - 204.0
    * - ingress reset synchronizer, last stage
-     - 359.7
-     - 265.3
-     - 212.3
+     - 352.6
+     - 261.3
+     - 210.3
    * - credit counters and flags (88)
-     - 341.0 to 362.8
-     - 249.4 to 267.1
-     - 198.3 to 213.8
+     - 333.7 to 352.9
+     - 245.8 to 261.8
+     - 196.8 to 210.8
    * - egress flops, all links (2,160)
-     - 321.0 to 368.8
-     - 237.2 to 272.4
-     - 190.2 to 218.2
+     - 296.8 to 355.1
+     - 220.0 to 262.8
+     - 175.9 to 211.4
    * - egress reset synchronizers, last stage (8)
-     - 353.0 to 368.6
-     - 260.8 to 272.2
-     - 208.3 to 218.0
+     - 344.3 to 354.9
+     - 254.1 to 262.6
+     - 204.1 to 211.4
    * - largest offset of a ``clk`` port register from the mean
-     - 42.4
-     - 35.2
-     - 31.9
+     - 38.5
+     - 30.9
+     - 27.5
    * - ``ring_clk``, mean of all registers, as the functional integration
        constraints of each corner carry it
-     - 222.5
-     - 170.3
-     - 141.2
+     - 171.5
+     - 127.2
+     - 102.5
    * - ring port flops (98)
-     - 218.3 to 224.2
-     - 166.8 to 171.8
-     - 138.1 to 142.8
+     - 166.6 to 170.8
+     - 123.2 to 126.7
+     - 99.0 to 102.2
    * - largest offset of a ``ring_clk`` port register from the mean
-     - 4.2
+     - 4.9
+     - 4.0
      - 3.5
-     - 3.1
 
 The largest offsets are the sign-off figures, which count the scan chain
 ends too. Their limits are 5% of the period, 46.85 ps on ``clk`` and 250 ps
-on ``ring_clk``. On ``clk`` the largest is at a scan chain end
-(``g_link[3].u_queue.read_ptr_q[1]``, 385.0 ps at SS), and the ``in_ready``
-flop follows at 39.9 ps after the mean. Each link's data and tag flops sit
-behind the link's clock gate, so they see ``clk`` at 321.0 to 334.7 ps at
-SS, earlier than the valid and last flops at 353.0 to 368.8 ps.
+on ``ring_clk``. On ``clk`` the largest is at ``u_ingress.beat_tag_q[8]``
+at SS and TT (363.3 ps at SS) and at the scan chain end
+``g_link[3].u_queue.stored_q[4]`` at FF (221.6 ps). The ``in_ready``
+flop is 14.0 ps after the mean at SS. Each link's data and tag flops sit
+behind the link's clock gate, so they see ``clk`` at 296.8 to 311.5 ps at
+SS, earlier than the valid and last flops at 339.5 to 355.1 ps.
 
 The clock tree stage pulls late ingress registers towards the mean. A leaf
 group of them clocked more than 10 ps after the mean gets a clock buffer of
 its own, and a single register still more than 15 ps after it moves to a
-nearby leaf. The ingress capture flops lie between 26.2 ps before and
-21.0 ps after the mean at SS.
+nearby leaf. On the routed tree the tag registers ``u_ingress.beat_tag_q[3]``,
+``[6]`` and ``[8]`` were still 54.0 to 55.7 ps after the mean at SS, so the
+port timing ECO (``flow/eco_port_timing.tcl``) moved their clock pins to a
+nearby leaf, where they are 38.2 to 38.5 ps after it. The ingress capture
+flops lie between 22.6 ps before and 38.5 ps after the mean at SS, and the
+275 other than those three within 26.4 ps after it.
 
 The port budgets below count from the clock edge as it arrives at the
 block's mean. For the budgets to hold as given, build the slice tree so that
 the slice registers on these interfaces see the clock at that mean, for
 example by giving the block's ``clk`` pin a sink insertion delay equal to
-the mean in the table (342.5 ps at SS, 253.9 ps at TT and 204.1 ps at FF),
+the mean in the table (324.8 ps at SS, 241.0 ps at TT and 194.1 ps at FF),
 and likewise ``ring_clk``. Any offset between a slice register and the mean
 moves that interface's budget by the same amount. The Liberty arcs already
 include the block's tree, so slice timing through the abstract sees this
@@ -471,13 +458,11 @@ slice repeater's input (0.5 fF) and about 20 um of M4 or M5 wire. Drive each
 input with a BUFx4 or stronger close to the pin, and place a repeater within
 about 20 um of each output pin.
 
-Every port met its budget and hold. The outputs had at least +9.2 ps at SS
-(``eg_valid[2]``, from its link's reset synchronizer), +99.5 ps at TT and
-+128.1 ps at FF (``in_ready``). The least hold slack of the whole block was
-on input paths, +2.8 ps at SS and +5.6 ps at TT (``in_data[2]`` into its
-capture flop) and +3.1 ps at FF (``scan_in[5]`` into its first flop). In
-scan shift the least was +0.3 ps at SS, from ``ring_rst_n`` into
-``u_events.u_ring_rst_sync``.
+Every port met its budget and hold. The outputs had at least +21.7 ps at
+SS (``eg_valid[7]``, from its link's reset synchronizer), +96.9 ps at TT and
++136.5 ps at FF (``in_ready``). The least hold slack of the whole block was
+on an input path, ``in_data[164]`` into its capture flop, at +4.7 ps at SS,
++7.3 ps at TT and +5.1 ps at FF, in both modes.
 
 In scan shift both clocks run at 10 ns, and ``scan_en`` and ``test_mode``
 are held at 1. The tester drives and samples the ports a quarter period
@@ -582,9 +567,9 @@ later. The frame format, the opcodes and the registers are in
 *Kabale-MFE interface*, section *Register ring*.
 
 The block has full scan with 16 chains. Chain ``c`` runs from ``scan_in[c]``
-to ``scan_out[c]``. The chains and their order are those of the clean run
-of commit 43385c2 (``build/flow/scan_chains.txt``, one line a chain with its
-clock, length and flops).
+to ``scan_out[c]``. The chains and their order are those of the signed-off
+layout (``build/flow/scan_chains.txt``, one line a chain with its clock,
+length and flops).
 
 .. list-table::
    :header-rows: 1
@@ -593,32 +578,32 @@ clock, length and flops).
      - Clock
      - Flops each
      - Seen at ``scan_out`` after a whole chain
-   * - 0
+   * - 0, 1, 3 to 5, 7, 8, 10, 11, 13, 14
      - ``clk``
-     - 539
+     - 543
      - inverted
-   * - 1 to 14
+   * - 2, 6, 9, 12
      - ``clk``
-     - 538
+     - 542
      - true
    * - 15
      - ``ring_clk``
      - 230
      - true
 
-The chains hold 8,301 flops. The synchronizer stages are kept out of them.
-The scan flops (8,296 SDFHx1, four SDFHx2 and one SDFHx4 in the final
-database) have only an inverted output, and no inverter lies between the
-flops, only hold buffers, so every stage inverts. Each chain's last flop
-drives its ``scan_out`` pin through the output buffer at the pin (chain 15
-through two more buffers before it), and none of these inverts. A bit
-shifted in reaches flop ``p`` (counted from 1 at ``scan_in``) inverted
-``p - 1`` times, and the value held in flop ``p`` of a chain of ``L`` flops
-leaves at ``scan_out`` inverted ``L - p + 1`` times. Your pattern generator
-must apply that parity to each flop. No chain crosses between the two
-clocks. In shift ``scan_en`` also opens the clock gates through their test
-enables. The scan shift simulation of the final netlist passes with these
-inversions (16 chains, 8,301 flops, 9,987 bits compared, no mismatch).
+The chains hold 8,371 flops. The synchronizer stages are kept out of them.
+The scan flops (8,361 SDFHx1 and ten SDFHx2 in the final database) have
+only an inverted output, and no inverter lies between the flops, only hold
+buffers, so every stage inverts. Each chain's last flop drives its
+``scan_out`` pin through the output buffer at the pin alone, and that
+buffer does not invert. A bit shifted in reaches flop ``p`` (counted from 1
+at ``scan_in``) inverted ``p - 1`` times, and the value held in flop ``p``
+of a chain of ``L`` flops leaves at ``scan_out`` inverted ``L - p + 1``
+times. Your pattern generator must apply that parity to each flop. No chain
+crosses between the two clocks. In shift ``scan_en`` also opens the clock
+gates through their test enables. The scan shift simulation of the final
+netlist passes with these inversions (16 chains, 8,371 flops, 10,045 bits
+compared, no mismatch).
 
 Power
 -----
@@ -627,7 +612,7 @@ The block's supply pins are its M9 straps. Each is 2 um wide and runs
 vertically from y = 2.151 to 133.389 um, with three straps of a rail under
 each bump column, 6 um apart.
 
-.. list-table:: Supply pins of the clean run of commit 43385c2
+.. list-table:: Supply pins of the signed-off layout
    :header-rows: 1
 
    * - Net
@@ -656,24 +641,24 @@ The static drop limit is 3% of the 0.7 V supply on each rail, for the whole
 path from the supply to the cells. The block's drop and the slice grid's drop
 add, so the slice keeps only what the block leaves:
 
-.. list-table:: Static drop, clean run of commit 43385c2
+.. list-table:: Static drop, signed-off layout
    :header-rows: 1
 
    * - Rail
      - Block, from the feed points
      - Left to the slice grid
    * - VDD
-     - 1.890% (13.2 mV, at the queue macro of link 2)
-     - 1.110% (7.8 mV)
+     - 1.941% (13.6 mV, at the queue macro of link 2)
+     - 1.059% (7.4 mV)
    * - VSS
-     - 1.587% (11.1 mV, at a clock tree buffer)
-     - 1.413% (9.9 mV)
+     - 1.468% (10.3 mV, at the queue macro of link 6)
+     - 1.532% (10.7 mV)
 
 The workload (``test=workload``, one beat per cycle with credits flowing)
-drew 84.97 mW at TT, about 121 mA on each rail. Of that, 55.03 mW was the
+drew 84.95 mW at TT, about 121 mA on each rail. Of that, 55.04 mW was the
 macros' (18.8 mW of it the stated power added to their Liberty power),
-13.23 mW combinational logic, 9.45 mW flops and 7.25 mW the clock tree.
-Leakage was 1.62 mW of the total. The activity comes from a simulation
+12.86 mW combinational logic, 9.78 mW flops and 7.26 mW the clock tree.
+Leakage was 1.63 mW of the total. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 Routing over the block
@@ -701,7 +686,7 @@ specification's stated figure (3.5 mW for each 64x256 and 0.6 mW for each
 64x21 macro) on top of their Liberty power. These figures rest on them and
 are estimates:
 
-- the workload power of 84.97 mW, and the macros' 55.03 mW in it
+- the workload power of 84.95 mW, and the macros' 55.04 mW in it
 - the static drop of both rails, and with it the share left to the slice
   grid
 - the block's internal timing through the macros (read data and the
@@ -714,9 +699,12 @@ not rest on the SRAM views.
 Figures to refresh
 ------------------
 
-Every measured figure on this page is of the clean run of commit 43385c2,
-after its ECO round. After the next clean run, measure each again in the
-same way.
+Every measured figure on this page is of the signed-off layout, which is
+the clean run of commit a33950c with its three ECO rounds and the port
+timing ECO of commit 7de9ad4, signed off by ``make signoff`` at commit
+eec95b2 (``runs/bank_pick_age_layout.rst``). The drop with one feed point a
+bump is of commit aa07f83. After the next clean run, measure each figure
+again in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -728,16 +716,16 @@ same way.
      - the block's BTerms and the boxes of their BPins, grouped by port. The
        signal pins are fixed from the floorplan on and the supply pins from
        the power grid on, so an earlier database gives the same.
-     - clean run of commit 43385c2, from ``9_global_route.odb``, and the
-       same in ``final.odb``
+     - signed-off layout, from ``final.odb``, and the same as in the clean
+       run of commit 43385c2
    * - standard cells and macros
      - sign-off check ``placement``, figure ``placed_cells``, and
        ``check-size`` on ``final.odb``
-     - clean run of commit 43385c2
+     - signed-off layout
    * - approved, banned and physical cells
      - the lines of ``build/cells/approved.txt``, ``dont_use.txt`` and
        ``physical.txt``, and ``check-cells`` on the final netlist
-     - clean run of commit 43385c2
+     - signed-off layout
    * - clock arrival at the port registers, and the means
      - one OpenROAD run a corner, with that corner's libraries as
        ``flow/load.tcl`` maps them for the views, ``final.odb``, the
@@ -746,24 +734,24 @@ same way.
        clock propagated. It takes the registers reached from each port
        group, the early and late arrival at their clock pins, and
        ``mean_clock_arrival``.
-     - clean run of commit 43385c2
+     - signed-off layout
    * - largest offset from the mean
      - sign-off check ``clocks``, items ``port_skew/func``
-     - clean run of commit 43385c2
+     - signed-off layout
    * - output slack and input hold at the ports
      - sign-off check ``slack``, setup and hold reports at SS, TT and FF
-     - clean run of commit 43385c2
+     - signed-off layout
    * - static drop per rail
      - sign-off check ``ir``
-     - clean run of commit 43385c2
+     - signed-off layout
    * - workload power and its parts
      - sign-off check ``power``, run ``test=workload`` at TT
-     - clean run of commit 43385c2
+     - signed-off layout
    * - abstract against flat timing
      - ``make check-abstract`` on the views
-     - clean run of commit 43385c2
+     - signed-off layout
    * - scan chains, lengths and inversions
      - ``build/flow/scan_chains.txt``, the chains traced through the SI pins
        of ``final.odb``, and the scan shift simulation (``make scan-sim``)
        on the final netlist
-     - clean run of commit 43385c2
+     - signed-off layout

@@ -97,24 +97,27 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and draws mutants. The figures below
-come from the groups lock, design, bench, coverage and mutants, run on the
-sources of the commit that gives the ingress and each egress link a reset
-synchronizer of its own (build folder ``/var/cache/kabale-mfe/s9/func``).
-Every run passed, and the runs reached 100% of lines (579 of 579) and of
-branches (185 of 185).
+come from the sign-off of the current sources (``make signoff`` at commit
+eec95b2). Every run passed. The runs reached 614 of 618 lines (99.4%) and
+200 of 202 branches (99.0%). The four lines and two branches not reached are
+in ``mfe_ptr_queue.sv``, where a head's age would saturate at 63 and where
+an age would fall below 0 on a pop. No test holds a head through 63 epochs,
+so the known fault in the second of these (a head at age 63 that pops at an
+epoch end with a step of 0 reads 0) is not seen by the testbench either.
 
 The test mode run reaches both arms of the ``test_mode`` bypass of every
 ``mfe_reset_sync``, so no line or branch is excluded from coverage.
 
-30 of 30 mutants over all modules and 19 of 20 in control logic were caught.
-Three more (16, 23 and 30, each changing only a RAM's idle pins, unused reads
-or the order of words, or scan mode) were set aside by the command's rule and
-redrawn. The draw of the earlier sources, with a copy of the last stage in
-each region, also had the mutant that holds ``rst_in_n`` at 0 in that copy's
-bypass, which the test mode run caught because the links then stay in reset
-and the source stalls. The one survivor of this draw, and the other survivor
-of the earlier draw, change no port in any cycle, so no test at the ports can
-catch them:
+29 of 30 mutants over all modules and 20 of 20 in control logic were caught.
+Two more (16, an address pin of a queue macro inverted, and 97, bank 0's
+``read_sampled_q`` stuck at 1) were set aside by the command's rule, which
+takes out changes of a RAM's idle pins, unused reads, the order of words or
+scan mode, and redrawn. An earlier draw, with a copy of the last stage in
+each reset region, also had the mutant that holds ``rst_in_n`` at 0 in that
+copy's bypass, which the test mode run caught because the links then stay in
+reset and the source stalls. The one survivor of this draw (26), and the
+other survivor of an earlier draw, change no port in any cycle, so no test
+at the ports can catch them:
 
 - ``mfe_alloc.sv``, ``win[3]`` stuck at 1 in ``bank_read``: bank 1 does an
   extra read whenever link 3's head points at it. The read address still
@@ -157,12 +160,12 @@ Project checks
      - the Murphi models find nothing
      - ``make model-bad`` plants twelve bugs
 
-In the clean run of commit 43385c2 (``make signoff``, its own checks on the
-final netlist and database) every check above that it runs passed, and the
-bad inputs of the size, M8 strap, scan, four-state and abstract checks
-failed as they must: 52,102 placed standard cells (+8.5%), SLVT 465 of 52,114
-instances (0.9%), the scan shift simulation through 16 chains (9,987 bits, no
-mismatch) and the four-state run (437 edges, no unknown control output). The
-timing abstract's comparison with flat timing (``make check-abstract``)
-passed at SS and TT and failed at FF on 7 arcs, which ``signoff/pending``
-lists.
+In the clean run of commit a33950c with its ECO rounds and port timing ECO
+(``make signoff`` at commit eec95b2, its own checks on the final netlist and
+database) every check above that it runs passed, and the bad inputs of the
+size, M8 strap, scan, four-state and abstract checks failed as they must:
+52,253 placed standard cells (+8.9%), SLVT 692 of 52,265 instances (1.3%),
+the scan shift simulation through 16 chains (8,371 flops, 10,045 bits, no
+mismatch), the four-state run (437 edges, no unknown control output) and
+the timing abstract against flat timing at SS, TT and FF (worst 2.65, 2.44
+and 2.37 ps, all at ``eg_data[1356]``).

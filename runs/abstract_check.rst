@@ -9,6 +9,12 @@ times the routed netlist with the same SPEF at each corner and compares every
 port's setup, hold and clock-to-output figure with the abstract's arc. A
 figure passes within 1% or 2 ps.
 
+On the signed-off layout (``runs/bank_pick_age_layout.rst``) the check
+passes at SS, TT and FF, worst 2.65, 2.44 and 2.37 ps, all on the
+clock-to-output arc of ``eg_data[1356]``. Before its port timing ECO, which
+buffers the outputs whose wire takes over 9.8 ps at FF, it failed at FF on
+one arc, ``eg_data[779]`` at 2.74 ps against a bound of 2.47 ps.
+
 The results below are of the clean-checkout run of commit 43385c2 after its
 ECO round (``build/views`` of that run, ``make -k own-checks`` in
 ``make signoff``).

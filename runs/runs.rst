@@ -361,7 +361,7 @@ means that the stage reached does not give the figure.
      - -
      - -
      - 51,377
-   * - ``bank_pick_age_layout``, the same run, detailed route; stopped in the first ECO round
+   * - ``bank_pick_age_layout``, the same run, detailed route
      - detailed route
      - +28.1
      - 0
@@ -370,6 +370,24 @@ means that the stage reached does not give the figure.
      - 0 router markers
      - -
      - 52,048
+   * - ``bank_pick_age_layout``, the same run after its three ECO rounds, trial sign-off
+     - sign-off, SIGNOFF FAIL (clocks: port skew 55.7 ps at SS, clock slew 63.9 ps at TT; rebuilt)
+     - +9.02
+     - 0
+     - +4.73 (SS, sign-off)
+     - 0
+     - 0 router markers, sign-off drc passed
+     - -
+     - 52,244
+   * - ``bank_pick_age_layout``, port timing ECO of 7de9ad4, ``make signoff`` at eec95b2
+     - sign-off, SIGNOFF PASS
+     - +9.02
+     - 0
+     - +4.73 (SS, sign-off)
+     - 0
+     - 0 router markers, sign-off drc passed
+     - 14,323
+     - 52,253
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

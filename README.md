@@ -12,19 +12,16 @@ cell list at 1.067 GHz (0.937 ns).
 ![Routed layout](runs/mfe_routed.png)
 
 The picture is drawn by `flow/picture.py` (`make picture`) from the final
-GDS and DEF of the signed-off layout of 22ff95c (`runs/eco_rounds.rst`): the
-SRAM banks and pointer queues, the egress fences, the cell density, the pins
-by edge and the M8 and M9 straps.
+GDS and DEF of the signed-off layout: the SRAM banks and pointer queues, the
+egress fences, the cell density, the pins by edge and the M8 and M9 straps.
 
-The RTL of the current head is not signed off yet. The pick by head age and
-the credit-flag mend (commit 72e49cc) changed the RTL after the sign-off of
-22ff95c, so that layout no longer matches it. A clean checkout of a33950c
-ran the flow from an empty build folder (moved to 8538928, which gives the
-ECO router 14 threads, before the ECO rounds): detailed route ended with
-0 markers, setup +28.1 ps at SS and hold +14.8 ps at FF after its hold
-repair, and 52,048 placed cells. It was stopped in its first ECO round, so
-this layout has no views and no sign-off (`runs/bank_pick_age_layout.rst`).
-The views in `views/` are still those of 22ff95c.
+The current head is signed off. A clean checkout of a33950c ran the flow
+from an empty build folder, and was moved to 8538928 (14 router threads in
+the ECO rounds) before its ECO rounds and to 7de9ad4 before the port timing
+ECO. `make signoff` at eec95b2, which commits that layout's views, gave
+SIGNOFF PASS (29 checks passed, none pending), and every own check passed
+(`runs/bank_pick_age_layout.rst`). The later commits change only documents
+and run records.
 
 Each bank serves first the link whose queue head holds the oldest reply,
 counted in epochs of four stored replies, so that links that fell behind by
@@ -39,30 +36,38 @@ repeaters no more than 35 um apart, buffer the outputs whose wire takes
 more than 11 ps at FF, repair hold with a 3 ps margin and the reset pins'
 test-mode hold with 2 ps, and route the changed nets again. The second round
 repairs what the first left on its own extraction, and the third what the
-second left.
+second left. The port timing ECO (`flow/eco_port_timing.tcl`) then moves
+the clock pins of port registers clocked over 38 ps from the mean, and of
+clock pins over 58 ps of slew at SS, to nearby leaves, buffers the outputs
+whose wire takes over 9.8 ps at FF, repairs the hold that the moves cost and
+routes the changed nets.
 
 The RTL was frozen at commit e03ce0a. The changes after the freeze and their
 reasons are listed in `doc/plan.rst` (RTL freeze).
 
 ## Targets and results
 
-Figures of the run of a33950c as far as it has gone
-(`runs/bank_pick_age_layout.rst`), of the testbench on the current RTL (the bench runs of CI at a33950c),
-and of the signed-off layout of 22ff95c (`runs/eco_rounds.rst`,
-`runs/signoff.csv`), whose RTL predates the pick by head age. Earlier
+Figures of the signed-off layout: the clean run of a33950c with its ECO
+rounds and the port timing ECO of 7de9ad4, signed off by `make signoff` at
+eec95b2 (`runs/bank_pick_age_layout.rst`, `runs/signoff.csv`). Earlier
 layouts are in `runs/runs.rst`.
 
-| Target | Limit | RTL and layout of the current head | Signed-off layout, 22ff95c |
-|---|---|---|---|
-| Sustained ingress throughput | 1.0 beat per cycle | 1.0000 (`test=workload`, RTL) | 1.000 |
-| Throughput after unequal link pauses | 1.0 beat per cycle | 1.0000 in each of ten 4,000-cycle windows under uniform, six-to-eight and all-eight masks (`test=merge`, RTL); dips to 0.977 in trial runs with long pauses under dense masks (`runs/bank_pick_age.rst`) | not measured under partial masks |
-| Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`test=workload`, RTL) | 5 cycles |
-| Setup at SS with 5% OCV, func | 0 ps | +28.1 ps after detailed route (flow's own timing, before ECO) | +15.7 ps; outputs +11.0 ps |
-| Hold at SS, TT and FF | 0 ps | +14.8 ps at FF after detailed route (flow's own timing) | +4.95 / +5.78 / +3.12 ps |
-| Slew | 320 ps | 11 misses at global route, before ECO | 0 pins over; worst 304.6 ps |
-| DRC, LVS, routing | clean | router 0 markers after detailed route | pass (258 rules); 0 markers |
-| Placed instances | about 48,000 (within 10%) | 52,048 after detailed route, before ECO | 52,198 (+8.7%) |
-| Port registers' clock skew, IR drop, power, abstract | see `runs/eco_rounds.rst` | not measured yet | 43.1 ps; VDD 1.890%, VSS 1.589%; 85.06 mW; within 2.38 ps |
+| Target | Limit | Signed-off layout |
+|---|---|---|
+| Sustained ingress throughput | 1.0 beat per cycle | 1.0000 (`test=workload`) |
+| Throughput after unequal link pauses | 1.0 beat per cycle | 1.0000 in each of ten 4,000-cycle windows under uniform, six-to-eight and all-eight masks (`test=merge`, on the RTL and on the synthesized and final netlists); dips to 0.977 in trial runs with long pauses under dense masks (`runs/bank_pick_age.rst`) |
+| Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`test=workload`) |
+| Setup with 5% OCV, func, SS / TT / FF | 0 ps | +9.02 / +96.9 / +136.5 ps; outputs +21.7 ps at SS |
+| Hold at SS, TT and FF | 0 ps | +4.73 / +7.27 / +5.10 ps |
+| Slew | 320 ps | 0 pins over; worst 312.3 ps at SS |
+| Clock pin slew at TT | 60 ps | 34.5 ps |
+| Port registers' clock offset from the mean | 46.85 ps | 38.5 / 30.9 / 27.5 ps at SS / TT / FF |
+| DRC, LVS, routing | clean | pass (258 rules); 0 router markers |
+| Placed instances | about 48,000 (within 10%) | 52,253 (+8.9%) |
+| Static IR drop (estimate) | 3% per rail | VDD 1.941%, VSS 1.468% |
+| Die area | 29,100 um2 | 29,042 um2 (214.272 x 135.54 um) |
+| Workload power at TT (estimate) | no limit | 84.95 mW, 55.04 mW of it the macros' |
+| Timing abstract against flat timing | 1% or 2 ps | worst 2.65 / 2.44 / 2.37 ps at SS / TT / FF |
 
 The figures that rest on the SRAMs' typical-only timing views or on the
 macros' stated power are estimates.
@@ -103,5 +108,5 @@ Other targets:
 - `doc/model_check.rst`: the protocol model check
 - `doc/verification.rst`: testbench runs, coverage, mutants and the project checks
 - `doc/integration.rst`: integration notes for the slice (views, pins, clocks, port budgets, resets, scan, power, keep-outs)
-- `views/`: the LEF abstract and the Liberty timing abstract at SS, TT and FF, written by `make views` (`mk/views.mk`) from the final layout; the committed files are those of the signed-off layout of 22ff95c, and `make check-abstract` compares the built ones with flat timing (`runs/abstract_check.rst`)
+- `views/`: the LEF abstract and the Liberty timing abstract at SS, TT and FF, written by `make views` (`mk/views.mk`) from the final layout; the committed files are those of the signed-off layout, and `make check-abstract` compares the built ones with flat timing (`runs/abstract_check.rst`)
 - `runs/`: the table of runs and a record of each run that decided something
