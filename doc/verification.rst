@@ -37,7 +37,8 @@ Runs
    * - ``test=merge``
      - links 0, 9 ... 63 beats behind, then throughput with credits
        flowing, and throughput after unequal pauses under masks of any
-       value, of six to eight links and of all eight (see below)
+       value, of six to eight links and of all eight, in short windows
+       and in late, long ones (see below)
    * - ``test=multicast``
      - exact per-reply delay of 5, all-eight masks at full rate, a low limit
    * - ``test=random``, seed 1
@@ -54,7 +55,7 @@ Runs
        other pair
 
 ``make bench`` runs them with the project's SRAM and clock-gate models. All
-twelve take about 5 s together, 2.7 s of it in the merge run.
+twelve take about 4 s together, 2.7 s of it in the merge run.
 
 The sign-off command accepts at most twelve runs, so the test mode run takes
 the second random seed rather than a run of its own. For the same reason the
@@ -92,6 +93,32 @@ A window with fewer than 4,000 beats fails the run. Every pattern is measured
 before the run fails, so the log gives the rate of each window, and the
 deliveries that each link still has waiting at the end of the window show
 whether the links merged.
+
+Links that stay apart after the pauses may cost only a stall now and then,
+which a short window soon after the release can miss. Four more patterns are
+therefore measured from 4,000 to 20,000 cycles after the last release, with
+the same warm-up, receivers, limits and source, and with every hold counted
+from the same cycle. A window with fewer than 16,000 beats fails the run like
+a short one. For each window the log also gives the 1,000 cycles with the
+fewest beats, and where they start, so that you can see whether the stalls
+die out. The four patterns would exceed the beat limit of one case file, so
+their stimulus is in ``merge_long_1`` and ``merge_long_2``, two patterns to a
+file. The run loads each file once the engine has drained the one before, and
+the scoreboard checks every beat of both.
+
+.. list-table:: Late windows
+   :header-rows: 1
+
+   * - Masks
+     - Links 0 to 7 held for (cycles)
+   * - six to eight links
+     - 36, 48, 60, 72, 84, 96, 108, 120
+   * - six to eight links
+     - 380, 40, 400, 60, 420, 80, 440, 100
+   * - any value
+     - 380, 40, 400, 60, 420, 80, 440, 100
+   * - all eight
+     - 36, 48, 60, 72, 84, 96, 108, 120
 
 Coverage and mutants
 --------------------

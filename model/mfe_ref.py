@@ -13,6 +13,12 @@ LINKS = 8
 PAUSE_PATTERNS = {"any": 3, "most": 4, "all": 3}
 PAUSE_REPLIES = 3000
 
+# late windows of the merge run, two segments to a case file: mask style and
+# longest hold of each segment, and the warm-up and window end in cycles
+LONG_CASES = [[("most", 120), ("most", 440)], [("any", 440), ("all", 120)]]
+LONG_WARM = 300
+LONG_END = 20000
+
 # Beat outcomes, as the bench counts them
 FIRST_STORED = 1
 FIRST_ZERO_MASK = 2
@@ -340,6 +346,19 @@ def case_merge():
     return case
 
 
+def case_merge_long(number):
+    case = Case(f"merge_long_{number}", 11 + number)
+
+    # At one beat per cycle a segment lasts past the warm-up, the longest
+    # hold and the end of the window, with eight beats to spare. Four such
+    # segments would pass the beat limit of one case, so they take two.
+    for index, (style, hold) in enumerate(LONG_CASES[number - 1]):
+        if index > 0:
+            case.next_segment()
+        case.stream((LONG_WARM + hold + LONG_END) // 2 + 4, style)
+    return case
+
+
 def case_multicast():
     case = Case("multicast", 6)
 
@@ -482,9 +501,9 @@ def case_lines():
 
 def build_cases():
     return [case_workload(), case_core_reset(), case_ring(), case_errors(),
-            case_merge(), case_multicast(), case_random(1), case_random(2),
-            case_model_bypass(), case_model_resets(), case_model_ring_reset(),
-            case_lines()]
+            case_merge(), case_merge_long(1), case_merge_long(2), case_multicast(),
+            case_random(1), case_random(2), case_model_bypass(), case_model_resets(),
+            case_model_ring_reset(), case_lines()]
 
 
 def main():

@@ -19,6 +19,12 @@ module mfe_tb;
   localparam int PAUSE_WARM = 300;
   localparam int PAUSE_SETTLE = 1000;
   localparam int PAUSE_WINDOW = 4000;
+  localparam int PAUSE_WORST_SPAN = 1000;
+
+  // late windows of the merge run, from 4,000 to 20,000 cycles after the release
+  localparam int LATE_SETTLE = 4000;
+  localparam int LATE_WINDOW = 16000;
+  localparam int LATE_CASES = 2;
 
   // Take each bank pair a little past half its 64 slots, so that a partial
   // fill uses a line whose neighbours a few slots above stay unused.
@@ -140,6 +146,7 @@ module mfe_tb;
   logic [307:0] stim_mem [MAX_BEATS];
   logic [43:0]  exp_mem [MAX_DELIVERIES];
   int stim_count;
+  int earlier_beats;
   int segment_count;
   int segment_first [MAX_SEGMENTS];
   int segment_end [MAX_SEGMENTS];
@@ -419,11 +426,47 @@ module mfe_tb;
         link_end[link] = link_start[link];
       end
     end
-    $display("[0] case %s: %0d beats in %0d segments, deliveries %0d %0d %0d %0d %0d %0d %0d %0d", case_name,
-             stim_count, segment_count,
-             link_end[0] - link_start[0], link_end[1] - link_start[1], link_end[2] - link_start[2],
-             link_end[3] - link_start[3], link_end[4] - link_start[4], link_end[5] - link_start[5],
-             link_end[6] - link_start[6], link_end[7] - link_start[7]);
+    note($sformatf("case %s: %0d beats in %0d segments, deliveries %0d %0d %0d %0d %0d %0d %0d %0d", case_name,
+                   stim_count, segment_count,
+                   link_end[0] - link_start[0], link_end[1] - link_start[1], link_end[2] - link_start[2],
+                   link_end[3] - link_start[3], link_end[4] - link_start[4], link_end[5] - link_start[5],
+                   link_end[6] - link_start[6], link_end[7] - link_start[7]));
+  endtask
+
+  // Check that the loaded case was sent and delivered in full
+  task automatic check_case_done();
+    for (int link = 0; link < LINKS; link++) begin
+      if (sb_ptr[link] != link_end[link]) begin
+        fail($sformatf("link %0d: %0d deliveries of case %s never arrived", link, link_end[link] - sb_ptr[link],
+                       case_name));
+      end
+    end
+    if (stim_next != stim_count) begin
+      fail($sformatf("only %0d of %0d stimulus beats of case %s were sent", stim_next, stim_count, case_name));
+    end
+  endtask
+
+  // Load a further case file of the run. Beat indices and the scoreboard
+  // start again from 0, so the engine must first drain the last file.
+  task automatic next_case(input string name);
+    wait_idle();
+    check_case_done();
+    earlier_beats += stim_count;
+    case_name = name;
+    load_case();
+    stim_next = 0;
+    send_until = 0;
+    offer_index = -1;
+    for (int index = 0; index < MAX_BEATS; index++) begin
+      accept_edge[index] = -1;
+      latency_of[index] = -1;
+      copies_left[index] = 0;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      sb_ptr[link] = link_start[link];
+      acc_ptr[link] = link_start[link];
+      reply_first[link] = -1;
+    end
   endtask
 
   task automatic init_state();
@@ -432,6 +475,7 @@ module mfe_tb;
     ring_cycle = 0;
     send_until = 0;
     stim_next = 0;
+    earlier_beats = 0;
     offer_index = -1;
     offer_gap = 0;
     offer_valid = 0;
@@ -1340,6 +1384,33 @@ module mfe_tb;
     beats = stim_next - first;
   endtask
 
+  // Measure as above, and find the stretch of the given span with the fewest beats
+  task automatic measure_worst(input int cycles, input int span, output longint beats, output int worst,
+                               output int worst_start);
+    int first;
+    int gaps;
+    int count_at [];
+
+    first = stim_next;
+    gaps = valid_gaps;
+    count_at = new[cycles + 1];
+    count_at[0] = 0;
+    worst = span + 1;
+    worst_start = 0;
+    for (int step = 1; step <= cycles; step++) begin
+      tick();
+      count_at[step] = stim_next - first;
+      if (step >= span && count_at[step] - count_at[step - span] < worst) begin
+        worst = count_at[step] - count_at[step - span];
+        worst_start = step - span;
+      end
+    end
+    if (valid_gaps != gaps) begin
+      fail("stimulus ran out inside a throughput window");
+    end
+    beats = stim_next - first;
+  endtask
+
   // Assert the core reset now, hold it, release it off the edge and wait for the limit load.
   task automatic core_reset_now(input int hold_cycles, input logic abandon = 0);
     rst_n = 0;
@@ -1434,22 +1505,17 @@ module mfe_tb;
   task automatic finish_run();
     int checked;
 
+    check_case_done();
     checked = 0;
     for (int link = 0; link < LINKS; link++) begin
       checked += sent_total[link];
-      if (sb_ptr[link] != link_end[link]) begin
-        fail($sformatf("link %0d: %0d deliveries never arrived", link, link_end[link] - sb_ptr[link]));
-      end
-    end
-    if (stim_next != stim_count) begin
-      fail($sformatf("only %0d of %0d stimulus beats were sent", stim_next, stim_count));
     end
     $display("FIGURE cycles %0d", cycle);
     if (checked == 0) begin
       fail("no egress beat was checked");
     end
     note($sformatf("%s done: %0d beats accepted, %0d egress beats checked, largest egress delay %0d cycles", test_name,
-                   stim_count, checked, latency_max));
+                   earlier_beats + stim_count, checked, latency_max));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1965,13 +2031,16 @@ module mfe_tb;
   // Hold every link's credits after warm traffic and release each link after
   // its own pause, then measure the rate once the links had time to merge.
   // A shortfall is listed, and the run goes on so that every window is measured.
-  task automatic pause_links(input int segment, input string style, input int holds [LINKS],
-                             inout string shortfalls);
+  task automatic pause_links(input int segment, input string style, input int holds [LINKS], input int settle,
+                             input int window, inout string shortfalls);
     int start;
     int released;
     logic holding;
     longint beats;
+    int worst;
+    int worst_start;
     string pattern;
+    string worst_text;
 
     pattern = $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d", holds[0], holds[1], holds[2], holds[3], holds[4],
                         holds[5], holds[6], holds[7]);
@@ -1997,18 +2066,21 @@ module mfe_tb;
     end
     released = cycle;
 
-    tick(PAUSE_SETTLE);
-    measure(PAUSE_WINDOW, beats);
+    tick(settle);
+    measure_worst(window, PAUSE_WORST_SPAN, beats, worst, worst_start);
+    worst_text = $sformatf("worst %0d cycles %s from %0d after the release", PAUSE_WORST_SPAN,
+                           rate_text(worst, PAUSE_WORST_SPAN), settle + worst_start);
     note($sformatf("beats_per_cycle after %s masks and pauses of %s cycles %s (%0d cycles from %0d after the release)",
-                   style, pattern, rate_text(beats, PAUSE_WINDOW), PAUSE_WINDOW, cycle - PAUSE_WINDOW - released));
+                   style, pattern, rate_text(beats, window), window, cycle - window - released));
+    note($sformatf("beats_per_cycle in the %s", worst_text));
     note($sformatf("deliveries waiting at the end of the window: %0d %0d %0d %0d %0d %0d %0d %0d",
                    acc_ptr[0] - sb_ptr[0], acc_ptr[1] - sb_ptr[1], acc_ptr[2] - sb_ptr[2], acc_ptr[3] - sb_ptr[3],
                    acc_ptr[4] - sb_ptr[4], acc_ptr[5] - sb_ptr[5], acc_ptr[6] - sb_ptr[6], acc_ptr[7] - sb_ptr[7]));
-    if (beats < PAUSE_WINDOW) begin
+    if (beats < window) begin
       note("rate below one beat per cycle");
-      shortfalls = {shortfalls, $sformatf("; %s masks, links held for %s cycles: %s beats per cycle from %0d to %0d cycles after the release",
-                                          style, pattern, rate_text(beats, PAUSE_WINDOW),
-                                          cycle - PAUSE_WINDOW - released, cycle - released)};
+      shortfalls = {shortfalls, $sformatf("; %s masks, links held for %s cycles: %s beats per cycle from %0d to %0d cycles after the release, %s",
+                                          style, pattern, rate_text(beats, window),
+                                          cycle - window - released, cycle - released, worst_text)};
     end
     wait_sent();
     wait_idle();
@@ -2017,9 +2089,12 @@ module mfe_tb;
   // Unequal pauses under masks of any value, of six to eight links and of all
   // eight. The first pattern of each style is written out, then one of short
   // holds on every link and the rest of long holds on some links are drawn.
+  // The late windows follow from their own case files, two to a file.
   task automatic run_pauses();
     string styles [3];
     int patterns [3];
+    string late_styles [2 * LATE_CASES];
+    int late_holds [2 * LATE_CASES][LINKS];
     string shortfalls;
     int holds [LINKS];
     int segment;
@@ -2043,10 +2118,23 @@ module mfe_tb;
             holds[link] = random_range(0, 1) == 0 ? 0 : random_range(100, 600);
           end
         end
-        pause_links(segment, styles[style], holds, shortfalls);
+        pause_links(segment, styles[style], holds, PAUSE_SETTLE, PAUSE_WINDOW, shortfalls);
         segment++;
       end
     end
+
+    // measure late, long windows
+    late_styles = '{"six to eight link", "six to eight link", "uniform", "all-eight"};
+    late_holds = '{'{36, 48, 60, 72, 84, 96, 108, 120}, '{380, 40, 400, 60, 420, 80, 440, 100},
+                   '{380, 40, 400, 60, 420, 80, 440, 100}, '{36, 48, 60, 72, 84, 96, 108, 120}};
+    for (int late = 0; late < 2 * LATE_CASES; late++) begin
+      if (late % 2 == 0) begin
+        next_case($sformatf("merge_long_%0d", late / 2 + 1));
+      end
+      holds = late_holds[late];
+      pause_links(late % 2, late_styles[late], holds, LATE_SETTLE, LATE_WINDOW, shortfalls);
+    end
+
     if (shortfalls != "") begin
       fail({"rate after unequal pauses", shortfalls});
     end
@@ -2559,9 +2647,9 @@ module mfe_tb;
     max_cycles = 60000;
     void'($value$plusargs("test=%s", test_name));
 
-    // the pause windows of the merge run take about 66,000 cycles
+    // the pause windows of the merge run take about 150,000 cycles
     if (test_name == "merge") begin
-      max_cycles = 120000;
+      max_cycles = 240000;
     end
     void'($value$plusargs("seed=%d", seed));
     test_mode_run = 0;
