@@ -141,7 +141,7 @@ Second review
        at 4/9 of a beat per cycle after the credits return.
      - high
      - Each bank serves first the link whose head reply is the oldest, taken
-       from registered ages (see T1). Links ahead wait and merge with those
+       from the ages of its heads (see T1 and U1). Links ahead wait and merge with those
        behind.
      - ``test=merge`` (lags of 0, 9 ... 63 beats, then 1.000 beats per cycle over 600 cycles)
    * - S2
@@ -215,7 +215,59 @@ reviewed against the requirements and the plan in the same way.
      - The order bits are registered from the ages, so for one cycle after a
        head moves on its link is ranked by the reply it left and can win a
        bank against an older head.
+     - high (found low, see U1)
+     - The order is taken from the ages of the same cycle (U1).
+     - ``test=merge``, long windows (U1)
+
+Fourth review
+-------------
+
+The pick with its order taken from the ages of the same cycle was reviewed
+against the requirements, the plan and the interface in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - With masks of six to eight links drawn alike, credits returned at the
+       second edge after each beat, and links 0 to 7 holding their credits
+       for 36, 48 ... 120 cycles, the registered order ranks a link that has
+       just moved on by the reply it left. Links a few replies apart stay
+       apart, every queue holds 40 to 66 replies, and ingress stays at 0.983
+       to 0.989 beats per cycle from 4,000 to 20,000 cycles after the
+       release.
+     - high
+     - The allocator compares the ages in the cycle that uses them.
+     - ``test=merge``, windows from 4,000 to 20,000 cycles after the release;
+       ``runs/bank_pick_order.rst``
+   * - U2
+     - The 28 comparators now sit in the allocation loop, the worst path of
+       the block, beside the request logic that starts it.
+     - medium
+     - None in the RTL. The comparators start from the age flops at the same
+       time as the request logic, and the placed design met timing with
+       ideal clocks (+0.4 ps, against -1.5 ps with the registered order).
+     - sign-off setup at SS
+   * - U3
+     - Within one epoch (heads fewer than four replies apart) the order still
+       falls back to the link index, so a lower link ahead of a higher one
+       wins their conflicts.
      - low
-     - None in the design: the lag keeps the order out of the allocation
-       loop, and it delays the older head by one cycle. The plan states it.
-     - ``doc/plan.rst``, Pipeline
+     - None. With the order current, no trial run of
+       ``runs/bank_pick_order.rst`` showed a lasting shortfall from it.
+     - ``test=merge``; ``runs/bank_pick_order.rst``
+   * - U4
+     - A head 63 epochs old that pops with a step of 0 in a cycle that ends an
+       epoch saturates at 63 and then reads as 0, so its link ranks as
+       young until the ages move on.
+     - low
+     - None in the design. It needs a head 252 stored replies old, which
+       happens only while a link's credits are held and the other links go
+       on storing. It delays that link's catching up, not its data.
+     - not covered by a test

@@ -225,8 +225,9 @@ that presents a beat to the edge that samples its credit (the reset value of
 16 covers 12 cycles), the engine accepts
 one beat every cycle under any sequence of masks. After links have fallen
 behind by different amounts, for example while some links' credits were held
-back, each bank serves first the link whose head reply is the oldest, and
-grants with it every link whose next beat is the same one. Links that are
+back, each bank serves first the link whose head reply is the oldest,
+counted in epochs of four stored replies with the lower link first on a tie,
+and grants with it every link whose next beat is the same one. Links that are
 ahead then wait for those behind, so that the links merge again and the rate
 returns to one beat per cycle once credits flow, under any masks. While they
 catch up ``in_ready`` may fall.

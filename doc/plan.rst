@@ -147,16 +147,19 @@ The age is exact unless four epochs end between two replies of one link (at
 least 12 replies in a row without it), where its head can only read older than
 it is, or its head is more than 63 epochs old. Both errors end when the queue
 empties.
-The allocator registers one order bit for each pair of links from these ages
-(link ``j`` goes first when its age is larger, or equal and ``j`` is lower), so
-the order is taken from the previous cycle and stays out of the allocation
-loop. In the cycle after a head moves on, its link is still ranked by the age
-of the reply it left. Within one epoch the order falls back to the link index. Epochs of one
-reply saturated the step too often under random masks, epochs of two let the
-ages drift, and epochs of eight tied too many links under masks of six to
-eight links (``runs/bank_pick_age.rst``). The cost is 12 flops a link (the
-steps of the next and tail registers, the epochs since the last push and the
-age), 2 in the ingress, and the 28 order flops, which replace 56.
+The allocator compares the ages of every pair of links in the cycle that
+uses them (link ``j`` goes first when its age is larger, or equal and ``j`` is
+lower), so a link that moves on is ranked by its new head at once. The order
+must not lag the ages, because under masks of six to eight links drawn alike
+a lag of one cycle keeps links a few replies apart (``runs/bank_pick_order.rst``).
+The 28 comparators of 6 bits sit beside the request logic at the start of the
+allocation loop. Within
+one epoch the order falls back to the link index. Epochs of one reply
+saturated the step too often under random masks, epochs of two let the ages
+drift, and epochs of eight tied too many links under masks of six to eight
+links (``runs/bank_pick_age.rst``). The cost is 12 flops a link (the steps of
+the next and tail registers, the epochs since the last push and the age) and
+2 in the ingress.
 
 The bank count stays at 4. With 3 banks only two read ports are left beside
 the write, and random masks after unequal pauses recovered to about 0.6 beats
@@ -380,3 +383,9 @@ Changes after the freeze:
   raises the credit flag. Reason: a failing case. At limit 0 a return set the
   flag with the count at 0, and the link's next reply was granted without
   credit.
+- ``rtl/mfe_alloc.sv``: the bank pick compares the ages of its heads in the
+  cycle that uses them, in place of the order bits registered from the
+  previous cycle's ages. Reason: a failing case. Under masks of six to eight
+  links drawn alike, after links 0 to 7 held their credits for 36 to 120
+  cycles, ingress stayed at 0.983 to 0.989 beats per cycle from 4,000 to
+  20,000 cycles after the release (``runs/bank_pick_order.rst``).

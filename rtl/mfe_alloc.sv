@@ -37,8 +37,6 @@ module mfe_alloc #(
   logic [NUM_BANKS-1:0]      bank [8];
   logic [5:0]                addr [8];
   logic [5:0]                age [8];
-  logic [63:0]               ahead_q;      // bit 8*j+d, j < d: link j is ahead of link d
-  logic [63:0]               ahead_next;
   logic [63:0]               ahead;        // bit 8*j+d: link j is ahead of link d
   logic [7:0]                same_bank [8];
   logic [7:0]                same_beat [8];
@@ -58,28 +56,16 @@ module mfe_alloc #(
   end
 
   // Order the links by the age of their heads, lowest index first on a tie.
-  // The order is registered, so it lags the ages by one cycle and stays out
-  // of the allocation loop. Only the lower link of each pair has a bit,
-  // since the other order is its complement.
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      for (int d = 0; d < 8; d++) begin
-        ahead_next[8*j+d] = (j < d) && (age[j] >= age[d]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ahead_q <= ahead_next;
-  end
-
+  // The order comes from this cycle's ages: a registered order kept a link
+  // that had just moved on at the age of the reply it left for one cycle,
+  // and links a few replies apart then failed to merge under dense masks.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       for (int d = 0; d < 8; d++) begin
         if (j < d) begin
-          ahead[8*j+d] = ahead_q[8*j+d];
+          ahead[8*j+d] = age[j] >= age[d];
         end else if (j > d) begin
-          ahead[8*j+d] = !ahead_q[8*d+j];
+          ahead[8*j+d] = age[j] > age[d];
         end else begin
           ahead[8*j+d] = 1'b0;
         end
