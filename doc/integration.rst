@@ -88,12 +88,6 @@ The header of each file gives its corner and the means it holds, which are
 those of the layout that the views are built from. OpenSTA then reads each
 file back with the netlist and the same libraries, and any warning or error
 while reading it, such as a name that matches nothing, stops the build.
-Earlier builds wrote one file a mode (``mfe_func_integration.sdc`` and
-``mfe_shift_integration.sdc``) with the SS mean for every corner. Do not use
-such a file, since at FF it credits every ``clk`` input with the SS mean
-less the FF mean (about 131 ps on this layout) of hold that the block does
-not have. ``make views`` removes them from
-``build/views``.
 
 ``make check-abstract`` times the port paths once through the Liberty
 abstract and once flat on the netlist and parasitics, and fails where the

@@ -52,10 +52,8 @@ $(VIEWS)/mfe_shift_integration_%.sdc: $(VIEW_CONSTRAINTS)/mfe_shift.sdc scripts/
 	$(call run_stage,integration_shift_$*,python3 scripts/integration_sdc.py --sdc $< --corner $* \
 	  --netlist $(VIEWS)/mfe.v --spef $(VIEWS)/mfe_$*.spef --out $@)
 
-# Remove the one-corner files of earlier builds
-# They carried the SS arrival for every corner and must not be handed off.
+# Build the abstract, layout, netlist and per-corner constraints
 views: $(VIEWS)/mfe.lef $(VIEW_LIBS) $(VIEWS)/mfe.gds $(VIEWS)/mfe.v $(INTEGRATION_SDC)
-	rm -f $(VIEWS)/mfe_func_integration.sdc $(VIEWS)/mfe_shift_integration.sdc
 	@ls -l $(VIEWS)
 
 # Copy the abstract of a signed-off layout into the repository
