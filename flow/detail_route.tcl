@@ -10,9 +10,9 @@ file mkdir $build/reports
 # Repair hold once more in a new session
 # Within the global route stage the repair left the ingress inputs 16 ps
 # short of hold at FF while reporting them met. The same repair in a new
-# session on the written database found and met them. At a margin of 10 ps
-# the routed layout of 9276b9f still missed hold by 1.2 ps at SS on one
-# input (in_data[1]), so the margin is 15 ps.
+# session on the written database found and met them. The margin is that
+# of the global route stage, because the ECO rounds repair on the extracted
+# wires whatever routing costs.
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_SIGNAL_LAYER) 0.12
@@ -21,7 +21,7 @@ read_sdc $sdc_file
 report_corners "detail route, before hold repair"
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
