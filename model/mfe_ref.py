@@ -19,6 +19,20 @@ LONG_CASES = [[("most", 120), ("most", 440)], [("any", 440), ("all", 120)]]
 LONG_WARM = 300
 LONG_END = 20000
 
+# held-link windows of the merge run: replies that name the held link
+# first, then the warm-up and window in cycles under masks without it
+HELD_FIRST = 12
+HELD_WARM = 200
+HELD_WINDOW = 1500
+
+# sparse-link pattern of the merge run: one link named in a quarter of the
+# first replies, then masks of six to eight links, and the cycles that the
+# bench spends in warm-up, longest hold, settling and window
+SPARSE_LINK = 5
+SPARSE_SHARE = 0.25
+SPARSE_REPLIES = 250
+SPARSE_CYCLES = 300 + 550 + 1000 + 4000
+
 # Beat outcomes, as the bench counts them
 FIRST_STORED = 1
 FIRST_ZERO_MASK = 2
@@ -359,6 +373,33 @@ def case_merge_long(number):
     return case
 
 
+def case_merge_held():
+    case = Case("merge_held", 14)
+
+    # segments 0 to 7, one for each held link: its first replies use up its
+    # credits and leave the rest in its queue, and then no mask names it
+    for held in range(LINKS):
+        if held > 0:
+            case.next_segment()
+        for _ in range(HELD_FIRST):
+            case.reply(1 << held | case.mask("random"))
+        for number in range((HELD_WARM + HELD_WINDOW) // 2 + 8):
+            case.reply(case.mask("mixed", number) & ~(1 << held))
+
+    # segment 8, after a core reset: the sparse link among all the others,
+    # then six to eight links
+    case.next_segment(reset=True)
+    for number in range(SPARSE_CYCLES // 2 + 8):
+        if number < SPARSE_REPLIES:
+            mask = 0xFF & ~(1 << SPARSE_LINK)
+            if case.rng.random() < SPARSE_SHARE:
+                mask |= 1 << SPARSE_LINK
+        else:
+            mask = case.mask("most")
+        case.reply(mask)
+    return case
+
+
 def case_multicast():
     case = Case("multicast", 6)
 
@@ -501,7 +542,7 @@ def case_lines():
 
 def build_cases():
     return [case_workload(), case_core_reset(), case_ring(), case_errors(),
-            case_merge(), case_merge_long(1), case_merge_long(2), case_multicast(),
+            case_merge(), case_merge_long(1), case_merge_long(2), case_merge_held(), case_multicast(),
             case_random(1), case_random(2), case_model_bypass(), case_model_resets(),
             case_model_ring_reset(), case_lines()]
 

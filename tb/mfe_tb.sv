@@ -26,6 +26,10 @@ module mfe_tb;
   localparam int LATE_WINDOW = 16000;
   localparam int LATE_CASES = 2;
 
+  // held-link windows of the merge run
+  localparam int HELD_WARM = 200;
+  localparam int HELD_WINDOW = 1500;
+
   // Take each bank pair a little past half its 64 slots, so that a partial
   // fill uses a line whose neighbours a few slots above stay unused.
   localparam int PARTIAL_LINES = 67;
@@ -2141,6 +2145,55 @@ module mfe_tb;
     check_counters();
   endtask
 
+  // Hold each link in turn with replies in its queue while no mask names it.
+  // It must not slow the others, since its replies only wait in its queue.
+  // Then link 5 is named in a quarter of the replies while it and link 6
+  // are paused, and the masks turn to six to eight links.
+  task automatic run_held();
+    string shortfalls;
+    longint beats;
+    int waiting;
+    int holds [LINKS];
+
+    next_case("merge_held");
+    shortfalls = "";
+    for (int held = 0; held < LINKS; held++) begin
+      note($sformatf("link %0d held with replies in its queue, masks without it", held));
+      credit_hold[held] = 1;
+      send(held);
+      tick(HELD_WARM);
+      measure(HELD_WINDOW, beats);
+      waiting = acc_ptr[held] - sb_ptr[held];
+      note($sformatf("beats_per_cycle with link %0d held %s (%0d cycles), %0d of its deliveries waiting", held,
+                     rate_text(beats, HELD_WINDOW), HELD_WINDOW, waiting));
+      if (waiting == 0 || outstanding[held] != limit_loaded[held]) begin
+        fail($sformatf("link %0d had %0d deliveries waiting and %0d beats held, so the window tested nothing", held,
+                       waiting, outstanding[held]));
+      end
+      if (beats < HELD_WINDOW) begin
+        note("rate below one beat per cycle");
+        shortfalls = {shortfalls, $sformatf("; link %0d held: %s beats per cycle", held,
+                                            rate_text(beats, HELD_WINDOW))};
+      end
+      credit_hold[held] = 0;
+      wait_sent();
+      wait_idle();
+    end
+
+    check_counters();
+
+    // The rate of this pattern depends on the order in which lines are
+    // handed out, so the core is reset first to start it from a known order.
+    holds = '{0, 0, 0, 0, 0, 550, 350, 0};
+    core_reset();
+    pause_links(LINKS, "sparse link 5, then six to eight link", holds, PAUSE_SETTLE, PAUSE_WINDOW, shortfalls);
+
+    if (shortfalls != "") begin
+      fail({"rate with a link held or sparse", shortfalls});
+    end
+    check_counters();
+  endtask
+
   // Back-to-back replies to one link among others, and all eight links at full rate.
   task automatic run_multicast();
     int limits [LINKS];
@@ -2647,7 +2700,7 @@ module mfe_tb;
     max_cycles = 60000;
     void'($value$plusargs("test=%s", test_name));
 
-    // the pause windows of the merge run take about 150,000 cycles
+    // the pause and held-link windows of the merge run take about 170,000 cycles
     if (test_name == "merge") begin
       max_cycles = 240000;
     end
@@ -2701,6 +2754,7 @@ module mfe_tb;
       "merge": begin
         run_merge();
         run_pauses();
+        run_held();
       end
       "multicast": run_multicast();
       "random": run_random();
