@@ -251,8 +251,9 @@ against the requirements, the plan and the interface in the same way.
        the block, beside the request logic that starts it.
      - medium
      - None in the RTL. The comparators start from the age flops at the same
-       time as the request logic, and the placed design met timing with
-       ideal clocks (+0.4 ps, against -1.5 ps with the registered order).
+       time as the request logic. The placed design met timing with ideal
+       clocks (+0.4 ps, against -1.5 ps with the registered order), and the
+       routed one had +27.4 ps of setup at SS on its extraction.
      - sign-off setup at SS
    * - U3
      - Within one epoch (heads fewer than four replies apart) the order still
@@ -271,3 +272,22 @@ against the requirements, the plan and the interface in the same way.
        happens only while a link's credits are held and the other links go
        on storing. It delays that link's catching up, not its data.
      - not covered by a test
+   * - U5
+     - Masks name every link but 5, link 5 is added to 6% of the replies,
+       and links 0 to 7 hold their credits for 594, 219, 0, 0, 568, 465, 86
+       and 596 cycles. Link 7, one epoch older than the rest, and the write
+       walk the banks in step: the write takes link 7's next bank every
+       other cycle, link 7 takes the others' bank in the cycles between, and
+       ingress stays at 0.50 beats per cycle.
+     - high
+     - Open. The order of the same cycle keeps the lock, which the
+       registered order broke now and then (0.9923).
+     - not covered by a test; ``runs/bank_pick_order.rst``
+   * - U6
+     - Link 5 named in a quarter of the first 250 replies after a core
+       reset, then masks of six to eight links, and links 5 and 6 held for
+       550 and 350 cycles. Four of twelve draws stay at 0.89 to 0.97 beats
+       per cycle after the release, under this order and the registered one.
+     - medium
+     - Open.
+     - ``test=merge`` keeps one draw that passes; ``runs/bank_pick_order.rst``

@@ -108,3 +108,44 @@ With the new order all four late windows and all ten short ones measure
 1.0000, every worst 1,000 cycles included, and all twelve runs of the
 testbench pass, as does ``make xcheck`` (437 edges, no unknown control
 output).
+
+Open
+----
+
+The testbench's own search for a case that the age step's mutant fails
+found two more shortfalls, with its own trial testbench (not kept):
+
+- A lock at half rate with the new order. Masks name every link but 5,
+  link 5 is added to 6% of the replies, and links 0 to 7 hold their credits
+  for 594, 219, 0, 0, 568, 465, 86 and 596 cycles. From 1,000 to 17,000
+  cycles after the release the new order gives 0.5010 beats per cycle
+  (worst 1,000 cycles 0.4990), the registered order 0.9923.
+- Masks where link 5 is named in a quarter of the first 250 replies, then
+  masks of six to eight links, with links 5 and 6 held for 550 and 350
+  cycles after a core reset. Four of twelve draws fall short under both
+  orders: 0.9317 to 0.9667 with the new order, 0.8920 to 0.9700 with the
+  registered one. The draw that the testbench keeps passes under both.
+
+A trace of the lock at the allocator (write banks, then per link: valid,
+credit, request, bank, entry, age and G for a grant)::
+
+    T9000 wb=0010 | 0:vcR b0001 a31 g16 G| ... 6:vcR b0001 a31 g16 G| 7:vc- b0010 a6 g17 .|
+    T9001 wb=0000 | 0:vcR b0010 a31 g16 .| ... 6:vcR b0010 a31 g16 .| 7:vcR b0010 a6 g17 G|
+    T9002 wb=0100 | 0:vcR b0010 a31 g16 G| ... 6:vcR b0010 a31 g16 G| 7:vc- b0100 a6 g16 .|
+    T9003 wb=0000 | 0:vcR b0100 a8 g15 .|  ... 6:vcR b0100 a8 g15 .|  7:vcR b0100 a6 g16 G|
+
+Link 7, one epoch older than the other six links, and the write walk the
+banks in step. Every other cycle the write takes the bank that link 7 needs
+next, and in the cycles between link 7 wins the bank that the other six
+need. Every queue is full, so ingress only takes a beat when link 7 pops,
+and that keeps the write in step with link 7. The registered order let one
+of the six win now and then after a pop, which put link 7 a cycle out of
+step with the write.
+
+A trial that ranked a link last for one cycle after the write had taken
+its bank gave 1.0000 in the lock and in 94 of the 96 runs above (0.9998 and
+0.9999 in the other two), but ``test=errors`` failed with it (its stimulus
+ran out inside a throughput window; not analysed) and three of the twelve
+sparse draws still fell short. It was not kept. The lock needs a mend that
+keeps the write out of step with the oldest link, which has not been
+designed yet.
