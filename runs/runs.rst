@@ -388,6 +388,51 @@ means that the stage reached does not give the figure.
      - 0 router markers, sign-off drc passed
      - 14,323
      - 52,253
+   * - ``bank_pick_order_layout``, clean run of 873144d (pick order of the same cycle), detailed placement
+     - detailed placement
+     - +0.39
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 47,756
+   * - ``bank_pick_order_layout``, the same run, global route
+     - global route
+     - +30.4
+     - 0
+     - +0.6 (FF)
+     - 0
+     - -
+     - -
+     - 52,070
+   * - ``bank_pick_order_layout``, detailed route with a 15 ps hold margin (stopped)
+     - detailed route, hold repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 53,042
+   * - ``bank_pick_order_layout``, detailed route with a 10 ps hold margin (f08e324)
+     - detailed route
+     - +30.4 (estimate)
+     - 0
+     - +10.0 (FF, estimate)
+     - 0
+     - 0 router markers
+     - -
+     - 52,085
+   * - ``bank_pick_order_layout``, ECO rounds 1 and 2 (each kept its input for one router marker), stopped in round 3
+     - ECO round 3
+     - +27.4 (extracted)
+     - 0
+     - -19.9 (SS, extracted)
+     - 0
+     - 0 router markers
+     - -
+     - 52,085
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

@@ -15,20 +15,27 @@ The picture is drawn by `flow/picture.py` (`make picture`) from the final
 GDS and DEF of the signed-off layout: the SRAM banks and pointer queues, the
 egress fences, the cell density, the pins by edge and the M8 and M9 straps.
 
-The current head is signed off. A clean checkout of a33950c ran the flow
-from an empty build folder, and was moved to 8538928 (14 router threads in
-the ECO rounds) before its ECO rounds and to 7de9ad4 before the port timing
-ECO. `make signoff` at eec95b2, which commits that layout's views, gave
-SIGNOFF PASS (29 checks passed, none pending), and every own check passed
-(`runs/bank_pick_age_layout.rst`). The later commits change only documents
-and run records.
+The current head is not signed off. Its RTL (873144d) takes the bank
+pick's order from the heads' ages in the cycle that uses them, and no layout
+of it has views or a sign-off yet. A clean run of that RTL reached detailed
+route with 0 router markers and its ECO rounds
+(`runs/bank_pick_order_layout.rst`). The picture, the views in `views/`
+and the figures in the table below are those of the last signed-off layout:
+a clean run of a33950c, whose RTL has the order registered from the
+previous cycle's ages, signed off by `make signoff` at eec95b2 with
+SIGNOFF PASS (29 checks passed, none pending) and every own check passed
+(`runs/bank_pick_age_layout.rst`).
 
 Each bank serves first the link whose queue head holds the oldest reply,
-counted in epochs of four stored replies, so that links that fell behind by
-different amounts merge again under any masks (`doc/plan.rst`, Pipeline;
-`runs/bank_pick_age.rst`). The hand-off constraints come in one file per
-mode and corner, each with that corner's mean clock arrival
-(`doc/integration.rst`, Hand-off views).
+counted in epochs of four stored replies and compared in the cycle that
+uses the order, so that links that fell behind by different amounts merge
+again (`doc/plan.rst`, Pipeline; `runs/bank_pick_order.rst`). Two cases
+are known where they do not: a lock at 0.50 beats per cycle under masks of
+every link but one with unequal holds, and four of twelve draws of a
+sparse-link pattern at 0.93 to 0.97 (`doc/design_review.rst`, rows U5 and
+U6). The hand-off constraints come in one file per mode and corner, each
+with that corner's mean clock arrival (`doc/integration.rst`, Hand-off
+views).
 
 The ECO rounds swap the weak drivers of the nets near the slew limit for
 their SLVT twins, cut the crossbar nets over 95% of the limit with
@@ -47,15 +54,16 @@ reasons are listed in `doc/plan.rst` (RTL freeze).
 
 ## Targets and results
 
-Figures of the signed-off layout: the clean run of a33950c with its ECO
-rounds and the port timing ECO of 7de9ad4, signed off by `make signoff` at
-eec95b2 (`runs/bank_pick_age_layout.rst`, `runs/signoff.csv`). Earlier
-layouts are in `runs/runs.rst`.
+Figures of the last signed-off layout: the clean run of a33950c with its
+ECO rounds and the port timing ECO of 7de9ad4, signed off by `make signoff`
+at eec95b2 (`runs/bank_pick_age_layout.rst`, `runs/signoff.csv`). The head's
+RTL differs from it in the bank pick's order only, and its layout is not yet
+signed off. Other layouts are in `runs/runs.rst`.
 
 | Target | Limit | Signed-off layout |
 |---|---|---|
 | Sustained ingress throughput | 1.0 beat per cycle | 1.0000 (`test=workload`) |
-| Throughput after unequal link pauses | 1.0 beat per cycle | 1.0000 in each of ten 4,000-cycle windows under uniform, six-to-eight and all-eight masks (`test=merge`, on the RTL and on the synthesized and final netlists); dips to 0.977 in trial runs with long pauses under dense masks (`runs/bank_pick_age.rst`) |
+| Throughput after unequal link pauses | 1.0 beat per cycle | RTL of the signed-off layout: 1.0000 in each of ten 4,000-cycle windows from 1,000 cycles after the release under uniform, six-to-eight and all-eight masks, but 0.9893 and 0.9848 from 4,000 to 20,000 cycles after the release under six-to-eight masks (`test=merge` of 1697cb1). Head RTL: 1.0000 in all fourteen windows and in the held-link and sparse-link windows (`test=merge` at bef6a75); outside the testbench, 0.50 in one lock and 0.93 to 0.97 in four of twelve sparse-link draws (`runs/bank_pick_order.rst`) |
 | Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`test=workload`) |
 | Setup with 5% OCV, func, SS / TT / FF | 0 ps | +9.02 / +96.9 / +136.5 ps; outputs +21.7 ps at SS |
 | Hold at SS, TT and FF | 0 ps | +4.73 / +7.27 / +5.10 ps |
