@@ -153,7 +153,10 @@ lower), so a link that moves on is ranked by its new head at once. The order
 must not lag the ages, because under masks of six to eight links drawn alike
 a lag of one cycle keeps links a few replies apart (``runs/bank_pick_order.rst``).
 The 28 comparators of 6 bits sit beside the request logic at the start of the
-allocation loop. Within
+allocation loop. Two cases are known in which the links do not merge: a
+lock at half rate, in which the write and the oldest link walk the banks in
+step, and some draws of a link named in few replies (:doc:`design_review`,
+rows U5 and U6). Within
 one epoch the order falls back to the link index. Epochs of one reply
 saturated the step too often under random masks, epochs of two let the ages
 drift, and epochs of eight tied too many links under masks of six to eight
