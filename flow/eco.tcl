@@ -385,10 +385,17 @@ set_case_analysis 0 [get_ports test_mode]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Keep the routed database if the round left anything worse
+# A round before the last may leave up to 10 router markers, because the
+# next round takes the wires off their nets and routes them again. Without
+# this, one marker made each round keep its input and repeat the same edits.
 set after [figures $build/reports/${name_prefix}_drc.rpt]
 set worse {}
+set marker_allowance [expr {$round < 3 ? 10 : 0}]
 foreach {name value} $after {
   set limit [dict get $before $name]
+  if {$name eq "markers"} {
+    set limit [expr {$limit + $marker_allowance}]
+  }
   if {$name eq "markers" || [string match *misses $name] ? $value > $limit : $value < min($limit, 0.0)} {
     lappend worse [format "%s %s (was %s)" $name $value $limit]
   }
