@@ -82,4 +82,37 @@ from the same database, made the same edits and left the same marker, and
 the third would have done the same. The run was stopped in its third round.
 
 Since then a round before the last may leave up to 10 router markers,
-which the next round takes the wires off and routes again.
+which the next round takes the wires off and routes again. The ECO rounds
+ran again from the routed database with that rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Cells added
+     - Setup, SS (ps)
+     - Hold, SS / FF (ps)
+     - Slew misses
+     - Router markers
+     - Time (s)
+   * - 1
+     - 273
+     - +24.2
+     - +5.4 / +1.7
+     - 56
+     - 1
+     - 2,207
+   * - 2
+     - 69
+     - +24.4
+     - +5.4 / +2.7
+     - 0
+     - 1
+     - 1,140
+
+Round 2 took the wires off the marked net and routed it again, and the
+router left the same short. The buffer (``eg_data_530_eco_output_buffer``,
+BUFx4 at (78.0, 123.4) um) is fed from ``g_egress[2].u_egress.g249``, and
+that net meets a VSS shape on M4 at (72.6, 128.0) um. The third round was
+running when the run was stopped. The buffer has not been moved, and the
+run has no port timing ECO, views, sign-off or own checks.

@@ -433,6 +433,15 @@ means that the stage reached does not give the figure.
      - 0 router markers
      - -
      - 52,085
+   * - ``bank_pick_order_layout``, ECO rounds again with the marker allowance (722e0de), stopped in round 3
+     - ECO round 3
+     - +24.4 (extracted)
+     - 0
+     - +5.4 (SS), +2.7 (FF), extracted
+     - 0
+     - 1 router marker (VSS short at the output buffer of ``eg_data[530]``)
+     - -
+     - 52,427
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

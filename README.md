@@ -18,8 +18,8 @@ egress fences, the cell density, the pins by edge and the M8 and M9 straps.
 The current head is not signed off. Its RTL (873144d) takes the bank
 pick's order from the heads' ages in the cycle that uses them, and no layout
 of it has views or a sign-off yet. A clean run of that RTL reached detailed
-route with 0 router markers and its ECO rounds
-(`runs/bank_pick_order_layout.rst`). The picture, the views in `views/`
+route with 0 router markers and its third ECO round, with one router marker
+left (`runs/bank_pick_order_layout.rst`). The picture, the views in `views/`
 and the figures in the table below are those of the last signed-off layout:
 a clean run of a33950c, whose RTL has the order registered from the
 previous cycle's ages, signed off by `make signoff` at eec95b2 with
@@ -43,7 +43,8 @@ repeaters no more than 35 um apart, buffer the outputs whose wire takes
 more than 11 ps at FF, repair hold with a 3 ps margin and the reset pins'
 test-mode hold with 2 ps, and route the changed nets again. The second round
 repairs what the first left on its own extraction, and the third what the
-second left. The port timing ECO (`flow/eco_port_timing.tcl`) then moves
+second left. A round before the last may leave up to 10 router markers,
+whose nets the next round routes again. The port timing ECO (`flow/eco_port_timing.tcl`) then moves
 the clock pins of port registers clocked over 38 ps from the mean, and of
 clock pins over 58 ps of slew at SS, to nearby leaves, buffers the outputs
 whose wire takes over 9.8 ps at FF, repairs the hold that the moves cost and
