@@ -79,6 +79,7 @@ module mfe_ingress #(
   logic                 expect_second_next;
   logic                 open_stored_next;
   logic                 ready_next;
+  logic                 second_due;
   logic [1:0]           line_need;
   logic [7:0]           room_ok;
   logic                 lines_ok;
@@ -210,21 +211,26 @@ module mfe_ingress #(
     end
   end
 
-  // Load ready from registered state only. The beat in the capture flops and
-  // a beat accepted at the coming edge are counted as first beats, so that
-  // the beat after them still finds a line and a queue entry.
-  assign line_need = 2'(store_first) + 2'(ready_q);
+  // Load ready from registered state only. Ready at the coming edge admits
+  // the beat after next. A stored first beat in the capture flops still
+  // needs its line and queue entries. Of the beat accepted at the coming edge
+  // and the beat after it, at most one is a stored first beat: a stored first
+  // beat is always followed by its second. So one more line and entry cover
+  // both. With ready at 0, the beat after next is known: when a second beat
+  // is due it needs neither, and ready rises for it whatever the room.
+  assign line_need = 2'(store_first);
   assign lines_ok = lines_free[line_need];
+  assign second_due = !ready_q & expect_second_next;
 
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       logic [2:0] room;
       room = queue_room[d];
-      room_ok[d] = room[2'(store_first & store_mask[d]) + 2'(ready_q)];
+      room_ok[d] = room[2'(store_first & store_mask[d])];
     end
   end
 
-  assign ready_next = limits_loaded & lines_ok & (&room_ok);
+  assign ready_next = limits_loaded & (second_due | (lines_ok & (&room_ok)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -42,9 +42,16 @@ module mfe_ptr_queue #(
   localparam bit PAIRED = (NUM_BANKS % 2) == 0;
   localparam int SLOT_BITS = PAIRED ? 6 : 5;
 
-  // Admit up to the head and next registers plus 64 macro entries. The tail
+  // Hold up to the head and next registers plus 64 macro entries. The tail
   // register only stages a push on its way into the macro.
   localparam int CAPACITY = 66;
+
+  // Admit one reply fewer than the queue holds. At one beat a cycle with this
+  // queue full, the reply being written is then in the other bank pair from
+  // the head's, so the write never takes the bank that the fullest link reads
+  // next. With all 66 admitted the two met in one cycle of five, and ingress
+  // stayed at 0.8 beats a cycle once the links were held back.
+  localparam int LIMIT = CAPACITY - 1;
 
   logic                 head_valid_q;
   logic                 head_blocked_q;
@@ -360,9 +367,9 @@ module mfe_ptr_queue #(
   end
 
   assign age = age_q;
-  assign room[0] = occupancy_q <= 7'(CAPACITY - 1);
-  assign room[1] = occupancy_q <= 7'(CAPACITY - 2);
-  assign room[2] = occupancy_q <= 7'(CAPACITY - 3);
+  assign room[0] = occupancy_q <= 7'(LIMIT - 1);
+  assign room[1] = occupancy_q <= 7'(LIMIT - 2);
+  assign room[2] = occupancy_q <= 7'(LIMIT - 3);
 
   assign head_valid = head_valid_q;
   assign head_blocked = head_blocked_q;
@@ -381,7 +388,7 @@ module mfe_ptr_queue #(
       assert (!(push_to_tail && tail_valid_q && !write_issue && !tail_direct));
       assert (!write_issue || stored_q < 7'd64);
       assert (!grant || head_valid_q);
-      assert (occupancy_q <= 7'(CAPACITY));
+      assert (occupancy_q <= 7'(LIMIT));
       assert (occupancy_q == 7'(head_valid_q) + 7'(next_valid_q) + 7'(read_valid_q) +
                              7'(tail_valid_q) + stored_q);
     end

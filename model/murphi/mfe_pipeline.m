@@ -84,9 +84,6 @@ type
 
   queues_t: array [dest_t] of queue_t;
 
-  -- ahead[j][d] is set when link j goes first on a bank that both use
-  order_t: array [dest_t] of array [dest_t] of boolean;
-
   -- receiver scoreboard: replies owed, oldest first
   expect_t: record
     count: owed_t;
@@ -105,7 +102,6 @@ type
     free: array [line_t] of boolean;
     mask: array [line_t] of mask_t;
     written: array [bank_t] of array [line_t] of boolean;
-    ahead: order_t;
     queue: queues_t;
     grant: array [bank_t] of grant_t;
     credit: array [dest_t] of credit_t;
@@ -164,28 +160,18 @@ begin
 end;
 
 -- Order the links by head age, lowest index first on a tie
-procedure rank(var ahead: order_t; queue: queues_t);
-begin
-  for j: dest_t do
-    for d: dest_t do
-      if j = d then
-        ahead[j][d] := false;
-      elsif j < d | BUG = 6 then
-        ahead[j][d] := queue[j].age >= queue[d].age;
-      else
-        ahead[j][d] := queue[j].age > queue[d].age;
-      end;
-    end;
-  end;
-end;
-
--- FREE_PICK replaces the registered order by a choice at every edge
+-- Link j goes first on a bank that both use when its head is older, or as
+-- old and j is the lower link, from the ages of the same edge. FREE_PICK
+-- replaces the order by a choice at every edge.
 function before(j: dest_t; d: dest_t; choice: boolean): boolean;
 begin
   if FREE_PICK then
     return (j < d) = choice;
   end;
-  return s.ahead[j][d];
+  if j < d | BUG = 6 then
+    return s.queue[j].age >= s.queue[d].age;
+  end;
+  return s.queue[j].age > s.queue[d].age;
 end;
 
 function pick_ok(p: line_t): boolean;
@@ -624,7 +610,11 @@ begin
     end;
   end;
 
-  -- load in_ready from registered state only
+  -- load in_ready from registered state only. A stored first beat in the
+  -- capture flops needs its line and queue entry; of the beat taken at this
+  -- edge and the one after it at most one is a stored first beat, so one
+  -- more of each covers both. With in_ready at 0 and a second beat due, the
+  -- beat after this edge is that second beat and needs neither.
   available := 0;
   if s.next_line.valid then
     available := 1;
@@ -638,9 +628,6 @@ begin
   if s.capture.kind = FIRST then
     margin := margin - 1;
   end;
-  if s.ready then
-    margin := margin - 1;
-  end;
   n.ready := margin >= 1;
   for d: dest_t do
     occupied := waiting(s.queue[d]);
@@ -650,17 +637,12 @@ begin
         margin := margin - 1;
       end;
     end;
-    if s.ready then
-      margin := margin - 1;
-    end;
     if margin < 1 & BUG != 5 then
       n.ready := false;
     end;
   end;
-
-  -- register the order from the ages before this edge
-  if !FREE_PICK then
-    rank(n.ahead, s.queue);
+  if !s.ready & s.second then
+    n.ready := true;
   end;
 
   s := n;
@@ -718,7 +700,6 @@ begin
     undefine s.grant[b].line;
     undefine s.grant[b].dest;
   end;
-  rank(s.ahead, s.queue);
 end;
 
 liveness "every owed copy can be delivered"
@@ -740,15 +721,6 @@ cover "two heads of one bank with equal ages"
   s.queue[0].head.line != s.queue[1].head.line &
   s.credit[0] > 0 & s.credit[1] > 0 &
   s.queue[0].age = s.queue[1].age;
-
--- FREE_PICK keeps no order, so this one holds there at once
-cover "two heads of one bank ordered one cycle behind the ages"
-  FREE_PICK |
-  s.queue[0].head.valid & s.queue[1].head.valid &
-  s.queue[0].head.beat = s.queue[1].head.beat &
-  s.queue[0].head.line != s.queue[1].head.line &
-  s.credit[0] > 0 & s.credit[1] > 0 &
-  s.ahead[0][1] != (s.queue[0].age >= s.queue[1].age);
 
 cover "both banks read at one edge"
   s.grant[0].valid & s.grant[1].valid;
