@@ -280,14 +280,23 @@ against the requirements, the plan and the interface in the same way.
        other cycle, link 7 takes the others' bank in the cycles between, and
        ingress stays at 0.50 beats per cycle.
      - high
-     - Open. The order of the same cycle keeps the lock, which the
-       registered order broke now and then (0.9923).
-     - not covered by a test; ``runs/bank_pick_order.rst``
+     - ``in_ready`` counted the beat taken at the next edge and the one
+       after it as two first beats, so with every queue full the second beat
+       of each reply waited for the next pop of link 7, and the two writes of
+       a reply landed two cycles apart in step with it. It now counts one
+       first beat for the two and rises for a due second beat whatever the
+       room. Each queue admits 65 replies, since with exact counting a full
+       queue of 64 or 66 puts the write in the bank pair of its head and
+       ingress locked at 0.80 under all-eight masks. The case runs at 1.0000.
+     - ``test=merge``; ``runs/ingress_ready_lock.rst``
    * - U6
      - Link 5 named in a quarter of the first 250 replies after a core
        reset, then masks of six to eight links, and links 5 and 6 held for
        550 and 350 cycles. Four of twelve draws stay at 0.89 to 0.97 beats
-       per cycle after the release, under this order and the registered one.
+       per cycle after the release, under this order and the registered one,
+       and at 0.9485 to 0.9765 with the count of U5. In the worst draw link 6
+       holds 64 replies, every fifth cycle the write takes its bank, and
+       ingress stalls every fifth cycle in step with it.
      - medium
      - Open.
      - ``test=merge`` keeps one draw that passes; ``runs/bank_pick_order.rst``

@@ -155,9 +155,11 @@ same cycle. It is 0 while ``rst_n`` is low, falls as soon as ``rst_n`` falls
 (before the next edge), and stays 0 after reset until the credit limits have
 been loaded from the ring (see Resets). After that it is 1 whenever a free line
 and room in every destination queue are guaranteed for the beat, counting the
-beats already in flight and taking every beat as one that may open a line.
-The second beat of the reply that took the last free line therefore waits
-until a line is freed. The source may hold ``in_valid`` high across cycles in
+beats already in flight. A stored first beat is always followed by its second,
+so of the beat taken at the next edge and the one after it at most one opens
+a line. When ``in_ready`` is 0 and the second beat of a reply is due, it rises
+for that beat whatever the free lines and the queue room. Each destination
+queue admits 65 replies. The source may hold ``in_valid`` high across cycles in
 which ``in_ready`` is 0; a beat is taken only at an edge with both high.
 
 The engine keeps a framing state that starts at "first beat" after reset.

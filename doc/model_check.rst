@@ -30,8 +30,7 @@ Every model reaches a list of ``cover`` states (two heads on different lines
 of one bank, one read granted to both links, a head held off by the write or
 by the open line, a full queue, every line in use, and in the message model
 a ring reset under traffic and in a limit load). The pipeline model also
-reaches two heads on different lines of one bank with equal ages, and two
-such heads whose registered order differs from their present ages. A cover
+reaches two heads on different lines of one bank with equal ages. A cover
 that is never reached fails the run, so that no check passes for want of a
 collision.
 
@@ -57,9 +56,9 @@ runs (load average 4 to 7), so the run times are upper bounds.
    * - ``mfe_pipeline``
      - 2 links, 2 banks, 5 lines, head, next and 2 macro entries per link,
        2 credits per link, one reply per epoch, steps up to 1, ages up to 3
-     - 345,394
-     - 3,351,186
-     - 175 s
+     - 427,728
+     - 7,003,056
+     - 220 s
    * - ``mfe_pipeline``, free pick
      - as above, ages held at 0
      - 85,603
@@ -67,7 +66,7 @@ runs (load average 4 to 7), so the run times are upper bounds.
      - 69 s
 
 Generating and compiling each checker takes 10 to 15 s more. The pipeline
-model uses about three of the five minutes allowed for one model. Lines and
+model uses nearly four of the five minutes allowed for one model. Lines and
 tags are scalarsets, so that states that differ only in their numbering are
 stored once. Most of each run is the liveness proof (145 of the 175 s of the
 pipeline model).
@@ -105,7 +104,7 @@ Allocation pipeline model
 
 One rule is one clock edge. Its parameters are the ingress beat (none,
 ``in_last`` 0 or 1), the mask, an ``eg_credit`` pulse per link, the answer of
-a stale order compare and the line that the next-line register loads. The
+a free choice of the open pick and the line that the next-line register loads. The
 state holds every table of the allocation path:
 
 .. list-table::
@@ -126,8 +125,8 @@ state holds every table of the allocation path:
      - replies waiting per link (head, next register and macro) for the
        queue room, the stored replies of the open epoch, the epochs since
        each link's last push, a step in every entry behind the head, the
-       age of each head, and an ahead bit per pair of links loaded from the
-       ages at every edge
+       age of each head, and the order of each pair of links compared from
+       the ages at every edge
    * - pointer queues
      - head (line, beat), next register, macro of 2 entries, read in flight
    * - grant flops, credit counters, ``in_ready``
@@ -177,16 +176,16 @@ RTL must take the same or show that it is equivalent.
        it is pending when it is allocated again and that no write reaches
        its bank at a read edge.
    * - ``in_ready``
-     - Loaded with ``free + next-line - c - r >= 1`` and, for every link,
-       ``occupancy + c(link) + r + 1 <= 66`` (4 in the model), all from
-       registered state. ``c`` is a stored first beat in the capture flops,
-       ``r`` is ``in_ready`` itself (a first beat assumed at the next edge).
+     - Loaded with ``free + next-line - c >= 1`` and, for every link,
+       ``occupancy + c(link) + 1 <= 65`` (4 in the model), all from
+       registered state, where ``c`` is a stored first beat in the capture
+       flops. It is also loaded with 1 while ``in_ready`` is 0 and a second
+       beat is due.
    * - pick
      - Each bank serves the eligible head that no other eligible head of the
        bank is ahead of, and grants every head on that beat. Link ``j`` is
        ahead of link ``d`` when its head is older, or as old and ``j`` is
-       the lower index. The order is loaded from the ages before each edge,
-       so it is one cycle behind them.
+       the lower index, from the ages of the same edge.
    * - head age
      - A pushed entry keeps as its step the epochs ended since the previous
        push to its link, up to ``STEP_MAX``. The age adds every epoch that
@@ -214,11 +213,13 @@ RTL must take the same or show that it is equivalent.
      - Reset with the core, or presents the rest of its reply with
        ``in_last`` set, which is dropped as a first beat.
 
-The ``r`` term of ``in_ready`` is not needed for safety, because framing
-never accepts two stored first beats at consecutive edges. A run of the
-pipeline model with the term removed also passed (402,362 states, 312 s).
-That run is not kept as a target. The term stays as decided, and it costs
-one line of margin out of 128.
+One line and one queue entry cover the beat taken at the next edge and the
+one after it, because framing never accepts two stored first beats at
+consecutive edges. The pipeline model with this rule and the pick of the same
+edge passed with 427,728 states in 220 s. The model admits every reply its
+queue holds (4), while the RTL admits one fewer than its 66. A lower limit
+only lowers ``in_ready``, and the model does not check the limit of 65 on
+its own.
 
 Counterexamples
 ---------------
@@ -367,7 +368,7 @@ ingress counts stored replies (first beats with a non-zero mask) in epochs of
 four. Each pointer-queue entry keeps its step in two spare bits of the
 pointer macro, up to 3, and each queue keeps the age of its head in 6 bits,
 up to 63, by the head age rule of Decisions taken in the models. The
-allocator registers the order from the ages, so it lags them by one cycle.
+allocator compares the ages in the cycle that uses them.
 
 An epoch of four replies is close to the whole model buffer of five
 lines, so nearly every age would be 0 and the index would decide nearly every
@@ -385,12 +386,11 @@ and ages up to 3, the state search alone, without the liveness proof, took
 7, a run explored 9,699,858 states and was stopped after 30 minutes, in its
 liveness proof.
 
-The model cannot tell the registered order from one taken from the present
-ages. A run with the order taken from the present ages, and without the cover
-of an order one cycle behind, which it can never reach, passed every check
-(330,276 states, 193 s). That variant is therefore not kept as a planted bug.
-The registered order matters for the timing of the allocation loop, which the
-setup checks of sign-off cover.
+The model takes the order from the ages of the same edge, as the allocator
+does. The earlier model, with the order registered one cycle behind the ages,
+passed every check as well, so the model does not tell the two orders apart.
+Their difference is one of throughput (``runs/bank_pick_order.rst``), which
+the testbench measures.
 
 With two links the order is one comparison and its tie-break. The model
 leaves out the order among three or more links (a link ahead of one and

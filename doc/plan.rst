@@ -153,10 +153,8 @@ lower), so a link that moves on is ranked by its new head at once. The order
 must not lag the ages, because under masks of six to eight links drawn alike
 a lag of one cycle keeps links a few replies apart (``runs/bank_pick_order.rst``).
 The 28 comparators of 6 bits sit beside the request logic at the start of the
-allocation loop. Two cases are known in which the links do not merge: a
-lock at half rate, in which the write and the oldest link walk the banks in
-step, and some draws of a link named in few replies (:doc:`design_review`,
-rows U5 and U6). Within
+allocation loop. Some draws of a link named in few replies are known not to
+merge (:doc:`design_review`, row U6). Within
 one epoch the order falls back to the link index. Epochs of one reply
 saturated the step too often under random masks, epochs of two let the ages
 drift, and epochs of eight tied too many links under masks of six to eight
@@ -181,8 +179,12 @@ Buffers and credits
      - 32 x ``NUM_BANKS`` (128 at 4 banks)
      - two beats a line in 64-entry banks
    * - destination queue
-     - 64 in the macro, plus the next and head registers
-     - one 64x21 macro per destination
+     - 64 in the macro, plus the next and head registers, 65 replies admitted
+     - one 64x21 macro per destination. With a queue full at one beat a
+       cycle, the reply being written then lies in the other bank pair from
+       the head's, so the write never takes the bank that the fullest link
+       reads next. At 64 or 66 replies the two meet and ingress stays at 0.80
+       beats per cycle after unequal pauses (``runs/ingress_ready_lock.rst``)
    * - queue entry
      - {step bit 1, tag 12 bits, step bit 0, line 7 bits}, 21 bits
      - the step of the bank pick's age fills the two bits that a 7-bit line
