@@ -61,9 +61,9 @@ runs (load average 4 to 7), so the run times are upper bounds.
      - 220 s
    * - ``mfe_pipeline``, free pick
      - as above, ages held at 0
-     - 85,603
-     - 1,579,348
-     - 69 s
+     - 141,980
+     - 4,543,122
+     - 147 s
 
 Generating and compiling each checker takes 10 to 15 s more. The pipeline
 model uses nearly four of the five minutes allowed for one model. Lines and
