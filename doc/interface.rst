@@ -155,11 +155,10 @@ same cycle. It is 0 while ``rst_n`` is low, falls as soon as ``rst_n`` falls
 (before the next edge), and stays 0 after reset until the credit limits have
 been loaded from the ring (see Resets). After that it is 1 whenever a free line
 and room in every destination queue are guaranteed for the beat, counting the
-beats already in flight. A stored first beat is always followed by its second,
-so of the beat taken at the next edge and the one after it at most one opens
-a line. When ``in_ready`` is 0 and the second beat of a reply is due, it rises
-for that beat whatever the free lines and the queue room. Each destination
-queue admits 65 replies. The source may hold ``in_valid`` high across cycles in
+beats already in flight. If ``in_ready`` is 0 in a cycle in which the second
+beat of a reply is due, it is 1 in the next cycle, whatever the free lines and
+the queue room. Each destination queue holds up to 65 replies waiting for
+their link. The source may hold ``in_valid`` high across cycles in
 which ``in_ready`` is 0; a beat is taken only at an edge with both high.
 
 The engine keeps a framing state that starts at "first beat" after reset.
@@ -212,7 +211,7 @@ never exceed the limit. The next count is ``count - committed + returned``;
 a return that would take it above the limit is dropped and counted in
 ``CREDIT_OVERFLOW``. A link whose limit is 0 carries nothing. Replies for it
 wait in its queue, and once that queue is full ``in_ready`` stays 0 for every
-link, so a mask must never name a link whose limit is 0.
+first beat, for every link, so a mask must never name a link whose limit is 0.
 
 Latency and throughput
 ----------------------
@@ -232,7 +231,9 @@ counted in epochs of four stored replies with the lower link first on a tie,
 and grants with it every link whose next beat is the same one. Links that are
 ahead then wait for those behind, so that the links merge again and the rate
 returns to one beat per cycle once credits flow, under any masks. While they
-catch up ``in_ready`` may fall.
+catch up ``in_ready`` may fall. One known case does not meet this: a link
+named in few replies after a core reset and then held back can leave ingress
+at 0.95 to 0.98 beats per cycle (*Kabale-MFE design review*, row U6).
 
 Order and requests that meet
 ----------------------------
@@ -255,7 +256,7 @@ Order and requests that meet
    * - several links waiting for different beats of one bank
      - one is served and the others wait. Which one is free. The design
        serves the link whose head reply is the oldest, counted in epochs of
-       four stored replies as the ages stood in the previous cycle, and the
+       four stored replies as the ages stand in the same cycle, and the
        lower link on equal ages (see *Kabale-MFE plan*, Pipeline)
    * - new reply pushed to a link while its queue refills the head
      - both take effect, order kept

@@ -179,12 +179,14 @@ Buffers and credits
      - 32 x ``NUM_BANKS`` (128 at 4 banks)
      - two beats a line in 64-entry banks
    * - destination queue
-     - 64 in the macro, plus the next and head registers, 65 replies admitted
+     - 64 in the macro, plus the next and head registers, one reply fewer
+       admitted (:doc:`interface`, Ingress)
      - one 64x21 macro per destination. With a queue full at one beat a
-       cycle, the reply being written then lies in the other bank pair from
-       the head's, so the write never takes the bank that the fullest link
-       reads next. At 64 or 66 replies the two meet and ingress stays at 0.80
-       beats per cycle after unequal pauses (``runs/ingress_ready_lock.rst``)
+       cycle and its link named by every reply, the reply being written then
+       lies in the other bank pair from the head's (4 banks), so the write
+       keeps off the bank that the head reads next. With 64 or 66 admitted
+       the two meet and ingress stayed at 0.80 beats per cycle after unequal
+       pauses (``runs/ingress_ready_lock.rst``)
    * - queue entry
      - {step bit 1, tag 12 bits, step bit 0, line 7 bits}, 21 bits
      - the step of the bank pick's age fills the two bits that a 7-bit line
@@ -394,3 +396,8 @@ Changes after the freeze:
   links drawn alike, after links 0 to 7 held their credits for 36 to 120
   cycles, ingress stayed at 0.983 to 0.989 beats per cycle from 4,000 to
   20,000 cycles after the release (``runs/bank_pick_order.rst``).
+- ``rtl/mfe_ingress.sv``, ``rtl/mfe_ptr_queue.sv``: ``in_ready`` counts one
+  first beat for the next two beats and rises for a due second beat, and
+  each queue admits 65 of its 66 replies. Reason: a failing case. Under
+  masks of every link but 5, after unequal holds, ingress locked at 0.50
+  beats per cycle (*Kabale-MFE design review*, row U5).

@@ -155,8 +155,9 @@ module mfe_ingress #(
   // Name one edge ahead the bank that the next captured beat would write, so
   // that the allocation loop starts from a flop and one AND gate. A dropped
   // beat or a zero mask still holds the bank, and the read waits a cycle.
-  // The next line cannot change under a first beat: it is reloaded at an
-  // edge only after a first beat, and in_ready never rises with it empty.
+  // The next line cannot change under a first beat. It is reloaded at an
+  // edge only after a first beat, and in_ready rises with it empty only for
+  // a second beat.
   assign open_bank1_next = store_first ? next_bank1 : open_bank1_q;
 
   always_comb begin
@@ -211,13 +212,10 @@ module mfe_ingress #(
     end
   end
 
-  // Load ready from registered state only. Ready at the coming edge admits
-  // the beat after next. A stored first beat in the capture flops still
-  // needs its line and queue entries. Of the beat accepted at the coming edge
-  // and the beat after it, at most one is a stored first beat: a stored first
-  // beat is always followed by its second. So one more line and entry cover
-  // both. With ready at 0, the beat after next is known: when a second beat
-  // is due it needs neither, and ready rises for it whatever the room.
+  // Load ready from registered state only. One line and entry beyond a
+  // stored first beat in the capture flops cover the next two beats, because
+  // a stored first beat is always followed by its second. A due second beat
+  // needs neither, so ready rises for it whatever the room.
   assign line_need = 2'(store_first);
   assign lines_ok = lines_free[line_need];
   assign second_due = !ready_q & expect_second_next;

@@ -47,10 +47,10 @@ module mfe_ptr_queue #(
   localparam int CAPACITY = 66;
 
   // Admit one reply fewer than the queue holds. At one beat a cycle with this
-  // queue full, the reply being written is then in the other bank pair from
-  // the head's, so the write never takes the bank that the fullest link reads
-  // next. With all 66 admitted the two met in one cycle of five, and ingress
-  // stayed at 0.8 beats a cycle once the links were held back.
+  // queue full and its link named by every reply, the reply being written is
+  // then in the other bank pair from the head's (4 banks), so the write keeps
+  // off the bank that the head reads next. With all 66 admitted the two met
+  // in one cycle of five, and ingress stayed at 0.8 beats a cycle.
   localparam int LIMIT = CAPACITY - 1;
 
   logic                 head_valid_q;
