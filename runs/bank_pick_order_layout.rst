@@ -109,10 +109,25 @@ ran again from the routed database with that rule:
      - 0
      - 1
      - 1,140
+   * - 3
+     - 3
+     - +24.4
+     - +5.4 / +3.0
+     - 0
+     - 0
+     - 752
 
 Round 2 took the wires off the marked net and routed it again, and the
 router left the same short. The buffer (``eg_data_530_eco_output_buffer``,
 BUFx4 at (78.0, 123.4) um) is fed from ``g_egress[2].u_egress.g249``, and
-that net meets a VSS shape on M4 at (72.6, 128.0) um. The third round was
-running when the run was stopped. The buffer has not been moved, and the
-run has no port timing ECO, views, sign-off or own checks.
+that net meets a VSS shape on M4 at (72.6, 128.0) um. Round 3 added three
+hold buffers, routed 19 nets again and left no marker, so the short was
+routed away without moving the buffer.
+
+The port timing ECO then moved three clock pins, added 4 cells and left no
+marker (setup +24.4 ps, hold +5.4 ps at SS and +2.9 ps at FF, 863 s). Its
+views were built in a scratch checkout, and ``signoff run`` of that
+checkout without ``--record`` gave SIGNOFF PASS (30 checks passed, setup
+slack 24.4 ps, hold slack 2.9 ps, 85.10 mW). The project's own checks were
+not run on it, and the layout is not kept, because the RTL changed after it
+(``runs/ingress_ready_lock.rst``).

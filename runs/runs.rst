@@ -433,15 +433,15 @@ means that the stage reached does not give the figure.
      - 0 router markers
      - -
      - 52,085
-   * - ``bank_pick_order_layout``, ECO rounds again with the marker allowance (722e0de), stopped in round 3
-     - ECO round 3
+   * - ``bank_pick_order_layout``, ECO rounds again with the marker allowance (722e0de) and the port timing ECO
+     - port timing ECO, ``signoff run`` without record (SIGNOFF PASS)
      - +24.4 (extracted)
      - 0
-     - +5.4 (SS), +2.7 (FF), extracted
+     - +5.4 (SS), +2.9 (FF), extracted
      - 0
-     - 1 router marker (VSS short at the output buffer of ``eg_data[530]``)
+     - 0 router markers
      - -
-     - 52,427
+     - 52,434
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.
