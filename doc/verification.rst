@@ -37,9 +37,9 @@ Runs
    * - ``test=merge``
      - links 0, 9 ... 63 beats behind, then throughput with credits
        flowing, and throughput after unequal pauses under masks of any
-       value, of six to eight links and of all eight, in short windows
-       and in late, long ones, and with each link held in turn while no
-       mask names it (see below)
+       value, of six to eight links, of all eight and of every link but 5,
+       in short windows and in late, long ones, and with each link held in
+       turn while no mask names it (see below)
    * - ``test=multicast``
      - exact per-reply delay of 5, all-eight masks at full rate, a low limit
    * - ``test=random``, seed 1
@@ -56,7 +56,7 @@ Runs
        other pair
 
 ``make bench`` runs them with the project's SRAM and clock-gate models. All
-twelve take about 3.8 s together, 2.7 s of it in the merge run.
+twelve take about 4.5 s together, 3.3 s of it in the merge run.
 
 The sign-off command accepts at most twelve runs, so the test mode run takes
 the second random seed rather than a run of its own. For the same reason the
@@ -121,6 +121,53 @@ the scoreboard checks every beat of both.
    * - all eight
      - 36, 48, 60, 72, 84, 96, 108, 120
 
+Two more patterns are measured because small changes of ``in_ready`` or of
+the queue limit lock the links in them at a fixed fraction of the rate.
+Their stimulus is in ``merge_lock``, one pattern to a segment, and the run
+loads it after ``merge_long_2``. The warm-up, receivers, limits and source
+are as above. In the first pattern link 5 is added to each reply with a
+chance of 6%, drawn per reply.
+
+.. list-table:: Lock windows
+   :header-rows: 1
+
+   * - Masks
+     - Links 0 to 7 held for (cycles)
+     - Window (cycles after the release)
+   * - every link but 5, link 5 in 6% of the replies
+     - 594, 219, 0, 0, 568, 465, 86, 596
+     - 1,000 to 17,000
+   * - all eight
+     - 380, 40, 400, 60, 420, 80, 440, 100
+     - 4,000 to 20,000
+
+A window with fewer than 16,000 beats fails the run, and the log gives its
+worst 1,000 cycles like the late windows. Each window fails on one of two
+variants of the RTL, run with the testbench of this commit:
+
+.. list-table:: Beats per cycle in the lock windows
+   :header-rows: 1
+
+   * - RTL
+     - Every link but 5
+     - All eight
+   * - commit 624f0dc, whose ``in_ready`` counted the beat at the coming
+       edge as a first beat
+     - 0.5000
+     - 1.0000
+   * - this commit, with ``LIMIT`` in ``mfe_ptr_queue.sv`` set to all 66
+       replies of a queue
+     - 0.8000
+     - 0.8000
+   * - this commit
+     - 1.0000
+     - 1.0000
+
+In both failing runs the worst 1,000 cycles gave the same rate as the whole
+window, so the links stay locked. The second variant also fails the short
+all-eight window with holds of 139, 105, 0, 199, 0, 0, 343 and 0 cycles
+(0.8000).
+
 A link whose credits are held must not slow the others while no mask names
 it, because its replies only wait in its queue (:doc:`interface`, Egress
 links). The merge run therefore holds each link in turn with four replies in
@@ -131,13 +178,12 @@ masks of six to eight links follow, links 5 and 6 are held for 550 and 350
 cycles, and the rate is measured as in a short window (case file
 ``merge_held``).
 
-Two shortfalls of the rate after unequal pauses are known and have no run in
-the testbench, because every run must pass for the mutant draw (:doc:`design_review`,
-rows U5 and U6). Under masks that name every link but 5, with link 5 added
-to 6% of the replies and links 0 to 7 held for 594, 219, 0, 0, 568, 465, 86
-and 596 cycles, the engine locks at 0.50 beats per cycle. Four of twelve
-draws of the sparse-link pattern fall to 0.93 to 0.97 beats per cycle; the
-draw that ``merge_held`` keeps is one that passes.
+One shortfall of the rate after unequal pauses is known and has no run in
+the testbench, because every run must pass for the mutant draw
+(:doc:`design_review`, row U6). Four of twelve draws of the sparse-link
+pattern fall to 0.93 to 0.97 beats per cycle; the draw that ``merge_held``
+keeps is one that passes. The lock of row U5 is the first lock window
+above.
 
 Coverage and mutants
 --------------------
@@ -155,18 +201,19 @@ does not see it.
 The test mode run reaches both arms of the ``test_mode`` bypass of every
 ``mfe_reset_sync``, so no line or branch is excluded from coverage.
 
-30 of 30 mutants over all modules and 20 of 20 in control logic were caught.
-Three more were set aside by the command's rule, which takes out changes of
-a RAM's idle pins, unused reads, the order of words or scan mode, and
-redrawn: 16 (an address pin of a queue macro inverted), 27 (``win[3]`` stuck
-at 1 in ``bank_read``) and 97 (bank 0's ``read_sampled_q`` stuck at 1).
-The held-link windows and the sparse-link pattern were added for two
-mutants that survived an earlier run of the same draw: link 1 stopped
-whenever link 4's head is older, even with no credit or on another bank
-(``mfe_alloc.sv``), and bit 1 of link 5's ``tail_step_q`` stuck at 0, which
-makes its head read older than it is (``mfe_ptr_queue.sv``). Two of the
-mutants set aside change no port in any cycle, so no test at the ports can
-catch them:
+30 of 30 mutants over all modules and 18 of 20 in control logic were
+caught. Two more were set aside by the command's rule, which takes out
+changes of a RAM's idle pins, unused reads, the order of words or scan mode,
+and redrawn: 16 (an address pin of a queue macro inverted) and 27
+(``win[3]`` stuck at 1 in ``bank_read``). The held-link windows and the
+sparse-link pattern were added for two mutants that survived an earlier run
+of the same draw: link 1 stopped whenever link 4's head is older, even with
+no credit or on another bank (``mfe_alloc.sv``), and bit 1 of link 5's
+``tail_step_q`` stuck at 0, which makes its head read older than it is
+(``mfe_ptr_queue.sv``). Two control mutants survived this run: 97 (bank 0's
+``read_sampled_q`` stuck at 1), which an earlier run set aside, and 99
+(described below). Mutants 27 and 97 change no port in any cycle, so no
+test at the ports can catch them:
 
 - ``mfe_alloc.sv``, ``win[3]`` stuck at 1 in ``bank_read``: bank 1 does an
   extra read whenever link 3's head points at it. The read address still
@@ -179,6 +226,18 @@ catch them:
   edges after a grant that read it, and a granted bank is never written in
   that cycle, so every read is still captured at the same edge and used
   before the next load.
+
+Mutant 99, ``!ready_q`` stuck at 0 in ``second_due`` (``mfe_ingress.sv``),
+changes only the cycle in which ``in_ready`` rises for a second beat that is
+due while ``in_ready`` is 0. The testbench checks the rate and every
+delivery, not that cycle, and every window of the merge run stays at one
+beat per cycle with the mutant. A check of that cycle would have to follow
+:doc:`interface`, Ingress, which says that the second beat of the reply that
+took the last free line waits until a line is freed. The RTL of this commit
+takes that beat with no line free, while the RTL of commit 624f0dc holds it
+(seen with a probe in a copy of the lines run that was not kept), so such a
+check would fail on this commit. The interface and the RTL must be brought
+into line before the testbench can check that cycle.
 
 Project checks
 --------------

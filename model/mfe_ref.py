@@ -19,6 +19,13 @@ LONG_CASES = [[("most", 120), ("most", 440)], [("any", 440), ("all", 120)]]
 LONG_WARM = 300
 LONG_END = 20000
 
+# lock windows of the merge run: masks of every link but one, which joins a
+# few replies at random, and all-eight masks, each with its longest hold and
+# window end in cycles
+LOCK_CASES = [("sparse", 596, 17000), ("all", 440, 20000)]
+LOCK_LINK = 5
+LOCK_SHARE = 0.06
+
 # held-link windows of the merge run: replies that name the held link
 # first, then the warm-up and window in cycles under masks without it
 HELD_FIRST = 12
@@ -373,6 +380,25 @@ def case_merge_long(number):
     return case
 
 
+def case_merge_lock():
+    case = Case("merge_lock", 15)
+
+    # Each segment lasts past the warm-up, the longest hold and the end of
+    # its window at one beat per cycle, with eight beats to spare.
+    for index, (style, hold, end) in enumerate(LOCK_CASES):
+        if index > 0:
+            case.next_segment()
+        for _ in range((LONG_WARM + hold + end) // 2 + 4):
+            if style == "sparse":
+                mask = 0xFF & ~(1 << LOCK_LINK)
+                if case.rng.random() < LOCK_SHARE:
+                    mask |= 1 << LOCK_LINK
+            else:
+                mask = case.mask(style)
+            case.reply(mask)
+    return case
+
+
 def case_merge_held():
     case = Case("merge_held", 14)
 
@@ -542,7 +568,8 @@ def case_lines():
 
 def build_cases():
     return [case_workload(), case_core_reset(), case_ring(), case_errors(),
-            case_merge(), case_merge_long(1), case_merge_long(2), case_merge_held(), case_multicast(),
+            case_merge(), case_merge_long(1), case_merge_long(2), case_merge_lock(), case_merge_held(),
+            case_multicast(),
             case_random(1), case_random(2), case_model_bypass(), case_model_resets(),
             case_model_ring_reset(), case_lines()]
 

@@ -2093,7 +2093,8 @@ module mfe_tb;
   // Unequal pauses under masks of any value, of six to eight links and of all
   // eight. The first pattern of each style is written out, then one of short
   // holds on every link and the rest of long holds on some links are drawn.
-  // The late windows follow from their own case files, two to a file.
+  // The late windows follow from their own case files, two to a file, and
+  // then the two lock cases from one more.
   task automatic run_pauses();
     string styles [3];
     int patterns [3];
@@ -2138,6 +2139,13 @@ module mfe_tb;
       holds = late_holds[late];
       pause_links(late % 2, late_styles[late], holds, LATE_SETTLE, LATE_WINDOW, shortfalls);
     end
+
+    // measure the lock cases, the first from 1,000 and the second from 4,000 cycles after the release
+    next_case("merge_lock");
+    holds = '{594, 219, 0, 0, 568, 465, 86, 596};
+    pause_links(0, "seven-link (link 5 in 6% of replies)", holds, PAUSE_SETTLE, LATE_WINDOW, shortfalls);
+    holds = '{380, 40, 400, 60, 420, 80, 440, 100};
+    pause_links(1, "all-eight", holds, LATE_SETTLE, LATE_WINDOW, shortfalls);
 
     if (shortfalls != "") begin
       fail({"rate after unequal pauses", shortfalls});
@@ -2700,9 +2708,9 @@ module mfe_tb;
     max_cycles = 60000;
     void'($value$plusargs("test=%s", test_name));
 
-    // the pause and held-link windows of the merge run take about 170,000 cycles
+    // the pause and held-link windows of the merge run take about 210,000 cycles
     if (test_name == "merge") begin
-      max_cycles = 240000;
+      max_cycles = 280000;
     end
     void'($value$plusargs("seed=%d", seed));
     test_mode_run = 0;
