@@ -10,6 +10,20 @@ fails on any copy lost, duplicated or reordered, and on a wrong tag,
 ``tests/cases`` (``make cases`` regenerates them and fails if they differ).
 Every run has a watchdog and ends with ``BENCH PASS``.
 
+In every run the testbench also checks the rise of ``in_ready`` for a due
+second beat (:doc:`interface`, Ingress). It follows the framing table on the
+beats transferred at the port, and whenever ``in_ready`` is 0 in a cycle in
+which a second beat is due, it fails the run unless ``in_ready`` is 1 in the
+next cycle. The framing state is cleared at every edge at which ``rst_n`` is
+low and after any fall of ``rst_n`` between two edges, because a core reset
+restarts it at "first beat", and no cycle counts before ``in_ready`` first
+rises after the limit load. Each run ends by logging how many cycles the
+rule applied to, so that you can see which runs reach it. Only the lines
+run does (605 cycles). In the others ``in_ready`` never falls while a
+second beat is due, because their sources never hold a due second beat back
+just as the last line or queue entry is taken. The lines run fails if its
+last part never reaches the rule.
+
 Runs
 ----
 
@@ -53,10 +67,13 @@ Runs
      - the counterexamples of the protocol models (:doc:`model_check`)
    * - ``test=lines``
      - every line of both bank pairs in use in turn, with the fallback to the
-       other pair
+       other pair, then links 4 to 7 running through the last two lines
+       while links 0 to 3 hold 126. The bank pair segments and the last
+       part leave a gap before each second beat, so that ``in_ready`` falls
+       while a second beat is due
 
 ``make bench`` runs them with the project's SRAM and clock-gate models. All
-twelve take about 4.5 s together, 3.3 s of it in the merge run.
+twelve take about 4.8 s together, 3.5 s of it in the merge run.
 
 The sign-off command accepts at most twelve runs, so the test mode run takes
 the second random seed rather than a run of its own. For the same reason the
@@ -180,9 +197,10 @@ cycles, and the rate is measured as in a short window (case file
 
 One shortfall of the rate after unequal pauses is known and has no run in
 the testbench, because every run must pass for the mutant draw
-(:doc:`design_review`, row U6). Four of twelve draws of the sparse-link
-pattern fall to 0.93 to 0.97 beats per cycle; the draw that ``merge_held``
-keeps is one that passes. The lock of row U5 is the first lock window
+(:doc:`design_review`, row U6). With the RTL of this commit, four of
+twelve draws of the sparse-link pattern fall to 0.9485 to 0.9765 beats per
+cycle (``runs/ingress_ready_lock.rst``). The draw that ``merge_held`` keeps
+is one that passes. The lock of row U5 is the first lock window
 above.
 
 Coverage and mutants
@@ -201,7 +219,7 @@ does not see it.
 The test mode run reaches both arms of the ``test_mode`` bypass of every
 ``mfe_reset_sync``, so no line or branch is excluded from coverage.
 
-30 of 30 mutants over all modules and 18 of 20 in control logic were
+30 of 30 mutants over all modules and 19 of 20 in control logic were
 caught. Two more were set aside by the command's rule, which takes out
 changes of a RAM's idle pins, unused reads, the order of words or scan mode,
 and redrawn: 16 (an address pin of a queue macro inverted) and 27
@@ -210,10 +228,9 @@ sparse-link pattern were added for two mutants that survived an earlier run
 of the same draw: link 1 stopped whenever link 4's head is older, even with
 no credit or on another bank (``mfe_alloc.sv``), and bit 1 of link 5's
 ``tail_step_q`` stuck at 0, which makes its head read older than it is
-(``mfe_ptr_queue.sv``). Two control mutants survived this run: 97 (bank 0's
-``read_sampled_q`` stuck at 1), which an earlier run set aside, and 99
-(described below). Mutants 27 and 97 change no port in any cycle, so no
-test at the ports can catch them:
+(``mfe_ptr_queue.sv``). One control mutant survived this run: 97 (bank 0's
+``read_sampled_q`` stuck at 1), which an earlier run set aside. Mutants 27
+and 97 change no port in any cycle, so no test at the ports can catch them:
 
 - ``mfe_alloc.sv``, ``win[3]`` stuck at 1 in ``bank_read``: bank 1 does an
   extra read whenever link 3's head points at it. The read address still
@@ -228,16 +245,16 @@ test at the ports can catch them:
   before the next load.
 
 Mutant 99, ``!ready_q`` stuck at 0 in ``second_due`` (``mfe_ingress.sv``),
-changes only the cycle in which ``in_ready`` rises for a second beat that is
-due while ``in_ready`` is 0. The testbench checks the rate and every
-delivery, not that cycle, and every window of the merge run stays at one
-beat per cycle with the mutant. A check of that cycle would have to follow
-:doc:`interface`, Ingress, which says that the second beat of the reply that
-took the last free line waits until a line is freed. The RTL of this commit
-takes that beat with no line free, while the RTL of commit 624f0dc holds it
-(seen with a probe in a copy of the lines run that was not kept), so such a
-check would fail on this commit. The interface and the RTL must be brought
-into line before the testbench can check that cycle.
+holds ``in_ready`` at 0 for a due second beat until a line and queue room
+are free again. It changes neither the rate of any merge window nor any
+delivery, and it survived earlier runs of the draw for that reason. The
+check of the rise of ``in_ready`` for a due second beat now catches it in
+the lines run, at the first reply of the bank pair segments whose first
+beat takes the last free line::
+
+    BENCH FAIL: in_ready is 0 for a second cycle while the second beat of the
+    reply of beat 1874 of case lines is due (cycle 2658, ring cycle 498,
+    2490.077 ns)
 
 Project checks
 --------------

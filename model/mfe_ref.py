@@ -40,6 +40,10 @@ SPARSE_SHARE = 0.25
 SPARSE_REPLIES = 250
 SPARSE_CYCLES = 300 + 550 + 1000 + 4000
 
+# lines held by links 0 to 3 in the last part of the lines case, which
+# leaves two of the 128 to the other links
+LINES_HELD = 126
+
 # Beat outcomes, as the bench counts them
 FIRST_STORED = 1
 FIRST_ZERO_MASK = 2
@@ -557,12 +561,23 @@ def case_lines():
         case.stream(200, "rotate")
 
     # segments 4 and 5: every other reply held on links 0 to 3, so that one
-    # bank pair fills while the other recycles, and then the other way round
+    # bank pair fills while the other recycles, and then the other way round.
+    # A gap before each second beat lets in_ready fall while that beat is due
+    # whenever its first beat took the last free line.
     for held_parity in (0, 1):
         case.next_segment()
         for number in range(340):
             base = 0 if number % 2 == held_parity else 4
-            case.reply(1 << (base + number // 2 % 4))
+            case.reply(1 << (base + number // 2 % 4), second_gap=1)
+
+    # segments 6 and 7: links 0 to 3 take 126 lines beyond the 8 replies that
+    # each receiver holds, and links 4 to 7 then run through the last two
+    case.next_segment()
+    for number in range(LINES_HELD + 4 * 8):
+        case.reply(1 << number % 4)
+    case.next_segment()
+    for number in range(600):
+        case.reply(case.rng.randrange(1, 16) << 4, second_gap=1)
     return case
 
 

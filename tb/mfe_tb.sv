@@ -34,6 +34,9 @@ module mfe_tb;
   // fill uses a line whose neighbours a few slots above stay unused.
   localparam int PARTIAL_LINES = 67;
 
+  // lines that links 0 to 3 hold while links 4 to 7 run through the last two
+  localparam int HELD_LINES = 126;
+
   localparam real ACTION_NS = 0.2;
   localparam real RING_PERIOD_NS = 5.0;
   localparam real RING_PHASE_NS = 1.313;
@@ -226,6 +229,14 @@ module mfe_tb;
   int   offer_hold_until;
   logic ready_after_drive;
   logic rst_after_drive;
+
+  // framing at the port and the rise of in_ready for a due second beat
+  logic second_beat_due;
+  int   open_reply_beat;
+  logic ready_owed;
+  logic reset_fell;
+  int   second_due_cycles;
+  int   second_stall_cycles;
 
   // core reset and limit load
   int   core_epoch;
@@ -489,6 +500,12 @@ module mfe_tb;
     offer_hold_until = 0;
     ready_after_drive = 0;
     rst_after_drive = 0;
+    second_beat_due = 0;
+    open_reply_beat = -1;
+    ready_owed = 0;
+    reset_fell = 0;
+    second_due_cycles = 0;
+    second_stall_cycles = 0;
     for (int index = 0; index < MAX_BEATS; index++) begin
       accept_edge[index] = -1;
       latency_of[index] = -1;
@@ -724,6 +741,46 @@ module mfe_tb;
     end
   endtask
 
+  // Follow the framing table on the transferred beats. A cycle with in_ready
+  // at 0 and a second beat due owes in_ready at 1 in the next cycle. A core
+  // reset restarts the framing at first beat, so any fall of rst_n since the
+  // last edge clears the state, and nothing is owed before the limit load
+  // has ended.
+  task automatic monitor_second_beat();
+    if (!rst_n || reset_fell) begin
+      reset_fell = 0;
+      second_beat_due = 0;
+      ready_owed = 0;
+      return;
+    end
+
+    // check the cycle after a stall with a second beat due
+    if (ready_owed && !in_ready) begin
+      fail($sformatf("in_ready is 0 for a second cycle while the second beat of the reply of beat %0d of case %s is due",
+                     open_reply_beat, case_name));
+    end
+    ready_owed = 0;
+
+    // note a stall with a second beat due
+    if (second_beat_due && load_done) begin
+      second_due_cycles++;
+      if (!in_ready) begin
+        ready_owed = 1;
+        second_stall_cycles++;
+      end
+    end
+
+    // advance the framing state
+    if (in_valid && in_ready) begin
+      if (!second_beat_due && !in_last) begin
+        second_beat_due = 1;
+        open_reply_beat = stim_next;
+      end else begin
+        second_beat_due = 0;
+      end
+    end
+  endtask
+
   task automatic receive_beat(input int link);
     int entry;
     int index;
@@ -835,6 +892,7 @@ module mfe_tb;
     cycle++;
     if (started) begin
       monitor_reset();
+      monitor_second_beat();
       monitor_ingress();
       for (int link = 0; link < LINKS; link++) begin
         monitor_link(link);
@@ -857,6 +915,11 @@ module mfe_tb;
         fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
       end
     end
+  end
+
+  // Catch a core reset that falls between two edges
+  always @(negedge rst_n) begin
+    reset_fell = 1;
   end
 
   // Check that the core ports fall with rst_n before the next edge in test mode
@@ -1520,6 +1583,8 @@ module mfe_tb;
     end
     note($sformatf("%s done: %0d beats accepted, %0d egress beats checked, largest egress delay %0d cycles", test_name,
                    earlier_beats + stim_count, checked, latency_max));
+    note($sformatf("in_ready 0 with a second beat due in %0d of %0d cycles, and 1 in the next cycle each time",
+                   second_stall_cycles, second_due_cycles));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -2696,6 +2761,40 @@ module mfe_tb;
       wait_sent();
       wait_idle();
     end
+
+    // fill all but two lines for links 0 to 3
+    note($sformatf("links 0 to 3 taking %0d lines, held", HELD_LINES));
+    for (int link = 0; link < LINKS; link++) begin
+      credit_hold[link] = link < 4;
+    end
+    send(6);
+    wait_sent();
+    for (int waited = 0; egress_quiet < 32; waited++) begin
+      if (waited > 5000) begin
+        fail("egress never went quiet after the held fill");
+      end
+      tick();
+    end
+    if (lines_open != HELD_LINES) begin
+      fail($sformatf("held fill left %0d lines holding replies, expected %0d", lines_open, HELD_LINES));
+    end
+
+    // run links 4 to 7 through the last two lines
+    begin
+      int stalls_before;
+
+      stalls_before = second_stall_cycles;
+      note($sformatf("links 4 to 7 running through the last %0d lines", BUFFER_LINES - HELD_LINES));
+      send(7);
+      wait_sent();
+      note($sformatf("in_ready 0 with a second beat due in %0d cycles of the last two lines",
+                     second_stall_cycles - stalls_before));
+      if (second_stall_cycles == stalls_before) begin
+        fail("in_ready never fell with a second beat due while the last two lines were in use");
+      end
+    end
+    hold_all(0);
+    wait_idle();
     check_counters();
   endtask
 
