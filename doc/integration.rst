@@ -7,15 +7,15 @@ banks, and sends a copy to every graphics processing cluster named in the
 reply's 8-bit mask over eight credit-based egress links. A register ring on
 its own 200 MHz clock sets the credit limits and reads the event counters.
 The slice takes ``mfe`` as one flat hardened block of 214.272 by 135.54 um on
-ASAP7, with about 52,250 standard cells and 12 SRAM macros, clocked at
+ASAP7, with about 52,050 standard cells and 12 SRAM macros, clocked at
 1.067 GHz. Its behaviour at the ports is specified in *Kabale-MFE interface*.
 This page tells you how to place, connect, time and power it in the slice.
 
 The measured figures on this page are those of the signed-off layout: the
-clean run of commit a33950c from an empty build folder, with its three ECO
-rounds and the port timing ECO of commit 7de9ad4. Its sign-off, ``make
-signoff`` at commit eec95b2 with the committed views and an empty pending
-list, gives SIGNOFF PASS, and the project's own checks pass on it. The
+clean run of commit 0f6f49d from an empty build folder, with its three ECO
+rounds and the port timing ECO. Its sign-off, ``make signoff`` at commit
+cf90818 with the committed views and an empty pending list, gives SIGNOFF
+PASS, and the project's own checks pass on it. The
 list at the end of this page says how each figure is measured.
 
 Hand-off views
@@ -92,17 +92,17 @@ while reading it, such as a name that matches nothing, stops the build.
 ``make check-abstract`` times the port paths once through the Liberty
 abstract and once flat on the netlist and parasitics, and fails where the
 two differ by more than 1% or 2 ps. On the signed-off layout it passes at
-SS, TT and FF (worst 2.65, 2.44 and 2.37 ps, all on the clock-to-output arc
-of ``eg_data[1356]``, where the abstract is the earlier).
+SS, TT and FF (worst 2.41, 2.24 and 2.17 ps, on the clock-to-output arcs
+of ``eg_data[1095]``, ``eg_data[283]`` and ``eg_data[2002]``, where the
+abstract is the earlier).
 
 Approved cells
 --------------
 
 The block holds no standard cell outside the approved list except filler,
 decap and tap cells. ``check-cells`` passed on the final netlist of the
-signed-off layout, which is the clean run of commit a33950c with its three
-ECO rounds and the port timing ECO of commit 7de9ad4
-(``runs/bank_pick_age_layout.rst``). The list is built by
+signed-off layout, which is the clean run of commit 0f6f49d with its three
+ECO rounds and the port timing ECO (``runs/ingress_ready_layout.rst``). The list is built by
 ``scripts/approved_cells.py``, which you can run alone against the installed
 Liberty files::
 
@@ -310,75 +310,73 @@ clock, the macros and clock gates left out.
      - FF
    * - ``clk``, mean of all registers, as the functional integration
        constraints of each corner carry it
-     - 324.8
-     - 241.0
-     - 194.1
+     - 335.1
+     - 248.4
+     - 199.7
    * - ingress capture flops (278)
-     - 302.2 to 363.3
-     - 224.8 to 271.9
-     - 181.5 to 220.6
+     - 303.7 to 368.2
+     - 222.8 to 274.6
+     - 177.8 to 222.8
    * - ``in_ready`` flop
-     - 338.8
-     - 252.1
-     - 204.0
+     - 342.0
+     - 251.8
+     - 200.8
    * - ingress reset synchronizer, last stage
-     - 352.6
-     - 261.3
-     - 210.3
+     - 348.2
+     - 257.3
+     - 206.3
    * - credit counters and flags (88)
-     - 333.7 to 352.9
-     - 245.8 to 261.8
-     - 196.8 to 210.8
+     - 330.8 to 354.9
+     - 245.0 to 264.0
+     - 196.4 to 212.8
    * - egress flops, all links (2,160)
-     - 296.8 to 355.1
-     - 220.0 to 262.8
-     - 175.9 to 211.4
+     - 316.7 to 360.7
+     - 230.7 to 269.0
+     - 182.2 to 217.3
    * - egress reset synchronizers, last stage (8)
-     - 344.3 to 354.9
-     - 254.1 to 262.6
-     - 204.1 to 211.4
+     - 345.7 to 361.1
+     - 256.6 to 269.3
+     - 205.2 to 217.6
    * - largest offset of a ``clk`` port register from the mean
-     - 38.5
-     - 30.9
-     - 27.5
+     - 33.1
+     - 26.2
+     - 23.1
    * - ``ring_clk``, mean of all registers, as the functional integration
        constraints of each corner carry it
-     - 171.5
-     - 127.2
-     - 102.5
+     - 216.9
+     - 164.2
+     - 135.2
    * - ring port flops (98)
-     - 166.6 to 170.8
-     - 123.2 to 126.7
-     - 99.0 to 102.2
+     - 212.6 to 218.4
+     - 160.8 to 166.2
+     - 132.4 to 137.6
    * - largest offset of a ``ring_clk`` port register from the mean
-     - 4.9
-     - 4.0
-     - 3.5
+     - 4.3
+     - 3.4
+     - 2.8
 
 The largest offsets are the sign-off figures, which count the scan chain
 ends too. Their limits are 5% of the period, 46.85 ps on ``clk`` and 250 ps
-on ``ring_clk``. On ``clk`` the largest is at ``u_ingress.beat_tag_q[8]``
-at SS and TT (363.3 ps at SS) and at the scan chain end
-``g_link[3].u_queue.stored_q[4]`` at FF (221.6 ps). The ``in_ready``
-flop is 14.0 ps after the mean at SS. Each link's data and tag flops sit
-behind the link's clock gate, so they see ``clk`` at 296.8 to 311.5 ps at
-SS, earlier than the valid and last flops at 339.5 to 355.1 ps.
+on ``ring_clk``. On ``clk`` the largest is at ``u_ingress.beat_tag_q[1]``
+at every corner (368.2 ps at SS). The ``in_ready`` flop is 6.9 ps after the
+mean at SS. Each link's data and tag flops sit behind the link's clock
+gate, so they see ``clk`` at 316.7 to 330.0 ps at SS, earlier than the
+valid and last flops at 345.0 to 360.7 ps.
 
 The clock tree stage pulls late ingress registers towards the mean. A leaf
 group of them clocked more than 10 ps after the mean gets a clock buffer of
 its own, and a single register still more than 15 ps after it moves to a
-nearby leaf. On the routed tree the tag registers ``u_ingress.beat_tag_q[3]``,
-``[6]`` and ``[8]`` were still 54.0 to 55.7 ps after the mean at SS, so the
-port timing ECO (``flow/eco_port_timing.tcl``) moved their clock pins to a
-nearby leaf, where they are 38.2 to 38.5 ps after it. The ingress capture
-flops lie between 22.6 ps before and 38.5 ps after the mean at SS, and the
-275 other than those three within 26.4 ps after it.
+nearby leaf. The port timing ECO (``flow/eco_port_timing.tcl``) moves the
+clock pin of a port register still more than 38 ps from the mean on the
+routed tree to a nearby leaf. On this layout none was, so it moved none.
+The ingress capture flops lie between 31.4 ps before and 33.1 ps after the
+mean at SS.
 
 The port budgets below count from the clock edge as it arrives at the
 block's mean. For the budgets to hold as given, build the slice tree so that
 the slice registers on these interfaces see the clock at that mean, for
 example by giving the block's ``clk`` pin a sink insertion delay equal to
-the mean in the table (324.8 ps at SS, 241.0 ps at TT and 194.1 ps at FF),
+the mean in the table (335.1 ps at SS, 248.4 ps at TT and 199.7 ps at FF),
 and likewise ``ring_clk``. Any offset between a slice register and the mean
 moves that interface's budget by the same amount. The Liberty arcs already
 include the block's tree, so slice timing through the abstract sees this
@@ -452,11 +450,11 @@ slice repeater's input (0.5 fF) and about 20 um of M4 or M5 wire. Drive each
 input with a BUFx4 or stronger close to the pin, and place a repeater within
 about 20 um of each output pin.
 
-Every port met its budget and hold. The outputs had at least +21.7 ps at
-SS (``eg_valid[7]``, from its link's reset synchronizer), +96.9 ps at TT and
-+136.5 ps at FF (``in_ready``). The least hold slack of the whole block was
-on an input path, ``in_data[164]`` into its capture flop, at +4.7 ps at SS,
-+7.3 ps at TT and +5.1 ps at FF, in both modes.
+Every port met its budget and hold. The outputs had at least +29.5 ps at
+SS (``eg_valid[0]``, from its link's reset synchronizer), +115.4 ps at TT and
++153.6 ps at FF (``in_ready``). The least hold slack of the whole block was
+on an input path, ``in_data[148]`` into its capture flop, at +3.5 ps at SS,
++6.3 ps at TT and +3.4 ps at FF, in both modes.
 
 In scan shift both clocks run at 10 ns, and ``scan_en`` and ``test_mode``
 are held at 1. The tester drives and samples the ports a quarter period
@@ -642,16 +640,16 @@ add, so the slice keeps only what the block leaves:
      - Block, from the feed points
      - Left to the slice grid
    * - VDD
-     - 1.941% (13.6 mV, at the queue macro of link 2)
-     - 1.059% (7.4 mV)
+     - 1.909% (13.4 mV, at the queue macro of link 2)
+     - 1.091% (7.6 mV)
    * - VSS
-     - 1.468% (10.3 mV, at the queue macro of link 6)
-     - 1.532% (10.7 mV)
+     - 1.474% (10.3 mV, at the queue macro of link 6)
+     - 1.526% (10.7 mV)
 
 The workload (``test=workload``, one beat per cycle with credits flowing)
-drew 84.95 mW at TT, about 121 mA on each rail. Of that, 55.04 mW was the
+drew 85.04 mW at TT, about 121 mA on each rail. Of that, 55.04 mW was the
 macros' (18.8 mW of it the stated power added to their Liberty power),
-12.86 mW combinational logic, 9.78 mW flops and 7.26 mW the clock tree.
+13.05 mW combinational logic, 9.67 mW flops and 7.28 mW the clock tree.
 Leakage was 1.63 mW of the total. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
@@ -680,7 +678,7 @@ specification's stated figure (3.5 mW for each 64x256 and 0.6 mW for each
 64x21 macro) on top of their Liberty power. These figures rest on them and
 are estimates:
 
-- the workload power of 84.95 mW, and the macros' 55.04 mW in it
+- the workload power of 85.04 mW, and the macros' 55.04 mW in it
 - the static drop of both rails, and with it the share left to the slice
   grid
 - the block's internal timing through the macros (read data and the
@@ -694,9 +692,9 @@ Figures to refresh
 ------------------
 
 Every measured figure on this page is of the signed-off layout, which is
-the clean run of commit a33950c with its three ECO rounds and the port
-timing ECO of commit 7de9ad4, signed off by ``make signoff`` at commit
-eec95b2 (``runs/bank_pick_age_layout.rst``). The drop with one feed point a
+the clean run of commit 0f6f49d with its three ECO rounds and the port
+timing ECO, signed off by ``make signoff`` at commit cf90818
+(``runs/ingress_ready_layout.rst``). The drop with one feed point a
 bump is of commit aa07f83. After the next clean run, measure each figure
 again in the same way.
 
@@ -722,8 +720,8 @@ again in the same way.
      - signed-off layout
    * - clock arrival at the port registers, and the means
      - one OpenROAD run a corner, with that corner's libraries as
-       ``flow/load.tcl`` maps them for the views, ``final.odb``, the
-       corner's SPEF (``build/views/mfe_SS.spef`` and so on) and the
+       ``flow/load.tcl`` maps them for the views, the final netlist
+       (``build/views/mfe.v``), the corner's SPEF (``build/views/mfe_SS.spef`` and so on) and the
        functional constraints read with ``::clock_tree_built`` set and every
        clock propagated. It takes the registers reached from each port
        group, the early and late arrival at their clock pins, and

@@ -288,12 +288,12 @@ Project checks
      - the Murphi models find nothing
      - ``make model-bad`` plants twelve bugs
 
-In the clean run of commit a33950c with its ECO rounds and port timing ECO
-(``make signoff`` at commit eec95b2, its own checks on the final netlist and
+In the clean run of commit 0f6f49d with its ECO rounds and port timing ECO
+(``make signoff`` at commit cf90818, its own checks on the final netlist and
 database) every check above that it runs passed, and the bad inputs of the
 size, M8 strap, scan, four-state and abstract checks failed as they must:
-52,253 placed standard cells (+8.9%), SLVT 692 of 52,265 instances (1.3%),
-the scan shift simulation through 16 chains (8,371 flops, 10,045 bits, no
+52,056 placed standard cells (+8.4%), SLVT 1,492 of 52,068 instances (2.9%),
+the scan shift simulation through 16 chains (8,343 flops, 10,009 bits, no
 mismatch), the four-state run (437 edges, no unknown control output) and
-the timing abstract against flat timing at SS, TT and FF (worst 2.65, 2.44
-and 2.37 ps, all at ``eg_data[1356]``).
+the timing abstract against flat timing at SS, TT and FF (worst 2.41, 2.24
+and 2.17 ps, at ``eg_data[1095]``, ``eg_data[283]`` and ``eg_data[2002]``).

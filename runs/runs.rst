@@ -442,6 +442,33 @@ means that the stage reached does not give the figure.
      - 0 router markers
      - -
      - 52,434
+   * - ``ingress_ready_layout``, clean run of 0f6f49d (ingress count, 65 replies a queue), detailed placement
+     - detailed placement
+     - +1.98
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 47,562
+   * - ``ingress_ready_layout``, the same run, detailed route
+     - detailed route
+     - +24.5
+     - 0
+     - +12.1 (SS), +10.0 (FF)
+     - 0
+     - 0 router markers
+     - -
+     - 51,849
+   * - ``ingress_ready_layout``, three ECO rounds and the port timing ECO, ``make signoff`` at cf90818
+     - sign-off (SIGNOFF PASS)
+     - +25.2
+     - 0
+     - +3.54 (SS), +3.43 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - -
+     - 52,056
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

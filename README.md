@@ -15,25 +15,24 @@ The picture is drawn by `flow/picture.py` (`make picture`) from the final
 GDS and DEF of the signed-off layout: the SRAM banks and pointer queues, the
 egress fences, the cell density, the pins by edge and the M8 and M9 straps.
 
-The current head is not signed off. Its RTL (873144d) takes the bank
-pick's order from the heads' ages in the cycle that uses them, and no layout
-of it has views or a sign-off yet. A clean run of that RTL reached detailed
-route with 0 router markers and its third ECO round, with one router marker
-left (`runs/bank_pick_order_layout.rst`). The picture, the views in `views/`
-and the figures in the table below are those of the last signed-off layout:
-a clean run of a33950c, whose RTL has the order registered from the
-previous cycle's ages, signed off by `make signoff` at eec95b2 with
-SIGNOFF PASS (29 checks passed, none pending) and every own check passed
-(`runs/bank_pick_age_layout.rst`).
+The picture, the views in `views/` and the figures in the table below are
+those of the signed-off layout: a clean run of 0f6f49d from an empty build
+folder, with its three ECO rounds and the port timing ECO, signed off by
+`make signoff` at cf90818 with SIGNOFF PASS (29 checks passed, none
+pending) and every own check passed (`runs/ingress_ready_layout.rst`).
+Later commits change records and documents only.
 
 Each bank serves first the link whose queue head holds the oldest reply,
 counted in epochs of four stored replies and compared in the cycle that
 uses the order, so that links that fell behind by different amounts merge
-again (`doc/plan.rst`, Pipeline; `runs/bank_pick_order.rst`). Two cases
-are known where they do not: a lock at 0.50 beats per cycle under masks of
-every link but one with unequal holds, and four of twelve draws of a
-sparse-link pattern at 0.93 to 0.97 (`doc/design_review.rst`, rows U5 and
-U6). The hand-off constraints come in one file per mode and corner, each
+again (`doc/plan.rst`, Pipeline; `runs/bank_pick_order.rst`). `in_ready`
+asks for one line and one queue entry for the next two beats, and each
+queue admits 65 replies, so that the head of a full queue whose link every
+reply names and the write keep to different bank pairs
+(`runs/ingress_ready_lock.rst`). One case is known
+where the links do not merge: four of twelve draws of a sparse-link pattern
+stay at 0.9485 to 0.9765 beats per cycle (`doc/design_review.rst`, row U6).
+The hand-off constraints come in one file per mode and corner, each
 with that corner's mean clock arrival (`doc/integration.rst`, Hand-off
 views).
 
@@ -55,28 +54,27 @@ reasons are listed in `doc/plan.rst` (RTL freeze).
 
 ## Targets and results
 
-Figures of the last signed-off layout: the clean run of a33950c with its
-ECO rounds and the port timing ECO of 7de9ad4, signed off by `make signoff`
-at eec95b2 (`runs/bank_pick_age_layout.rst`, `runs/signoff.csv`). The head's
-RTL differs from it in the bank pick's order only, and its layout is not yet
-signed off. Other layouts are in `runs/runs.rst`.
+Figures of the signed-off layout: the clean run of 0f6f49d with its three
+ECO rounds and the port timing ECO, signed off by `make signoff` at cf90818
+(`runs/ingress_ready_layout.rst`, `runs/signoff.csv`). Other layouts are in
+`runs/runs.rst`.
 
 | Target | Limit | Signed-off layout |
 |---|---|---|
 | Sustained ingress throughput | 1.0 beat per cycle | 1.0000 (`test=workload`) |
-| Throughput after unequal link pauses | 1.0 beat per cycle | RTL of the signed-off layout: 1.0000 in each of ten 4,000-cycle windows from 1,000 cycles after the release under uniform, six-to-eight and all-eight masks, but 0.9893 and 0.9848 from 4,000 to 20,000 cycles after the release under six-to-eight masks (`test=merge` of 1697cb1). Head RTL: 1.0000 in all fourteen windows and in the held-link and sparse-link windows (`test=merge` at bef6a75); outside the testbench, 0.50 in one lock and 0.93 to 0.97 in four of twelve sparse-link draws (`runs/bank_pick_order.rst`) |
+| Throughput after unequal link pauses | 1.0 beat per cycle | 1.0000 in every window of `test=merge` at cbd79dd: ten 4,000-cycle windows from 1,000 cycles after the release under uniform, six-to-eight and all-eight masks; four windows from 4,000 to 20,000 cycles after the release under six-to-eight (two hold patterns), uniform and all-eight masks; masks of every link but 5 from 1,000 to 17,000 cycles and all-eight masks from 4,000 to 20,000 cycles after the release; the held-link and sparse-link windows. Outside the testbench, four of twelve sparse-link draws give 0.9485 to 0.9765 (`runs/ingress_ready_lock.rst`, review row U6) |
 | Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`test=workload`) |
-| Setup with 5% OCV, func, SS / TT / FF | 0 ps | +9.02 / +96.9 / +136.5 ps; outputs +21.7 ps at SS |
-| Hold at SS, TT and FF | 0 ps | +4.73 / +7.27 / +5.10 ps |
-| Slew | 320 ps | 0 pins over; worst 312.3 ps at SS |
-| Clock pin slew at TT | 60 ps | 34.5 ps |
-| Port registers' clock offset from the mean | 46.85 ps | 38.5 / 30.9 / 27.5 ps at SS / TT / FF |
+| Setup with 5% OCV, func, SS / TT / FF | 0 ps | +25.2 / +115.4 / +149.9 ps; outputs +29.5 ps at SS |
+| Hold at SS, TT and FF | 0 ps | +3.54 / +6.30 / +3.43 ps |
+| Slew | 320 ps | 0 pins over; worst 314.1 ps at SS |
+| Clock pin slew at TT | 60 ps | 37.6 ps |
+| Port registers' clock offset from the mean | 46.85 ps | 33.1 / 26.2 / 23.1 ps at SS / TT / FF |
 | DRC, LVS, routing | clean | pass (258 rules); 0 router markers |
-| Placed instances | about 48,000 (within 10%) | 52,253 (+8.9%) |
-| Static IR drop (estimate) | 3% per rail | VDD 1.941%, VSS 1.468% |
+| Placed instances | about 48,000 (within 10%) | 52,056 (+8.4%) |
+| Static IR drop (estimate) | 3% per rail | VDD 1.909%, VSS 1.474% |
 | Die area | 29,100 um2 | 29,042 um2 (214.272 x 135.54 um) |
-| Workload power at TT (estimate) | no limit | 84.95 mW, 55.04 mW of it the macros' |
-| Timing abstract against flat timing | 1% or 2 ps | worst 2.65 / 2.44 / 2.37 ps at SS / TT / FF |
+| Workload power at TT (estimate) | no limit | 85.04 mW, 55.04 mW of it the macros' |
+| Timing abstract against flat timing | 1% or 2 ps | worst 2.41 / 2.24 / 2.17 ps at SS / TT / FF |
 
 The figures that rest on the SRAMs' typical-only timing views or on the
 macros' stated power are estimates.
