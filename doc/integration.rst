@@ -719,7 +719,8 @@ again in the same way.
        ``physical.txt``, and ``check-cells`` on the final netlist
      - signed-off layout
    * - clock arrival at the port registers, and the means
-     - one OpenROAD run a corner, with that corner's libraries as
+     - ``make port-clock-arrival`` (``scripts/port_clock_arrival.tcl``), one
+       OpenROAD run a corner, with that corner's libraries as
        ``flow/load.tcl`` maps them for the views, the final netlist
        (``build/views/mfe.v``), the corner's SPEF (``build/views/mfe_SS.spef`` and so on) and the
        functional constraints read with ``::clock_tree_built`` set and every

@@ -76,6 +76,16 @@ check-abstract: views
 	  grep '^\(check_abstract: \(FAIL\|PASS\|SS\|TT\|FF\)\|Error\)' $$log | head -n 20; \
 	done; exit $$status
 
+# Clock arrival at the port registers, per corner, for the integration notes
+port-clock-arrival: views
+	@mkdir -p $(FLOW_BUILD)/logs
+	@status=0; for pair in slow:SS typical:TT fast:FF; do \
+	  log=$(FLOW_BUILD)/logs/port_clock_arrival_$${pair#*:}.log; \
+	  VIEW_CORNER=$${pair%%:*} ARRIVAL_CORNER=$${pair#*:} \
+	    $(OPENROAD) scripts/port_clock_arrival.tcl > $$log 2>&1 || status=1; \
+	  grep '^\(port_clock_arrival\|Error\)' $$log; \
+	done; exit $$status
+
 # The slow abstract with one setup arc moved by 10 ps, which must fail
 ABSTRACT_BAD_DIR := $(VIEWS)/abstract_bad
 
@@ -94,4 +104,4 @@ check-abstract-bad: views
 own-checks: check-abstract
 own-checks: check-abstract-bad
 
-.PHONY: views views-commit check-abstract check-abstract-bad
+.PHONY: views views-commit check-abstract check-abstract-bad port-clock-arrival

@@ -104,6 +104,7 @@ Other targets:
 | `make model` | the Murphi protocol models (outside CI) |
 | `make place` | synthesis to detailed placement |
 | `make own-checks` | the project's own checks: approved cells and SLVT share, floorplan and scan targets, placed size, scan shift simulation, four-state simulation, the timing abstract against flat timing, each with its bad-input run |
+| `make port-clock-arrival` | the clock arrival at the port registers per corner, for the integration notes |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off and the project's own checks |
 
 ## Documents
