@@ -300,3 +300,63 @@ against the requirements, the plan and the interface in the same way.
      - medium
      - Open.
      - ``test=merge`` keeps one draw that passes; ``runs/bank_pick_order.rst``
+
+Fifth review
+------------
+
+The ingress count of U5 and the limit of 65 replies a queue were reviewed
+against the requirements, the plan and the interface, with a random stress
+testbench of 20 seeds of 300,000 cycles (not kept) that checked for a first
+beat without a line, a push into a full queue and a write to a bank that
+was not reserved. None occurred, and three planted faults in the count were
+each caught by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The lock of U5 had no run in the testbench.
+     - medium
+     - ``test=merge`` measures the lock case and an all-eight case that
+       locks at 0.80 with 66 replies a queue.
+     - ``test=merge``
+   * - V2
+     - The interface promised one beat per cycle under any masks while
+       U6 is open.
+     - medium
+     - The interface names the case that still falls short.
+     - not covered by a test; ``runs/ingress_ready_lock.rst``
+   * - V3
+     - The reason for 65 replies holds only while every reply names the
+       full queue's link, and only at 4 banks, but the text said the write
+       never meets the head.
+     - low
+     - The plan and the queue's comment state the condition.
+     - ``test=merge``, lock windows
+   * - V4
+     - The interface did not say when ``in_ready`` rises for a due second
+       beat, so no test checked it, and a mutant that never raised it
+       survived.
+     - low
+     - The interface gives the rule (1 in the next cycle), and every
+       testbench run checks it. The lines run reaches it in 605 cycles.
+     - every testbench run; ``test=lines``
+   * - V5
+     - The interface still ordered the heads by the ages of the previous
+       cycle, and a comment in the ingress said that ``in_ready`` never
+       rises with no next line.
+     - low
+     - Both now say what the RTL does.
+     - document only
+   * - V6
+     - The third level of the free-line count and of the queue room is no
+       longer read.
+     - low
+     - None. Synthesis removes it, and the ports keep their width.
+     - not covered by a test
