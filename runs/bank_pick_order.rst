@@ -147,5 +147,5 @@ its bank gave 1.0000 in the lock and in 94 of the 96 runs above (0.9998 and
 0.9999 in the other two), but ``test=errors`` failed with it (its stimulus
 ran out inside a throughput window; not analysed) and three of the twelve
 sparse draws still fell short. It was not kept. The lock needs a mend that
-keeps the write out of step with the oldest link, which has not been
-designed yet.
+keeps the write out of step with the oldest link. The ingress count of
+``runs/ingress_ready_lock.rst`` is that mend.
