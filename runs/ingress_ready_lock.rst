@@ -84,9 +84,10 @@ Open
 ----
 
 Four of twelve sparse-link draws still fall short (:doc:`../doc/design_review`,
-row U6). In the worst draw, link 6 holds 64 replies, but its replies are not
-consecutive, because the masks leave it out now and then, so the pair of its
-head against the write is no longer fixed. The write takes its bank every
+row U6). In the worst draw, link 6 holds 64 replies. The masks leave it out
+now and then, so its replies need not be consecutive and the pair of its head
+against the write is not fixed by the limit (not traced further). The write
+takes its bank every
 fifth cycle and ingress stalls every fifth cycle in step with it, a lock of
 the same kind at 0.80 over its worst 1,000 cycles::
 
