@@ -82,6 +82,7 @@ module mfe #(
   logic [7:0][LINE_BITS-1:0]         head_line;
   logic [7:0][11:0]                  head_tag;
   logic [7:0][5:0]                   head_age;
+  logic [7:0][6:0]                   head_occupancy;
   logic                              epoch_end;
   logic [7:0][2:0]                   queue_room;
 
@@ -232,6 +233,7 @@ module mfe #(
       .head_line           (head_line[d]),
       .head_tag            (head_tag[d]),
       .age                 (head_age[d]),
+      .occupancy           (head_occupancy[d]),
       .room                (queue_room[d])
     );
 
@@ -261,6 +263,7 @@ module mfe #(
     .head_last      (head_last),
     .head_tag       (head_tag),
     .head_age       (head_age),
+    .head_occupancy (head_occupancy),
     .credit_ok      (credit_ok),
     .write_block    (write_block),
     .grant          (grant),

@@ -14,6 +14,7 @@ module mfe_alloc #(
   input  logic [7:0]                        head_last,
   input  logic [7:0][11:0]                  head_tag,
   input  logic [7:0][5:0]                   head_age,
+  input  logic [7:0][6:0]                   head_occupancy,
 
   // credits, and the banks kept for the write of the captured beat
   input  logic [7:0]                        credit_ok,
@@ -38,6 +39,7 @@ module mfe_alloc #(
   logic [5:0]                addr [8];
   logic [5:0]                age [8];
   logic [63:0]               ahead;        // bit 8*j+d: link j is ahead of link d
+  logic [63:0]               fuller_q;     // bit 8*j+d, j < d: queue j was at least as full as queue d
   logic [7:0]                same_bank [8];
   logic [7:0]                same_beat [8];
   logic [7:0]                request;
@@ -55,17 +57,38 @@ module mfe_alloc #(
     end
   end
 
-  // Order the links by the age of their heads, lowest index first on a tie.
-  // The order comes from this cycle's ages: a registered order kept a link
-  // that had just moved on at the age of the reply it left for one cycle,
-  // and links a few replies apart then failed to merge under dense masks.
+  // Rank equal ages by the replies waiting at the last edge, the fuller
+  // queue first and the lower index on equal counts. Once the queues are
+  // full, ingress waits on the pops of the fullest queue, so that link must
+  // not lose every conflict to a lower link of the same age. The rank is
+  // one edge old: a count moves by at most one a cycle and the rank only
+  // orders equal ages, and from flops it keeps the compare as short as the
+  // age compare alone.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      for (int d = 0; d < 8; d++) begin
+        if (j < d) begin
+          fuller_q[8*j+d] <= head_occupancy[j] >= head_occupancy[d];
+        end else begin
+          fuller_q[8*j+d] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Order the links by the age of their heads and then by that rank. The
+  // ages come from this cycle: a registered order kept a link that had just
+  // moved on at the age of the reply it left for one cycle, and links a few
+  // replies apart then failed to merge under dense masks. The rank enters
+  // each compare as the bit below the age, so that the order stays one
+  // total order of the links.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       for (int d = 0; d < 8; d++) begin
         if (j < d) begin
-          ahead[8*j+d] = age[j] >= age[d];
+          ahead[8*j+d] = {age[j], fuller_q[8*j+d]} > {age[d], 1'b0};
         end else if (j > d) begin
-          ahead[8*j+d] = age[j] > age[d];
+          ahead[8*j+d] = {age[j], !fuller_q[8*d+j]} > {age[d], 1'b0};
         end else begin
           ahead[8*j+d] = 1'b0;
         end

@@ -32,8 +32,10 @@ module mfe_ptr_queue #(
   output logic [LINE_BITS-1:0] head_line,
   output logic [11:0]          head_tag,
 
-  // epochs ended since the head's reply, for the bank pick
+  // epochs ended since the head's reply, and the replies waiting, for the
+  // bank pick
   output logic [5:0]           age,
+  output logic [6:0]           occupancy,
 
   // free entries, thermometer-coded up to three
   output logic [2:0]           room
@@ -315,7 +317,9 @@ module mfe_ptr_queue #(
 
   // Age the head by every epoch that ends after it, and step back when the
   // next entry takes its place. Both outcomes come from registered state, so
-  // that the late pop only selects.
+  // that the late pop only selects. The age stops at 63: a pop with a step
+  // of 0 in a cycle that ends an epoch at 63 keeps 63, and only a step
+  // larger than the age gives 0.
   assign pop_step = next_valid_q ? next_step_q : read_step;
   assign age_kept = {1'b0, age_q} + 7'(epoch_end);
   assign age_popped = age_kept - 7'(pop_step);
@@ -329,7 +333,7 @@ module mfe_ptr_queue #(
       if (!(next_valid_q || read_valid_q)) begin
         age_q <= 6'(epoch_end);
       end else if (age_popped[6]) begin
-        age_q <= '0;
+        age_q <= age_kept[6] ? 6'h3f : '0;
       end else begin
         age_q <= age_popped[5:0];
       end
@@ -367,6 +371,7 @@ module mfe_ptr_queue #(
   end
 
   assign age = age_q;
+  assign occupancy = occupancy_q;
   assign room[0] = occupancy_q <= 7'(LIMIT - 1);
   assign room[1] = occupancy_q <= 7'(LIMIT - 2);
   assign room[2] = occupancy_q <= 7'(LIMIT - 3);
