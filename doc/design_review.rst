@@ -259,19 +259,21 @@ against the requirements, the plan and the interface in the same way.
      - Within one epoch (heads fewer than four replies apart) the order still
        falls back to the link index, so a lower link ahead of a higher one
        wins their conflicts.
-     - low
-     - None. With the order current, no trial run of
-       ``runs/bank_pick_order.rst`` showed a lasting shortfall from it.
-     - ``test=merge``; ``runs/bank_pick_order.rst``
+     - high (found low, see U6)
+     - Equal ages are ranked by the replies waiting at the previous edge,
+       the fuller queue first and the lower link on equal counts.
+     - ``test=merge``, drawn windows; ``runs/bank_pick_rank.rst``
    * - U4
      - A head 63 epochs old that pops with a step of 0 in a cycle that ends an
        epoch saturates at 63 and then reads as 0, so its link ranks as
        young until the ages move on.
-     - low
-     - None in the design. It needs a head 252 stored replies old, which
-       happens only while a link's credits are held and the other links go
-       on storing. It delays that link's catching up, not its data.
-     - not covered by a test
+     - medium (found low)
+     - The age stays at 63 in that case. It needs a head 252 stored replies
+       old, which happens while a link's credits are held and the other
+       links go on storing, and with the age at 0 the link furthest behind
+       ranked as the youngest and ingress stayed at 0.93 to 0.97 beats per
+       cycle in 19 of 1,000 trial draws.
+     - ``test=merge``, head-age windows; ``runs/bank_pick_rank.rst``
    * - U5
      - Masks name every link but 5, link 5 is added to 6% of the replies,
        and links 0 to 7 hold their credits for 594, 219, 0, 0, 568, 465, 86
@@ -294,12 +296,14 @@ against the requirements, the plan and the interface in the same way.
        reset, then masks of six to eight links, and links 5 and 6 held for
        550 and 350 cycles. Four of twelve draws stay at 0.89 to 0.97 beats
        per cycle after the release, under this order and the registered one,
-       and at 0.9485 to 0.9765 with the count of U5. In the worst draw link 6
-       holds 64 replies, every fifth cycle the write takes its bank, and
-       ingress stalls every fifth cycle in step with it.
-     - medium
-     - Open.
-     - ``test=merge`` keeps one draw that passes; ``runs/bank_pick_order.rst``
+       and at 0.9485 to 0.9765 with the count of U5.
+     - high
+     - The cause is U3. Every queue fills, ingress waits on the pops of the
+       fullest queue, and a lower link whose head is of the same age wins
+       every conflict against it. The rank of U3 brings 1,000 trial draws of
+       this case, and of the U5 case with 1% of the replies leaving out one
+       more link, to 1.0000.
+     - ``test=merge``, drawn windows; ``runs/bank_pick_rank.rst``
 
 Fifth review
 ------------
@@ -330,8 +334,9 @@ each caught by it.
      - The interface promised one beat per cycle under any masks while
        U6 is open.
      - medium
-     - The interface names the case that still falls short.
-     - not covered by a test; ``runs/ingress_ready_lock.rst``
+     - The rank of U3 mends U6, and the interface states the rate without
+       an exception.
+     - ``test=merge``, drawn windows
    * - V3
      - The reason for 65 replies holds only while every reply names the
        full queue's link, and only at 4 banks, but the text said the write

@@ -227,13 +227,12 @@ that presents a beat to the edge that samples its credit (the reset value of
 one beat every cycle under any sequence of masks. After links have fallen
 behind by different amounts, for example while some links' credits were held
 back, each bank serves first the link whose head reply is the oldest,
-counted in epochs of four stored replies with the lower link first on a tie,
-and grants with it every link whose next beat is the same one. Links that are
-ahead then wait for those behind, so that the links merge again and the rate
-returns to one beat per cycle once credits flow, under any masks. While they
-catch up ``in_ready`` may fall. One known case does not meet this: a link
-named in few replies after a core reset and then held back can leave ingress
-at 0.95 to 0.98 beats per cycle (*Kabale-MFE design review*, row U6).
+counted in epochs of four stored replies. On equal ages the link whose queue
+held more replies at the previous edge goes first, and the lower link on
+equal counts. Each bank grants with its first link every link whose next
+beat is the same one. Links that are ahead then wait for those behind, so
+that the links merge again and the rate returns to one beat per cycle once
+credits flow, under any masks. While they catch up ``in_ready`` may fall.
 
 Order and requests that meet
 ----------------------------
@@ -256,8 +255,10 @@ Order and requests that meet
    * - several links waiting for different beats of one bank
      - one is served and the others wait. Which one is free. The design
        serves the link whose head reply is the oldest, counted in epochs of
-       four stored replies as the ages stand in the same cycle, and the
-       lower link on equal ages (see *Kabale-MFE plan*, Pipeline)
+       four stored replies as the ages stand in the same cycle. On equal
+       ages the link whose queue held more replies at the previous edge
+       goes first, and the lower link on equal counts (see *Kabale-MFE
+       plan*, Pipeline)
    * - new reply pushed to a link while its queue refills the head
      - both take effect, order kept
    * - beat committed and credit returned in one cycle

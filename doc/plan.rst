@@ -148,19 +148,25 @@ least 12 replies in a row without it), where its head can only read older than
 it is, or its head is more than 63 epochs old. Both errors end when the queue
 empties.
 The allocator compares the ages of every pair of links in the cycle that
-uses them (link ``j`` goes first when its age is larger, or equal and ``j`` is
-lower), so a link that moves on is ranked by its new head at once. The order
-must not lag the ages, because under masks of six to eight links drawn alike
-a lag of one cycle keeps links a few replies apart (``runs/bank_pick_order.rst``).
-The 28 comparators of 6 bits sit beside the request logic at the start of the
-allocation loop. Some draws of a link named in few replies are known not to
-merge (:doc:`design_review`, row U6). Within
-one epoch the order falls back to the link index. Epochs of one reply
-saturated the step too often under random masks, epochs of two let the ages
-drift, and epochs of eight tied too many links under masks of six to eight
-links (``runs/bank_pick_age.rst``). The cost is 12 flops a link (the steps of
-the next and tail registers, the epochs since the last push and the age) and
-2 in the ingress.
+uses them, so a link that moves on is ranked by its new head at once. The
+order must not lag the ages, because under masks of six to eight links drawn
+alike a lag of one cycle keeps links a few replies apart
+(``runs/bank_pick_order.rst``). Equal ages are ranked by the replies waiting
+in each queue at the previous edge, the fuller queue first and the lower link
+on equal counts. Once the queues are full, ingress waits on the pops of the
+fullest queue, and a rank by link index let a lower link of the same age win
+every conflict against it, so that ingress stayed below one beat per cycle
+(``runs/bank_pick_rank.rst``). One flop a pair of links holds the count
+compare, and it enters each age compare as the bit below the age, so the
+28 comparators of 7 bits are as deep as those of the ages alone and still
+give one total order. They sit beside the request logic at the start of the
+allocation loop. The rank may be one edge old, because a count moves by at
+most one a cycle and only orders equal ages. Epochs of one reply saturated
+the step too often under random masks, epochs of two let the ages drift, and
+epochs of eight tied too many links under masks of six to eight links
+(``runs/bank_pick_age.rst``). The cost is 12 flops a link (the steps of the
+next and tail registers, the epochs since the last push and the age), 2 in
+the ingress and 28 for the rank.
 
 The bank count stays at 4. With 3 banks only two read ports are left beside
 the write, and random masks after unequal pauses recovered to about 0.6 beats

@@ -99,4 +99,5 @@ the same kind at 0.80 over its worst 1,000 cycles::
 
 A mend would have to keep the write off the fullest link's next bank, which
 needs either a buffered write or a line choice that looks at that head. Neither
-was tried.
+was tried. The cause turned out to be the rank of equal ages by link index,
+mended in ``runs/bank_pick_rank.rst``.
