@@ -52,8 +52,9 @@ Runs
      - links 0, 9 ... 63 beats behind, then throughput with credits
        flowing, and throughput after unequal pauses under masks of any
        value, of six to eight links, of all eight and of every link but 5,
-       in short windows and in late, long ones, and with each link held in
-       turn while no mask names it (see below)
+       in short windows and in late, long ones, with each link held in
+       turn while no mask names it, and in the late windows of 25 draws
+       that the testbench generates (see below)
    * - ``test=multicast``
      - exact per-reply delay of 5, all-eight masks at full rate, a low limit
    * - ``test=random``, seed 1
@@ -73,7 +74,8 @@ Runs
        while a second beat is due
 
 ``make bench`` runs them with the project's SRAM and clock-gate models. All
-twelve take about 4.8 s together, 3.5 s of it in the merge run.
+twelve take about 11 s together, 9.7 s of it in the merge run, of which the
+generated draws take about 6 s.
 
 The sign-off command accepts at most twelve runs, so the test mode run takes
 the second random seed rather than a run of its own. For the same reason the
@@ -195,21 +197,248 @@ masks of six to eight links follow, links 5 and 6 are held for 550 and 350
 cycles, and the rate is measured as in a short window (case file
 ``merge_held``).
 
-One shortfall of the rate after unequal pauses is known and has no run in
-the testbench, because every run must pass for the mutant draw
-(:doc:`design_review`, row U6). With the RTL of this commit, four of
-twelve draws of the sparse-link pattern fall to 0.9485 to 0.9765 beats per
-cycle (``runs/ingress_ready_lock.rst``). The draw that ``merge_held`` keeps
-is one that passes. The lock of row U5 is the first lock window
-above.
+Late windows of generated draws
+-------------------------------
+
+The merge run ends with 25 more late windows, whose stimulus the testbench
+generates itself, because case files would take about 3.5 MB for each
+window. Each window is one draw of one of the kinds below. The core is
+reset before each draw, so that its rate depends on its kind and number
+alone and not on the draws before it. The conditions are those of the
+late windows above. The source offers a beat in every cycle, the limits
+are at their reset value of 16, and every receiver returns each credit at
+the second edge after the edge that presents the beat. The holds start 300
+cycles after the traffic, all from the same cycle, and the release is the
+end of the last hold. The window counts the beats accepted from 4,000 to
+20,000 cycles after the release, and a window with fewer than 16,000 beats
+fails the run. Every draw is measured before the run fails, and the log
+gives the worst 1,000 cycles of each.
+
+.. list-table:: Kinds of draw
+   :header-rows: 1
+
+   * - Kind (``+draw``)
+     - Masks
+     - Holds (cycles)
+   * - ``sparse_5``
+     - the first 250 replies name every link but 5, and link 5 as well
+       with a chance of 25%, and the later replies six to eight links
+     - link 5 for 550 and link 6 for 350
+   * - ``sparse_other``
+     - as ``sparse_5``, with a link L other than 5 named with a chance of
+       10% to 30% (L and the chance drawn)
+     - L for 300 to 700 and one other link for 200 to 500
+   * - ``seven``
+     - every link but 5, with link 5 added with a chance of 6% and one of
+       the other seven left out with a chance of 1%
+     - links 0 to 7 for 594, 219, 0, 0, 568, 465, 86 and 596
+   * - ``old_head``
+     - 150 replies of six to eight links, then 40 to 60 replies of all
+       eight, then every link but the held one until 10 to 60 replies after
+       its release, then six to eight links again
+     - one link for 660 to 760
+   * - ``slow``
+     - six to eight links
+     - every link for 20 to 420, each drawn
+
+Masks of six to eight links leave out none, one or two links, each count
+equally likely, and the links left out are drawn at random. In the old-head
+draws kept, the head reply of the held link is 345 to 373 replies old at its
+release, well past 63 epochs. The masks after the hold depend on where the
+release falls in the reply stream, so the testbench makes each reply just
+before the source offers its first beat. The release is counted as the
+number of replies whose first beat has been accepted by then.
+
+Draw ``n`` of kind ``k`` (the kinds numbered 1 to 5 in the order of the
+table) seeds two xorshift generators from a hash of 65,536 k + n, one for
+the pattern and the masks and one for data and tags. The numbers that the
+run keeps follow a rule that was fixed before any draw was run. It keeps
+``sparse_5`` draws 1 to 8, ``sparse_other`` 1 to 4 and ``seven`` 1 to 4. Of
+``old_head`` and ``slow`` it keeps draws 1 and 2, and then, in order of
+number, at most four and three of the draws 1 to 500 that fall short on the
+RTL of commit 7c6831b. That screen found eight old-head draws (110, 192,
+361, 391, 411, 422, 459 and 489) and one slow draw (265), so the run keeps
+old-head draws 1, 2, 110, 192, 361 and 391 and slow draws 1, 2 and 265. You
+can run one draw alone, with the same figure as in the merge run::
+
+    build/bench/obj/mfe_tb +test=draw +draw=old_head +seed=110 +period_ns=0.937
+
+Every reply of a draw is a whole two-beat reply with a nonzero mask, so the
+expected deliveries of a link are both beats of every reply that names it,
+in order. The testbench writes each reply into its stimulus and expected
+memories with the fields of a case file, and gives each link's deliveries a
+region of 65,536 entries. The scoreboard therefore checks the data, tag,
+``eg_last`` and order of every delivered beat as it does for a case file,
+and the event counters are compared after the last draw. With the tag of
+link 0's first beat of reply 1,000 changed in the expected memory (a copy
+of the testbench, not kept), ``seven`` draw 1 fails at that beat::
+
+    BENCH FAIL: link 0: expected beat 2000 (tag 984, last 0, data word 7
+    eba5a641), got tag 985, last 0, word 7 eba5a641
+
+The generator is not checked against the reference model, which has no
+such kinds.
+
+.. list-table:: Beats per cycle in the late windows of the draws
+   :header-rows: 1
+
+   * - Draw
+     - Drawn pattern
+     - This commit
+     - Commit 7c6831b
+     - Worst 1,000 cycles on 7c6831b
+   * - ``sparse_5`` 1, 2
+     -
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - ``sparse_5`` 3
+     -
+     - 1.0000
+     - 0.9782
+     - 0.9460 from 12,288
+   * - ``sparse_5`` 4 to 8
+     -
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - ``sparse_other`` 1
+     - link 4 in 20%, links 4 and 5 held for 418 and 452
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - ``sparse_other`` 2
+     - link 3 in 23%, links 3 and 0 held for 517 and 311
+     - 1.0000
+     - 0.9432
+     - 0.8990 from 6,581
+   * - ``sparse_other`` 3
+     - link 4 in 29%, links 4 and 3 held for 558 and 251
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - ``sparse_other`` 4
+     - link 7 in 17%, links 7 and 5 held for 543 and 406
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - ``seven`` 1
+     -
+     - 1.0000
+     - 0.9980
+     - 0.9950 from 14,676
+   * - ``seven`` 2
+     -
+     - 1.0000
+     - 0.9973
+     - 0.9950 from 4,609
+   * - ``seven`` 3
+     -
+     - 1.0000
+     - 0.9987
+     - 0.9960 from 16,000
+   * - ``seven`` 4
+     -
+     - 1.0000
+     - 0.9980
+     - 0.9950 from 13,561
+   * - ``old_head`` 1
+     - link 4 held for 697, 57 all-eight, 26 after the release
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - ``old_head`` 2
+     - link 5 held for 751, 55 all-eight, 57 after the release
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - ``old_head`` 110
+     - link 1 held for 754, 56 all-eight, 13 after the release
+     - 1.0000
+     - 0.9305
+     - 0.8930 from 10,628
+   * - ``old_head`` 192
+     - link 2 held for 757, 55 all-eight, 18 after the release
+     - 1.0000
+     - 0.9320
+     - 0.8800 from 7,374
+   * - ``old_head`` 361
+     - link 3 held for 738, 53 all-eight, 14 after the release
+     - 1.0000
+     - 0.9403
+     - 0.8800 from 9,203
+   * - ``old_head`` 391
+     - link 2 held for 746, 48 all-eight, 21 after the release
+     - 1.0000
+     - 0.9402
+     - 0.8800 from 17,632
+   * - ``slow`` 1
+     - 201, 112, 293, 166, 24, 269, 184, 96
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - ``slow`` 2
+     - 203, 217, 364, 23, 127, 26, 67, 110
+     - 1.0000
+     - 1.0000
+     - 1.0000
+   * - ``slow`` 265
+     - 361, 383, 98, 74, 91, 369, 76, 148
+     - 1.0000
+     - 0.9988
+     - 0.9880 from 8,299
+
+The worst 1,000 cycles are given in cycles after the release. On this
+commit's RTL the worst 1,000 cycles of every draw are at 1.0000 as well. On
+commit 7c6831b, 11 of the 25 windows fall short and the merge run fails
+with their list, while every older window of the merge run passes there.
+In ten of these windows the worst 1,000 cycles hold only a small part of
+the missing beats, so the stalls go on through the window. In slow draw 265
+they hold 12 of about 19.
+
+Draws 1 to 500 of every kind were also run alone on this commit's RTL, and
+draws 1 to 100 of the first three kinds on commit 7c6831b:
+
+.. list-table:: Draws below one beat per cycle
+   :header-rows: 1
+
+   * - Kind
+     - This commit (of 500)
+     - Commit 7c6831b
+   * - ``sparse_5``
+     - 0
+     - 23 of 100
+   * - ``sparse_other``
+     - 0
+     - 21 of 100
+   * - ``seven``
+     - 1
+     - 96 of 100
+   * - ``old_head``
+     - 0
+     - 8 of 500
+   * - ``slow``
+     - 0
+     - 1 of 500
+
+One shortfall of this commit's RTL is known and has no run in the testbench,
+because every run must pass for the mutant draw. ``seven`` draw 81 gives
+0.9981 beats per cycle, and its worst 1,000 cycles, from 4,315 cycles after
+the release, give 0.9700 and hold nearly all of the missing beats. The
+stalls there end about 5,300 cycles after the release. The sparse-link
+shortfall of :doc:`design_review`, row U6, which fell on four of twelve
+draws with the RTL of commit 0f6f49d (run record *Ingress ready and the lock
+at half rate*), no longer appears, and the ``sparse_5`` and ``sparse_other``
+draws cover it. The lock of row U5 is the first lock window above.
 
 Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and draws mutants. The figures below
 come from ``signoff run signoff/mfe.toml --only
-lock,design,bench,coverage,mutants`` on the sources of this commit's RTL
-and testbench. Every run passed. The runs reached 612 of 612 lines and 202
+lock,design,bench,coverage,mutants`` on the RTL and testbench before commit
+44026eb and the generated draws, and have not been taken again since. Every
+run passed. The runs reached 612 of 612 lines and 202
 of 202 branches. The held-link windows of the merge run hold a head past 63
 epochs, so the age saturation and the stop at 0 on a pop are both reached.
 The known fault of the saturation (a head at age 63 that pops at an epoch

@@ -30,6 +30,20 @@ module mfe_tb;
   localparam int HELD_WARM = 200;
   localparam int HELD_WINDOW = 1500;
 
+  // generated draws of the merge run, each link's deliveries in a region of its own
+  localparam int DRAW_REGION = MAX_DELIVERIES / LINKS;
+  localparam int SPARSE_REPLIES = 250;
+  localparam int OLD_HEAD_WARM_REPLIES = 150;
+  localparam int SPARSE_LINK = 5;
+  localparam int LOCK_LINK = 5;
+
+  // kinds of draw, whose numbers also enter the seed
+  localparam int DRAW_SPARSE_5 = 1;
+  localparam int DRAW_SPARSE_OTHER = 2;
+  localparam int DRAW_SEVEN = 3;
+  localparam int DRAW_OLD_HEAD = 4;
+  localparam int DRAW_SLOW = 5;
+
   // Take each bank pair a little past half its 64 slots, so that a partial
   // fill uses a line whose neighbours a few slots above stay unused.
   localparam int PARTIAL_LINES = 67;
@@ -319,6 +333,21 @@ module mfe_tb;
   int          ring_frames_checked;
   logic [31:0] snap_values [COUNTERS];
 
+  // generated draw
+  logic        draw_open;
+  int          draw_kind;
+  int unsigned draw_state;
+  int unsigned draw_data_state;
+  int          draw_replies;
+  int          draw_made;
+  int          sparse_link;
+  int          sparse_percent;
+  int          old_head_link;
+  int          old_head_all_eight;
+  int          old_head_tail;
+  logic        old_head_seen;
+  int          old_head_release;
+
   // common tasks
 
   function automatic int unsigned next_random();
@@ -469,6 +498,10 @@ module mfe_tb;
     earlier_beats += stim_count;
     case_name = name;
     load_case();
+    restart_source();
+  endtask
+
+  task automatic restart_source();
     stim_next = 0;
     send_until = 0;
     offer_index = -1;
@@ -594,6 +627,9 @@ module mfe_tb;
     ring_noise_on = 0;
     ring_back_cycle = 0;
     ring_frames_checked = 0;
+    draw_open = 0;
+    draw_made = 0;
+    draw_replies = 0;
 
     // quiet inputs
     clk = 0;
@@ -936,6 +972,9 @@ module mfe_tb;
   // core drivers, at each falling clk edge
 
   task automatic drive_ingress();
+    if (draw_open) begin
+      extend_draw();
+    end
     if (stim_next < send_until) begin
       if (offer_index != stim_next) begin
         offer_index = stim_next;
@@ -2267,6 +2306,310 @@ module mfe_tb;
     check_counters();
   endtask
 
+  // generated draws
+
+  function automatic int unsigned mix_seed(input int unsigned value);
+    int unsigned mixed;
+    mixed = value * 32'h9E37_79B9;
+    mixed ^= mixed >> 16;
+    mixed *= 32'h85EB_CA6B;
+    mixed ^= mixed >> 13;
+    mixed *= 32'hC2B2_AE35;
+    mixed ^= mixed >> 16;
+    return mixed == 0 ? 1 : mixed;
+  endfunction
+
+  function automatic int unsigned draw_random();
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return draw_state;
+  endfunction
+
+  function automatic int draw_range(input int low, input int high);
+    return low + int'(draw_random() % (high - low + 1));
+  endfunction
+
+  function automatic logic draw_chance(input int percent);
+    return draw_random() % 100 < percent;
+  endfunction
+
+  function automatic int unsigned next_draw_data();
+    draw_data_state ^= draw_data_state << 13;
+    draw_data_state ^= draw_data_state >> 17;
+    draw_data_state ^= draw_data_state << 5;
+    return draw_data_state;
+  endfunction
+
+  function automatic logic [255:0] draw_word();
+    logic [255:0] word;
+    for (int part = 0; part < 8; part++) begin
+      word[32*part +: 32] = next_draw_data();
+    end
+    return word;
+  endfunction
+
+  // any link but the one given
+  function automatic int other_link(input int skip);
+    int link;
+    link = draw_range(0, LINKS - 2);
+    return link >= skip ? link + 1 : link;
+  endfunction
+
+  // Leave out none, one or two links, each count alike, the links at random
+  function automatic logic [7:0] six_to_eight_mask();
+    logic [7:0] mask;
+    int count;
+    int first;
+
+    mask = 8'hFF;
+    count = draw_range(0, 2);
+    if (count > 0) begin
+      first = draw_range(0, LINKS - 1);
+      mask[first] = 0;
+    end
+    if (count > 1) begin
+      mask[other_link(first)] = 0;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [7:0] draw_mask(input int number);
+    logic [7:0] mask;
+
+    mask = 8'hFF;
+    case (draw_kind)
+      DRAW_SPARSE_5, DRAW_SPARSE_OTHER: begin
+        if (number < SPARSE_REPLIES) begin
+          mask[sparse_link] = draw_chance(sparse_percent);
+        end else begin
+          mask = six_to_eight_mask();
+        end
+      end
+      DRAW_SEVEN: begin
+        mask[LOCK_LINK] = draw_chance(6);
+        if (draw_chance(1)) begin
+          mask[other_link(LOCK_LINK)] = 0;
+        end
+      end
+      DRAW_OLD_HEAD: begin
+        if (number < OLD_HEAD_WARM_REPLIES) begin
+          mask = six_to_eight_mask();
+        end else if (number < OLD_HEAD_WARM_REPLIES + old_head_all_eight) begin
+          mask = 8'hFF;
+        end else if (old_head_release < 0 || number < old_head_release + old_head_tail) begin
+          mask[old_head_link] = 0;
+        end else begin
+          mask = six_to_eight_mask();
+        end
+      end
+      default: mask = six_to_eight_mask();
+    endcase
+    return mask;
+  endfunction
+
+  // Every reply of a draw is a whole two-beat reply with a nonzero mask, so
+  // the expected deliveries of a link are both beats of each reply that
+  // names it, in order. They are written straight into the link's region.
+  task automatic make_draw_reply();
+    int first;
+    logic [7:0] mask;
+    logic [11:0] tag;
+    logic [7:0] epoch;
+
+    first = 2 * draw_made;
+    mask = draw_mask(draw_made);
+    tag = 12'(next_draw_data());
+    epoch = 8'(core_epoch);
+    stim_mem[first] = {8'd0, epoch, 4'(FIRST_STORED), 8'd0, 4'd0, tag, mask, draw_word()};
+    stim_mem[first + 1] = {8'd0, epoch, 4'(SECOND), 8'd0, 4'd1, 12'(next_draw_data()), 8'(next_draw_data()),
+                           draw_word()};
+    for (int link = 0; link < LINKS; link++) begin
+      if (mask[link]) begin
+        exp_mem[link_end[link]] = {4'(link), epoch, 16'(first), tag, 4'd0};
+        exp_mem[link_end[link] + 1] = {4'(link), epoch, 16'(first + 1), tag, 4'd1};
+        link_end[link] += 2;
+      end
+    end
+    draw_made++;
+  endtask
+
+  // Make each reply just before the source offers its first beat, because
+  // the masks after the hold of an old-head draw depend on where the
+  // release falls in the reply stream.
+  task automatic extend_draw();
+    int oldest;
+
+    if (draw_kind == DRAW_OLD_HEAD && old_head_release < 0) begin
+      if (credit_hold[old_head_link]) begin
+        old_head_seen = 1;
+      end else if (old_head_seen) begin
+        old_head_release = (stim_next + 1) / 2;
+        oldest = sb_ptr[old_head_link] < link_end[old_head_link] ? exp_index(sb_ptr[old_head_link]) / 2
+                                                                  : old_head_release;
+        note($sformatf("link %0d released at reply %0d, its head reply %0d is %0d replies old", old_head_link,
+                       old_head_release, oldest, old_head_release - oldest));
+      end
+    end
+    while (draw_made < draw_replies && 2 * draw_made <= stim_next) begin
+      make_draw_reply();
+    end
+  endtask
+
+  // Reset the core and set up the draw of the given kind and number
+  task automatic start_draw(input int kind, input int number, output int holds [LINKS], output string style);
+    string names [DRAW_SLOW + 1];
+    int longest;
+
+    wait_idle();
+    check_case_done();
+    earlier_beats += stim_count;
+    core_reset();
+    for (int link = 0; link < LINKS; link++) begin
+      credit_delay[link] = 1;
+      holds[link] = 0;
+      if (limit_loaded[link] != LIMIT_RESET) begin
+        fail($sformatf("link %0d has limit %0d for a draw, expected %0d", link, limit_loaded[link], LIMIT_RESET));
+      end
+    end
+
+    // draw the pattern
+    names = '{"", "sparse_5", "sparse_other", "seven", "old_head", "slow"};
+    case_name = $sformatf("%s draw %0d", names[kind], number);
+    draw_kind = kind;
+    draw_state = mix_seed(32'(kind) * 65536 + 32'(number));
+    draw_data_state = mix_seed(~draw_state);
+    case (kind)
+      DRAW_SPARSE_5: begin
+        sparse_link = SPARSE_LINK;
+        sparse_percent = 25;
+        holds[SPARSE_LINK] = 550;
+        holds[6] = 350;
+        style = $sformatf("sparse link 5 in 25%% (draw %0d)", number);
+      end
+      DRAW_SPARSE_OTHER: begin
+        int second;
+        sparse_link = other_link(SPARSE_LINK);
+        sparse_percent = draw_range(10, 30);
+        second = other_link(sparse_link);
+        holds[sparse_link] = draw_range(300, 700);
+        holds[second] = draw_range(200, 500);
+        style = $sformatf("sparse link %0d in %0d%% (draw %0d)", sparse_link, sparse_percent, number);
+      end
+      DRAW_SEVEN: begin
+        holds = '{594, 219, 0, 0, 568, 465, 86, 596};
+        style = $sformatf("seven-link, one more out in 1%% (draw %0d)", number);
+      end
+      DRAW_OLD_HEAD: begin
+        old_head_link = draw_range(0, LINKS - 1);
+        holds[old_head_link] = draw_range(660, 760);
+        old_head_all_eight = draw_range(40, 60);
+        old_head_tail = draw_range(10, 60);
+        old_head_release = -1;
+        old_head_seen = 0;
+        style = $sformatf("old head, %0d all-eight, %0d without link %0d after its release (draw %0d)",
+                          old_head_all_eight, old_head_tail, old_head_link, number);
+      end
+      DRAW_SLOW: begin
+        for (int link = 0; link < LINKS; link++) begin
+          holds[link] = draw_range(20, 420);
+        end
+        style = $sformatf("slow merge (draw %0d)", number);
+      end
+      default: fail($sformatf("no draw of kind %0d", kind));
+    endcase
+
+    // size the stimulus to outlast the window at one beat per cycle
+    longest = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      longest = holds[link] > longest ? holds[link] : longest;
+    end
+    draw_replies = (PAUSE_WARM + longest + LATE_SETTLE + LATE_WINDOW) / 2 + 4;
+    if (2 * draw_replies > DRAW_REGION || core_epoch > 255) begin
+      fail($sformatf("%s does not fit the bench memories", case_name));
+    end
+
+    // open the draw as a case of one segment
+    stim_count = 2 * draw_replies;
+    segment_count = 1;
+    segment_first[0] = 0;
+    segment_end[0] = stim_count;
+    for (int link = 0; link < LINKS; link++) begin
+      link_start[link] = link * DRAW_REGION;
+      link_end[link] = link_start[link];
+    end
+    restart_source();
+    draw_made = 0;
+    draw_open = 1;
+    note($sformatf("case %s: %0d replies", case_name, draw_replies));
+  endtask
+
+  task automatic draw_window(input int kind, input int number, inout string shortfalls);
+    int holds [LINKS];
+    string style;
+
+    start_draw(kind, number, holds, style);
+    pause_links(0, style, holds, LATE_SETTLE, LATE_WINDOW, shortfalls);
+    if (kind == DRAW_OLD_HEAD && old_head_release < 0) begin
+      fail($sformatf("%s: the release of link %0d was never seen", case_name, old_head_link));
+    end
+  endtask
+
+  // Late windows of generated draws. Each starts after a core reset, so that
+  // its rate depends on its kind and number alone. Old-head draws 110 to 391
+  // and slow draw 265 are those of numbers 1 to 500 that fell short on
+  // commit 7c6831b, taken in order.
+  task automatic run_draws();
+    int old_head_numbers [] = '{1, 2, 110, 192, 361, 391};
+    int slow_numbers [] = '{1, 2, 265};
+    string shortfalls;
+
+    shortfalls = "";
+    for (int number = 1; number <= 8; number++) begin
+      draw_window(DRAW_SPARSE_5, number, shortfalls);
+    end
+    for (int number = 1; number <= 4; number++) begin
+      draw_window(DRAW_SPARSE_OTHER, number, shortfalls);
+    end
+    for (int number = 1; number <= 4; number++) begin
+      draw_window(DRAW_SEVEN, number, shortfalls);
+    end
+    foreach (old_head_numbers[item]) begin
+      draw_window(DRAW_OLD_HEAD, old_head_numbers[item], shortfalls);
+    end
+    foreach (slow_numbers[item]) begin
+      draw_window(DRAW_SLOW, slow_numbers[item], shortfalls);
+    end
+    if (shortfalls != "") begin
+      fail({"rate in the late windows of the draws", shortfalls});
+    end
+    check_counters();
+  endtask
+
+  // One draw alone, named by +draw and numbered by +seed
+  task automatic run_draw();
+    string name;
+    string shortfalls;
+    int kind;
+
+    name = "";
+    void'($value$plusargs("draw=%s", name));
+    case (name)
+      "sparse_5": kind = DRAW_SPARSE_5;
+      "sparse_other": kind = DRAW_SPARSE_OTHER;
+      "seven": kind = DRAW_SEVEN;
+      "old_head": kind = DRAW_OLD_HEAD;
+      "slow": kind = DRAW_SLOW;
+      default: fail({"unknown draw ", name});
+    endcase
+    shortfalls = "";
+    draw_window(kind, seed, shortfalls);
+    if (shortfalls != "") begin
+      fail({"rate in the late window", shortfalls});
+    end
+    check_counters();
+  endtask
+
   // Back-to-back replies to one link among others, and all eight links at full rate.
   task automatic run_multicast();
     int limits [LINKS];
@@ -2807,9 +3150,9 @@ module mfe_tb;
     max_cycles = 60000;
     void'($value$plusargs("test=%s", test_name));
 
-    // the pause and held-link windows of the merge run take about 210,000 cycles
+    // the windows of the merge run take about 740,000 cycles
     if (test_name == "merge") begin
-      max_cycles = 280000;
+      max_cycles = 1000000;
     end
     void'($value$plusargs("seed=%d", seed));
     test_mode_run = 0;
@@ -2827,7 +3170,10 @@ module mfe_tb;
     $display("[0] run %s, seed %0d, test_mode %0d, clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, test_mode_run,
              period_ns, RING_PERIOD_NS);
 
-    load_case();
+    // a draw makes its own stimulus
+    if (test_name != "draw") begin
+      load_case();
+    end
     init_state();
 
     // hold test mode for the whole run, with scan_en left at 0
@@ -2862,7 +3208,9 @@ module mfe_tb;
         run_merge();
         run_pauses();
         run_held();
+        run_draws();
       end
+      "draw": run_draw();
       "multicast": run_multicast();
       "random": run_random();
       "model_bypass": run_model_bypass();
