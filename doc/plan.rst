@@ -407,3 +407,10 @@ Changes after the freeze:
   each queue admits 65 of its 66 replies. Reason: a failing case. Under
   masks of every link but 5, after unequal holds, ingress locked at 0.50
   beats per cycle (*Kabale-MFE design review*, row U5).
+- ``rtl/mfe_alloc.sv``, ``rtl/mfe_ptr_queue.sv``, ``rtl/mfe.sv``: equal
+  head ages are ranked by the replies waiting in each queue at the previous
+  edge, and a head age of 63 no longer clears to 0 when the head moves on
+  at the end of an epoch. Reason: a failing case. After a link named in few
+  replies was held, ingress stayed at 0.91 to 0.99 beats per cycle from
+  4,000 to 20,000 cycles after the release (*Kabale-MFE design review*,
+  rows U3, U4 and U6; ``runs/bank_pick_rank.rst``).
