@@ -24,21 +24,24 @@ Logs and checkers go to ``build/model``, or to the folder that you give as
 model's ``BUG`` constant and passes only if every checker reports the
 expected finding. ``make model-free-pick`` reruns the pipeline model with
 the per-bank pick left open, so that its safety results hold for any pick
-rule. That run has no use for the head ages and keeps them at 0.
+rule. That run has no use for the head ages and keeps them at 0. It loads
+the rank of the queue counts but never reads it, so its cover of a tie won
+by the rank only shows that such a tie is reached.
 
 Every model reaches a list of ``cover`` states (two heads on different lines
 of one bank, one read granted to both links, a head held off by the write or
 by the open line, a full queue, every line in use, and in the message model
 a ring reset under traffic and in a limit load). The pipeline model also
-reaches two heads on different lines of one bank with equal ages. A cover
-that is never reached fails the run, so that no check passes for want of a
-collision.
+reaches two heads on different lines of one bank with equal ages, and such a
+pair that the rank gives to link 1 because its queue held more replies at
+the last edge. A cover that is never reached fails the run, so that no check
+passes for want of a collision.
 
 Results
 -------
 
 Measured with 4 threads and rumur 2025.02.02 on a machine shared with other
-runs (load average 4 to 7), so the run times are upper bounds.
+runs (load average 8 to 16), so the run times are upper bounds.
 
 .. list-table::
    :header-rows: 1
@@ -52,24 +55,25 @@ runs (load average 4 to 7), so the run times are upper bounds.
      - 2 links, 2 banks, 3 lines, queue depth 2, credit limit 1 or 2, 4 tags
      - 448,480
      - 3,881,872
-     - 69 s
+     - 51 s
    * - ``mfe_pipeline``
      - 2 links, 2 banks, 5 lines, head, next and 2 macro entries per link,
-       2 credits per link, one reply per epoch, steps up to 1, ages up to 3
-     - 427,728
-     - 7,003,056
-     - 220 s
+       2 credits per link, one reply per epoch, steps up to 1, ages up to 3,
+       one rank bit
+     - 428,577
+     - 7,010,893
+     - 227 s
    * - ``mfe_pipeline``, free pick
      - as above, ages held at 0
      - 141,980
      - 4,543,122
-     - 147 s
+     - 150 s
 
 Generating and compiling each checker takes 10 to 15 s more. The pipeline
 model uses nearly four of the five minutes allowed for one model. Lines and
 tags are scalarsets, so that states that differ only in their numbering are
-stored once. Most of each run is the liveness proof (145 of the 175 s of the
-pipeline model).
+stored once. Most of each run is the liveness proof. The pipeline model
+without its liveness check took 45 s.
 
 Reply message model
 -------------------
@@ -121,12 +125,13 @@ state holds every table of the allocation path:
      - free bits, the register, and the count taken from both
    * - mask table
      - 2 bits per line, set at edge 1, cleared on a last-beat grant
-   * - occupancy counts, epoch count, head ages, pick order
+   * - occupancy counts, epoch count, head ages, rank, pick order
      - replies waiting per link (head, next register and macro) for the
-       queue room, the stored replies of the open epoch, the epochs since
-       each link's last push, a step in every entry behind the head, the
-       age of each head, and the order of each pair of links compared from
-       the ages at every edge
+       queue room and the rank, the stored replies of the open epoch, the
+       epochs since each link's last push, a step in every entry behind the
+       head, the age of each head, one rank bit loaded at every edge from
+       the replies waiting, and the order of the two links compared from the
+       ages at every edge and from the rank on equal ages
    * - pointer queues
      - head (line, beat), next register, macro of 2 entries, read in flight
    * - grant flops, credit counters, ``in_ready``
@@ -184,13 +189,17 @@ RTL must take the same or show that it is equivalent.
    * - pick
      - Each bank serves the eligible head that no other eligible head of the
        bank is ahead of, and grants every head on that beat. Link ``j`` is
-       ahead of link ``d`` when its head is older, or as old and ``j`` is
-       the lower index, from the ages of the same edge.
+       ahead of link ``d`` when its head is older. On equal ages the link
+       whose queue held more replies at the edge before goes first, and the
+       lower index on equal counts. The ages are those of the same edge, so
+       the rank is one edge older than the ages.
    * - head age
      - A pushed entry keeps as its step the epochs ended since the previous
        push to its link, up to ``STEP_MAX``. The age adds every epoch that
-       ends, up to ``AGE_MAX``. On a pop it drops by the step of the entry
-       that takes the head's place, and never below 0. A push into an empty
+       ends, up to ``AGE_MAX``. On a pop it becomes the age plus the epoch
+       end less the step of the entry that takes the head's place, held
+       within 0 and ``AGE_MAX``, so a pop with a step of 0 in a cycle that
+       ends an epoch at ``AGE_MAX`` keeps ``AGE_MAX``. A push into an empty
        queue starts it at 0, or at 1 when that reply ends an epoch. The
        model's head can stay empty for a cycle while the next entry is read
        from the macro. The age then goes on counting for that entry.
@@ -215,11 +224,10 @@ RTL must take the same or show that it is equivalent.
 
 One line and one queue entry cover the beat taken at the next edge and the
 one after it, because framing never accepts two stored first beats at
-consecutive edges. The pipeline model with this rule and the pick of the same
-edge passed with 427,728 states in 220 s. The model admits every reply its
-queue holds (4), while the RTL admits one fewer than its 66. A lower limit
-only lowers ``in_ready``, and the model does not check the limit of 65 on
-its own.
+consecutive edges. The pipeline model passes with this rule (see Results).
+The model admits every reply its queue holds (4), while the RTL admits one
+fewer than its 66. A lower limit only lowers ``in_ready``, and the model
+does not check the limit of 65 on its own.
 
 Counterexamples
 ---------------
@@ -302,9 +310,13 @@ Planted bugs
      - ``in_ready`` without the queue room term
      - push into a full queue
    * - pipeline, 6
-     - no index tie-break, so each of two links with equal ages beats the
-       other
+     - no tie-break on equal ages, so each of two links with equal ages
+       beats the other
      - liveness violated
+   * - pipeline, 7
+     - rank bit used by the higher link without inversion, so on equal ages
+       both links are ahead of each other or neither is
+     - two heads win one bank
    * - message, 1
      - no open-line rule
      - beat read before it was written
@@ -324,16 +336,16 @@ Planted bugs
      - ring may write a limit of 0
      - liveness violated
 
-The last ``make model-bad`` caught all twelve in 7 min 22 s. Pipeline bug 6
-takes 193 s of that and message bug 6 107 s, because a liveness finding needs
-the whole state space. The other findings come within 7 s.
+The last ``make model-bad`` caught all thirteen in 8 min 7 s. Pipeline bug
+6 takes 291 s of that and message bug 6 83 s, because a liveness finding
+needs the whole state space. Pipeline bug 4 takes 25 s, and the other
+findings come within 1 s.
 
 With pipeline bug 6, both heads wait on their second beats, on different
-lines of bank 1, and both ages are at 3. Link 0 is owed one reply and link 1
-three, and the first beat in the capture flops pushes a fourth to link 1,
-which fills its queue and holds ``in_ready`` at 0. No grant is ever made.
-Ages at their limit stay equal whatever ends later, so nothing breaks the
-tie.
+lines of bank 1, and both ages are at 3. Each link is owed three replies and
+every line is in use, so only the second beat of the open line can still be
+taken. No grant is ever made. Ages at their limit stay equal whatever ends
+later, and the bug leaves the rank unread, so nothing breaks the tie.
 
 What the models leave out
 -------------------------
@@ -368,17 +380,30 @@ ingress counts stored replies (first beats with a non-zero mask) in epochs of
 four. Each pointer-queue entry keeps its step in two spare bits of the
 pointer macro, up to 3, and each queue keeps the age of its head in 6 bits,
 up to 63, by the head age rule of Decisions taken in the models. The
-allocator compares the ages in the cycle that uses them.
+allocator compares the ages in the cycle that uses them. On equal ages it
+serves first the link whose queue held more replies at the last edge, and
+the lower index on equal counts. One flop for each pair of links holds that
+rank. It is loaded at every edge from the registered queue counts, so it is
+one edge older than the ages.
 
-An epoch of four replies is close to the whole model buffer of five
-lines, so nearly every age would be 0 and the index would decide nearly every
-pick. The model therefore takes one stored reply per epoch (``EPOCH``), steps up to 1
-(``STEP_MAX``) and ages up to 3 (``AGE_MAX``). Every step is then 1, because
-the push before an entry always ends an epoch. The order follows arrival
-until a step or an age reaches its limit. A head behind a step at its limit
-looks older than it is, and two heads can then tie, as replies of one epoch
-tie in the RTL. Order and drain are proved for this rule with two links.
-The free-pick run shows that every safety check holds whatever the pick.
+An epoch of four replies is close to the whole model buffer of five lines,
+so nearly every age would be 0 and the rank would decide nearly every pick.
+The model therefore takes one stored reply per epoch (``EPOCH``), steps up
+to 1 (``STEP_MAX``) and ages up to 3 (``AGE_MAX``). Every step is then 1,
+because the push before an entry always ends an epoch. The order follows
+arrival until a step or an age reaches its limit. A head behind a step at
+its limit looks older than it is, and two heads can then tie, as replies of
+one epoch tie in the RTL. Order and drain are proved for this rule with two
+links. The free-pick run shows that every safety check holds whatever the
+pick.
+
+Because every step is 1, a pop never takes an age above ``AGE_MAX``. The
+model keeps the age at ``AGE_MAX`` when a pop with a step of 0 meets an
+epoch end at that age, as the RTL does at 63, but that case is not reached,
+so the model cannot tell this rule from one that clears the age there. A
+run with an invariant that every stored step is 1, and an error on any pop
+above ``AGE_MAX``, found neither. Taken at 2 bits, the RTL's rule gives the
+model's update for every age, epoch end and step.
 
 Wider fields multiply the states of the liveness proof. With steps up to 2
 and ages up to 3, the state search alone, without the liveness proof, took
@@ -392,8 +417,22 @@ passed every check as well, so the model does not tell the two orders apart.
 Their difference is one of throughput (``runs/bank_pick_order.rst``), which
 the testbench measures.
 
-With two links the order is one comparison and its tie-break. The model
-leaves out the order among three or more links (a link ahead of one and
+The rank likewise only decides which of two links of equal age goes first,
+and the free-pick run covers every such choice. In the model it shows as the
+covered tie that link 1 wins by its queue count. Its purpose is again
+throughput. Once the queues fill, ingress waits on the pops of the fullest
+queue, and that link must not lose every conflict to a lower link of the
+same age. A rank bit that the higher link uses without inverting it leaves
+both links ahead of each other, or neither, and the model reports the second
+as two heads that win one bank (pipeline bug 7).
+
+The rank adds no states. The grant flops and the write stage record the
+pops and the push of the last edge, so the counts of that edge follow from
+the rest of the state. A run that kept the rank only in states whose next
+pick reads it found exactly the states of the full model.
+
+With two links the order is one comparison, and the rank is one bit. The
+model leaves out the order among three or more links (a link ahead of one and
 behind another, ties among several), epochs of more than one reply, steps of
 0, 2 and 3, and ages beyond 3. The testbench runs the RTL's own rule with
 all eight links: ``test=merge`` sets lags of 0, 9 ... 63 beats and requires

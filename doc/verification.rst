@@ -286,7 +286,7 @@ Project checks
      - ``eg_valid`` forced unknown in a copy of the RTL
    * - ``make model``
      - the Murphi models find nothing
-     - ``make model-bad`` plants twelve bugs
+     - ``make model-bad`` plants thirteen bugs
 
 In the clean run of commit 0f6f49d with its ECO rounds and port timing ECO
 (``make signoff`` at commit cf90818, its own checks on the final netlist and

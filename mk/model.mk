@@ -8,7 +8,7 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
 # Planted bugs, selected by the BUG constant of each model, and the finding
 # that each one must give
-MODEL_BAD := mfe_pipeline-1 mfe_pipeline-2 mfe_pipeline-3 mfe_pipeline-4 mfe_pipeline-5 mfe_pipeline-6 \
+MODEL_BAD := mfe_pipeline-1 mfe_pipeline-2 mfe_pipeline-3 mfe_pipeline-4 mfe_pipeline-5 mfe_pipeline-6 mfe_pipeline-7 \
              mfe_message-1 mfe_message-2 mfe_message-3 mfe_message-4 mfe_message-5 mfe_message-6
 FINDING_mfe_pipeline-1 := bank read and written at one edge
 FINDING_mfe_pipeline-2 := beat read before it was written
@@ -16,6 +16,7 @@ FINDING_mfe_pipeline-3 := line reused while a copy is owed
 FINDING_mfe_pipeline-4 := copy out of order or duplicated
 FINDING_mfe_pipeline-5 := push into a full queue
 FINDING_mfe_pipeline-6 := every owed copy can be delivered
+FINDING_mfe_pipeline-7 := two heads win one bank
 FINDING_mfe_message-1 := beat read before it was written
 FINDING_mfe_message-2 := limit changed while the core sampled it
 FINDING_mfe_message-3 := first beat while the engine expects a second

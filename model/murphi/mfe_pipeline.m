@@ -99,6 +99,7 @@ type
     write: write_t;
     next_line: slot_t;
     epoch: epoch_t;
+    fuller: boolean;
     free: array [line_t] of boolean;
     mask: array [line_t] of mask_t;
     written: array [bank_t] of array [line_t] of boolean;
@@ -159,19 +160,49 @@ begin
   return q.step[0];
 end;
 
--- Order the links by head age, lowest index first on a tie
--- Link j goes first on a bank that both use when its head is older, or as
--- old and j is the lower link, from the ages of the same edge. FREE_PICK
--- replaces the order by a choice at every edge.
+-- Order the links by head age, then by the queue counts of the last edge
+-- On equal ages the queue that held more replies at the last edge goes
+-- first, and link 0 on equal counts, as the rank flop of the allocator
+-- gives it. FREE_PICK replaces the order by a choice at every edge.
 function before(j: dest_t; d: dest_t; choice: boolean): boolean;
 begin
   if FREE_PICK then
     return (j < d) = choice;
   end;
-  if j < d | BUG = 6 then
+  if BUG = 6 then
     return s.queue[j].age >= s.queue[d].age;
   end;
-  return s.queue[j].age > s.queue[d].age;
+  if s.queue[j].age != s.queue[d].age then
+    return s.queue[j].age > s.queue[d].age;
+  end;
+  if j < d | BUG = 7 then
+    return s.fuller;
+  end;
+  return !s.fuller;
+end;
+
+-- Tell whether a head can be granted at the coming edge
+function grantable(t: state_t; d: dest_t): boolean;
+var
+  bank: bank_t;
+begin
+  if !t.queue[d].head.valid | t.credit[d] = 0 then
+    return false;
+  end;
+  bank := t.queue[d].head.beat;
+
+  -- keep the bank that is written at the read edge
+  if BUG != 1 then
+    if (bank = 0 & t.capture.kind = FIRST) | (bank = 1 & t.capture.kind = SECOND) then
+      return false;
+    end;
+  end;
+
+  -- hold a second beat until its line's second beat is captured
+  if bank = 1 & t.open.valid & !t.open.captured & BUG != 2 then
+    return t.open.line != t.queue[d].head.line;
+  end;
+  return true;
 end;
 
 function pick_ok(p: line_t): boolean;
@@ -227,7 +258,6 @@ var
   n: state_t;
   in_mask: mask_t;
   returned: mask_t;
-  blocked: array [bank_t] of boolean;
   eligible: mask_t;
   granted: mask_t;
   beaten: boolean;
@@ -285,27 +315,9 @@ begin
     n.written[s.write.bank][s.write.line] := true;
   end;
 
-  -- block the bank that is written at the read edge
-  blocked[0] := s.capture.kind = FIRST;
-  blocked[1] := s.capture.kind = SECOND;
-  if BUG = 1 then
-    blocked[0] := false;
-    blocked[1] := false;
-  end;
-
   -- find the eligible heads
   for d: dest_t do
-    eligible[d] := false;
-    if s.queue[d].head.valid & s.credit[d] > 0 then
-      if !blocked[s.queue[d].head.beat] then
-        eligible[d] := true;
-        if s.queue[d].head.beat = 1 & s.open.valid & !s.open.captured & BUG != 2 then
-          if s.open.line = s.queue[d].head.line then
-            eligible[d] := false;
-          end;
-        end;
-      end;
-    end;
+    eligible[d] := grantable(s, d);
     granted[d] := false;
   end;
 
@@ -583,8 +595,9 @@ begin
       -- Age the head by every epoch that ends, and step it back by the
       -- entry that takes its place. The model's head can stay empty for a
       -- cycle while an older entry is still on its way out of the macro, so
-      -- the age then belongs to that entry and is not restarted. FREE_PICK
-      -- has no use for the ages and keeps them at 0.
+      -- the age then belongs to that entry and is not restarted. A pop with
+      -- a step of 0 at an epoch end keeps an age at AGE_MAX. FREE_PICK has
+      -- no use for the ages and keeps them at 0.
       if !FREE_PICK then
         empty := !q.head.valid & !q.next.valid & q.count = 0 & !q.reading;
         popped := granted[d] & q.head.beat = 1;
@@ -645,6 +658,11 @@ begin
     n.ready := true;
   end;
 
+  -- Load the rank from the registered queue counts, as the allocator's
+  -- flop is loaded, so that the next pick sees counts one edge older than
+  -- its ages
+  n.fuller := waiting(s.queue[0]) >= waiting(s.queue[1]);
+
   s := n;
 end;
 end;
@@ -665,6 +683,7 @@ begin
   s.next_line.valid := false;
   undefine s.next_line.line;
   s.epoch := 0;
+  s.fuller := true;
   for l: line_t do
     s.free[l] := true;
     for d: dest_t do
@@ -721,6 +740,12 @@ cover "two heads of one bank with equal ages"
   s.queue[0].head.line != s.queue[1].head.line &
   s.credit[0] > 0 & s.credit[1] > 0 &
   s.queue[0].age = s.queue[1].age;
+
+cover "equal ages on one bank, link 1 first by its queue count"
+  grantable(s, 0) & grantable(s, 1) &
+  s.queue[0].head.beat = s.queue[1].head.beat &
+  s.queue[0].head.line != s.queue[1].head.line &
+  s.queue[0].age = s.queue[1].age & !s.fuller;
 
 cover "both banks read at one edge"
   s.grant[0].valid & s.grant[1].valid;
