@@ -411,6 +411,14 @@ and ages up to 3, the state search alone, without the liveness proof, took
 7, a run explored 9,699,858 states and was stopped after 30 minutes, in its
 liveness proof.
 
+Two replies per epoch (``EPOCH`` at 2) give steps of 0, and with them the
+pop that keeps an age at ``AGE_MAX``. A run with an error on that pop hit it
+after 870,797 states. Without the error, the state search alone, on 4
+threads and without the liveness proof, had not ended after 5 minutes, at
+2,850,000 states with more still queued. The model therefore stays at one
+reply per epoch, and the kept age rests on the comparison of the two rules
+above, not on a run of the model.
+
 The model takes the order from the ages of the same edge, as the allocator
 does. The earlier model, with the order registered one cycle behind the ages,
 passed every check as well, so the model does not tell the two orders apart.
