@@ -13,16 +13,21 @@ BENCH_TB := $(shell $(call BENCH_JSON," ".join(d["bench"]["files"])))
 BENCH_TOP := $(shell $(call BENCH_JSON,d["bench"]["top"]))
 BENCH_PERIOD := $(shell $(call BENCH_JSON,d["clocks"][0]["period_ns"]))
 
+# Checks that read signals inside the design. They are bound into the bench
+# here and left out of design.json, because the sign-off command also runs
+# the bench on netlists, which keep none of those signals.
+BENCH_INSIDE := tb/mfe_tb_inside.sv
+
 .PHONY: bench bench-build cases xcheck
 
 bench-build: $(BENCH_OBJ)/$(BENCH_TOP)
 
-$(BENCH_OBJ)/$(BENCH_TOP): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) design.json
+$(BENCH_OBJ)/$(BENCH_TOP): $(BENCH_RTL) $(BENCH_TB) $(BENCH_INSIDE) $(BENCH_MODELS) design.json
 	@mkdir -p $(BENCH_OBJ)
 	@echo "bench: building $(BENCH_TOP) with Verilator"
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_OBJ) -j $(BENCH_THREADS) -o $(BENCH_TOP) \
-	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) $(BENCH_INSIDE) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 # Run every plusargs entry of design.json, as sign-off does, and sum up

@@ -31,6 +31,34 @@ xcheck-bad:
 	 else grep '^XCHECK' $(XCHECK_BAD_DIR)/run.log | tail -n 3; \
 	   echo "xcheck-bad: the unknown eg_valid failed, as it must"; fi
 
+# Merge run on a copy of the RTL with a fault planted in the bank pick,
+# which must fail on the check inside the design that the fault breaks
+BENCH_BAD_DIR := $(BENCH_DIR)/bad
+
+bench-bad-age: BAD_PATCH := tests/cases/old_age_rule.patch
+bench-bad-age: BAD_FAILURE := BENCH FAIL: link [0-7]: head age
+bench-bad-order: BAD_PATCH := tests/cases/rank_not_inverted.patch
+bench-bad-order: BAD_FAILURE := BENCH FAIL: \(links [0-7] and [0-7]: ahead bits\|bank [0-9]*: [0-9]* winners\)
+
+bench-bad-age bench-bad-order:
+	@mkdir -p $(BENCH_BAD_DIR)/$@/obj
+	@rm -f $(BENCH_BAD_DIR)/$@/*.sv
+	cp $(BENCH_RTL) $(BENCH_BAD_DIR)/$@/
+	patch -d $(BENCH_BAD_DIR)/$@ -p1 < $(BAD_PATCH)
+	@echo "$@: building the bench on the patched RTL"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_BAD_DIR)/$@/obj -j $(BENCH_THREADS) -o $(BENCH_TOP) \
+	  $(BENCH_MODELS) $(addprefix $(BENCH_BAD_DIR)/$@/,$(notdir $(BENCH_RTL))) $(BENCH_TB) $(BENCH_INSIDE) \
+	  > $(BENCH_BAD_DIR)/$@/build.log 2>&1 || (tail -40 $(BENCH_BAD_DIR)/$@/build.log; exit 1)
+	@echo "$@: running test=merge"
+	$(BENCH_BAD_DIR)/$@/obj/$(BENCH_TOP) +test=merge +period_ns=$(BENCH_PERIOD) > $(BENCH_BAD_DIR)/$@/merge.log 2>&1 < /dev/null || true
+	@if grep -q '^BENCH PASS' $(BENCH_BAD_DIR)/$@/merge.log; then \
+	   echo "$@: FAIL, the merge run passed on $(BAD_PATCH)"; exit 1; fi
+	@grep 'BENCH FAIL' $(BENCH_BAD_DIR)/$@/merge.log
+	@grep -q '$(BAD_FAILURE)' $(BENCH_BAD_DIR)/$@/merge.log || \
+	 { echo "$@: FAIL, the merge run failed for another reason"; exit 1; }
+	@echo "$@: the merge run failed on $(BAD_PATCH), as it must"
+
 # Floorplan check on a copy of the routed database without its M8 straps,
 # which must fail on the supply strap line
 BAD_GRID_DB = $(FLOW_BUILD)/no_m8_straps.odb
@@ -48,6 +76,6 @@ check-floorplan-bad-grid:
 	@rm -f $(BAD_GRID_DB)
 	@echo "check-floorplan: the database without an M8 strap failed, as it must"
 
-own-checks: check-size check-size-bad xcheck xcheck-bad check-floorplan-bad-grid
+own-checks: check-size check-size-bad xcheck xcheck-bad check-floorplan-bad-grid bench-bad-age bench-bad-order
 
-.PHONY: check-size check-size-bad xcheck-bad check-floorplan-bad-grid own-checks
+.PHONY: check-size check-size-bad xcheck-bad bench-bad-age bench-bad-order check-floorplan-bad-grid own-checks

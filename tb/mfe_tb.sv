@@ -252,6 +252,16 @@ module mfe_tb;
   int   second_due_cycles;
   int   second_stall_cycles;
 
+  // Head age and bank pick checks. They read signals inside the design, so
+  // they stay out of the netlist runs and are bound in from
+  // tb/mfe_tb_inside.sv, which sets inside_built and the counts.
+  logic   inside_built;
+  longint age_cycles;
+  longint age_pops;
+  longint age_top_pops;
+  longint pick_cycles;
+  longint pick_pairs;
+
   // core reset and limit load
   int   core_epoch;
   logic powered;
@@ -539,6 +549,12 @@ module mfe_tb;
     reset_fell = 0;
     second_due_cycles = 0;
     second_stall_cycles = 0;
+    inside_built = 0;
+    age_cycles = 0;
+    age_pops = 0;
+    age_top_pops = 0;
+    pick_cycles = 0;
+    pick_pairs = 0;
     for (int index = 0; index < MAX_BEATS; index++) begin
       accept_edge[index] = -1;
       latency_of[index] = -1;
@@ -1624,6 +1640,19 @@ module mfe_tb;
                    earlier_beats + stim_count, checked, latency_max));
     note($sformatf("in_ready 0 with a second beat due in %0d of %0d cycles, and 1 in the next cycle each time",
                    second_stall_cycles, second_due_cycles));
+
+    // report the checks inside the design
+    if (!inside_built) begin
+      note("head age and bank pick checks not built in");
+    end else if (age_cycles == 0 || pick_cycles == 0) begin
+      fail($sformatf("head ages compared in %0d queue cycles and the bank pick in %0d cycles", age_cycles,
+                     pick_cycles));
+    end else begin
+      note($sformatf("head ages follow the rule in %0d queue cycles, %0d after a pop with a reply behind (%0d at 63 with an epoch end and a step of 0)",
+                     age_cycles, age_pops, age_top_pops));
+      note($sformatf("bank pick: one winner per requested bank in %0d cycles, one of each of %0d requesting pairs ahead",
+                     pick_cycles, pick_pairs));
+    end
     $display("BENCH PASS");
     $finish;
   endtask
