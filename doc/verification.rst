@@ -24,6 +24,85 @@ second beat is due, because their sources never hold a due second beat back
 just as the last line or queue entry is taken. The lines run fails if its
 last part never reaches the rule.
 
+Checks inside the design
+------------------------
+
+``make bench`` binds two more checks into the testbench from
+``tb/mfe_tb_inside.sv``. They read signals inside the design, so they are
+not part of the bench that design.json names. The sign-off command runs that
+bench on the netlists as well, where those signals no longer exist, and its
+rules keep it at the ports. Both checks act at every rising edge of ``clk``
+from power-up on and fail the run through the testbench's own report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - head age
+     - Each queue's ``age`` after the edge must equal the value that the
+       rule of :doc:`plan`, Pipeline, gives from the state before it. A
+       head that stays adds ``epoch_end`` and stops at 63. A head that pops
+       with a reply behind it (``occupancy`` of 2 or more) adds
+       ``epoch_end``, subtracts the step of the entry that takes its place
+       (``pop_step``) and stays within 0 to 63. A reply pushed straight into
+       an empty head starts at ``epoch_end``, and a core reset gives 0.
+   * - bank pick
+     - In every cycle out of core reset, for every two links that request
+       a bank (``u_alloc.request``), exactly one of the two ``ahead`` bits
+       between them is set, and every bank that is requested has exactly
+       one winner (``u_alloc.win``).
+
+The head-age check is exact in every cycle in which the queue holds a head
+after the edge. It takes the step from the queue's own entry, so a wrong
+step stored with a reply is not caught here. The age of an empty queue is
+not compared, because no request uses it. Note that the queue loads the
+epoch end of the cycle there, not 0. Each run ends by logging how many
+queue cycles and pops the age check compared and how many requesting pairs
+the pick check saw. The run fails if either check compared nothing.
+
+.. list-table:: Checks inside the design in this commit's runs
+   :header-rows: 1
+
+   * - Run
+     - Queue cycles compared
+     - Pops with a reply behind
+     - Of these, at 63 with an epoch end and a step of 0
+     - Requesting pairs
+   * - ``test=merge``
+     - 5,104,085
+     - 723,686
+     - 7
+     - 15,415,592
+   * - the other eleven
+     - 2,921 to 35,058 each
+     - 0 to 785 each
+     - 0
+     - 0 to 64,852 each
+
+Each check was seen to fail on a copy of the RTL with one planted fault.
+``make bench-bad-age`` and ``make bench-bad-order`` apply the patch, build
+the bench on the copy and run ``test=merge``, and they fail unless the run
+fails on that check:
+
+- ``tests/cases/old_age_rule.patch`` puts back the age rule of commit
+  7c6831b, in which a pop that takes the age past 63 gives 0.
+  The merge run fails just after its held-link window for link 0, at the
+  first such pop of the run::
+
+      BENCH FAIL: link 0: head age 0, expected 63 from age 63, epoch end 1
+      and step 0 (cycle 188645, ring cycle 35352, 176759.896 ns)
+
+- ``tests/cases/rank_not_inverted.patch`` drops the inversion of the rank
+  bit where a higher link is compared with a lower one, so that on equal
+  ages both links or neither are ahead. The merge run fails at cycle 68,
+  the first in which all eight links request bank 2 with equal ages and
+  equal counts. Every one of the 28 pairs has both bits set, and the bank
+  has no winner. The first of the 29 lines is::
+
+      BENCH FAIL: links 0 and 1: ahead bits 1 and 1 (ages 0 and 0, request
+      11111111) (cycle 68, ring cycle 13, 63.247 ns)
+
 Runs
 ----
 
@@ -75,7 +154,11 @@ Runs
 
 ``make bench`` runs them with the project's SRAM and clock-gate models. All
 twelve take about 11 s together, 9.7 s of it in the merge run, of which the
-generated draws take about 6 s.
+generated draws take about 6 s. The checks inside the design add under 1%
+of the instructions executed (counted with Valgrind's cachegrind: 0.9% on
+``slow`` draw 1, 0.5% on the lines run and 0.6% on random seed 1). Times on
+a loaded machine vary by more than that from one run of the same build to
+the next (11.3 to 16.1 s for the merge run).
 
 The sign-off command accepts at most twelve runs, so the test mode run takes
 the second random seed rather than a run of its own. For the same reason the
@@ -442,8 +525,8 @@ run passed. The runs reached 612 of 612 lines and 202
 of 202 branches. The held-link windows of the merge run hold a head past 63
 epochs, so the age saturation and the stop at 0 on a pop are both reached.
 The known fault of the saturation (a head at age 63 that pops at an epoch
-end with a step of 0 reads 0) changes only the pick order, so the testbench
-does not see it.
+end with a step of 0 reads 0) changes only the pick order, so the checks at
+the ports do not see it. The head-age check inside the design does.
 
 The test mode run reaches both arms of the ``test_mode`` bypass of every
 ``mfe_reset_sync``, so no line or branch is excluded from coverage.
@@ -516,6 +599,11 @@ Project checks
    * - ``make model``
      - the Murphi models find nothing
      - ``make model-bad`` plants twelve bugs
+   * - ``make bench-bad-age``, ``bench-bad-order``
+     - the checks inside the design fail the merge run on a planted fault
+     - ``tests/cases/old_age_rule.patch`` and
+       ``tests/cases/rank_not_inverted.patch`` (see Checks inside the
+       design)
 
 In the clean run of commit 0f6f49d with its ECO rounds and port timing ECO
 (``make signoff`` at commit cf90818, its own checks on the final netlist and
