@@ -334,8 +334,8 @@ each caught by it.
      - The interface promised one beat per cycle under any masks while
        U6 is open.
      - medium
-     - The rank of U3 mends U6, and the interface states the rate without
-       an exception.
+     - The rank of U3 mends U6. One draw outside the testbench still falls
+       short (W2), and the interface names it.
      - ``test=merge``, drawn windows
    * - V3
      - The reason for 65 replies holds only while every reply names the
@@ -364,4 +364,89 @@ each caught by it.
        longer read.
      - low
      - None. Synthesis removes it, and the ports keep their width.
+     - not covered by a test
+
+Sixth review
+------------
+
+The rank of equal ages by queue counts and the age that stops at 63 were
+reviewed against the requirements, the plan and the interface, with a
+throughput testbench (not kept) of 20 mask patterns, 300 draws each, and an
+order check over 16.9 million cycles. Every draw of the new RTL gave 1.0000,
+no cycle had an order that was not strict and total, and no requested bank
+went without a winner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The rank adds 809 synthesized cells (46,182 to 46,991), and the
+       signed-off layout had only 744 placed instances to spare under the
+       bound of 52,800.
+     - high
+     - None in the RTL. Ranks of one to three bits (a queue at its limit,
+       the room levels, the fullest queue alone, the count without its
+       lowest bit) and a rotating rank were tried and each left draws below
+       one beat per cycle, and a compare of one bit a cycle cost more cells.
+       The layout's count is in its run record.
+     - ``make check-size``; ``runs/bank_pick_rank_layout.rst``
+   * - W2
+     - Draw 81 of the generated ``seven`` draws (every link but 5, link 5 in
+       6% and one more link left out in 1% of the replies, the holds of U5)
+       gives 0.9981 beats per cycle from 4,000 to 20,000 cycles after the
+       release. Link 7 holds 64 replies, the write takes the bank that its
+       head reads next once in five cycles, and ``in_ready`` falls once in
+       five cycles with every link granted, until about 5,360 cycles after
+       the release.
+     - medium
+     - Open. It is the lock of the write and a full queue's head that the
+       limit of 65 replies keeps apart only while every reply names that
+       link (V3). A mend needs a write that can wait or a line choice that
+       looks at the fullest head. In a screen of 500 draws of each of the
+       five generated kinds it is the only draw below 1.0.
+     - not in the testbench (every run must pass for the mutant draw);
+       ``+test=draw +draw=seven +seed=81`` shows it
+   * - W3
+     - The pipeline model still ranked equal ages by link index.
+     - medium
+     - The model ranks them by the last edge's queue counts, and a planted
+       bug without the inversion of the rank bit is caught.
+     - ``make model``, ``make model-bad``
+   * - W4
+     - Reverting the age fix failed no test, because the rank alone brings
+       every trial case to 1.0000.
+     - medium
+     - A check inside the design compares each head age with the plan's
+       rule in every run, and fails ``test=merge`` on the old rule.
+     - ``make bench``; ``make bench-bad-age``
+   * - W5
+     - The verification document and the README still described the age
+       fault and the shortfall of U6 as present.
+     - low
+     - Both state what the RTL does now.
+     - document only
+   * - W6
+     - The plan did not say that the age is clamped as one sum, nor which
+       counts the rank reads.
+     - low
+     - The plan gives the clamped sum and the counts of one cycle earlier.
+     - document only
+   * - W7
+     - Nothing checked that a requested bank has a winner, or that the order
+       is antisymmetric.
+     - low
+     - A check inside the design does, in every run, and fails on a rank
+       bit without its inversion.
+     - ``make bench``; ``make bench-bad-order``
+   * - W8
+     - 36 of the 64 ``fuller_q`` bits are constant and never read.
+     - low
+     - None. Synthesis removes them, and the 64-bit index keeps one form
+       for both halves of the order.
      - not covered by a test

@@ -228,11 +228,16 @@ one beat every cycle under any sequence of masks. After links have fallen
 behind by different amounts, for example while some links' credits were held
 back, each bank serves first the link whose head reply is the oldest,
 counted in epochs of four stored replies. On equal ages the link whose queue
-held more replies at the previous edge goes first, and the lower link on
+held more replies one cycle earlier goes first, and the lower link on
 equal counts. Each bank grants with its first link every link whose next
 beat is the same one. Links that are ahead then wait for those behind, so
 that the links merge again and the rate returns to one beat per cycle once
 credits flow, under any masks. While they catch up ``in_ready`` may fall.
+One known case merges late: with masks of every link but 5, link 5 added to
+6% and one more link left out of 1% of the replies, one draw of 500 locks the
+write and the full queue's head for about 1,300 cycles and gives 0.9981 beats
+per cycle from 4,000 to 20,000 cycles after the release (*Kabale-MFE design
+review*, row W2).
 
 Order and requests that meet
 ----------------------------
@@ -256,7 +261,7 @@ Order and requests that meet
      - one is served and the others wait. Which one is free. The design
        serves the link whose head reply is the oldest, counted in epochs of
        four stored replies as the ages stand in the same cycle. On equal
-       ages the link whose queue held more replies at the previous edge
+       ages the link whose queue held more replies one cycle earlier
        goes first, and the lower link on equal counts (see *Kabale-MFE
        plan*, Pipeline)
    * - new reply pushed to a link while its queue refills the head

@@ -137,10 +137,11 @@ The age of a head is counted in epochs of four stored replies:
   included, to its own reply, excluded, saturating at three. The count of each
   link restarts at 1 on a push whose reply ended an epoch and at 0 otherwise.
 - Each queue keeps the age of its head, the epoch ends from the head's reply
-  on, that reply included, in 6 bits saturating at 63. It adds every epoch that
-  ends and, when the next entry takes the head's place, subtracts that entry's
-  step, stopping at 0. A reply pushed straight into an empty head starts at 0,
-  or at 1 if it ended an epoch, and an empty queue holds 0. The core reset
+  on, that reply included, in 6 bits. Every cycle adds the epoch end of that
+  cycle, and when the next entry takes the head's place it subtracts that
+  entry's step. The sum is clamped to 0 to 63, so a head at 63 stays at 63.
+  A reply pushed straight into an empty head starts at 0, or at 1 if it
+  ended an epoch. The age of an empty queue is never used. The core reset
   clears the counts and ages.
 
 The age is exact unless four epochs end between two replies of one link (at
@@ -152,7 +153,7 @@ uses them, so a link that moves on is ranked by its new head at once. The
 order must not lag the ages, because under masks of six to eight links drawn
 alike a lag of one cycle keeps links a few replies apart
 (``runs/bank_pick_order.rst``). Equal ages are ranked by the replies waiting
-in each queue at the previous edge, the fuller queue first and the lower link
+in each queue one cycle before the ages used, the fuller queue first and the lower link
 on equal counts. Once the queues are full, ingress waits on the pops of the
 fullest queue, and a rank by link index let a lower link of the same age win
 every conflict against it, so that ingress stayed below one beat per cycle

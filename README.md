@@ -24,14 +24,17 @@ Later commits change records and documents only.
 
 Each bank serves first the link whose queue head holds the oldest reply,
 counted in epochs of four stored replies and compared in the cycle that
-uses the order, so that links that fell behind by different amounts merge
-again (`doc/plan.rst`, Pipeline; `runs/bank_pick_order.rst`). `in_ready`
-asks for one line and one queue entry for the next two beats, and each
-queue admits 65 replies, so that the head of a full queue whose link every
-reply names and the write keep to different bank pairs
-(`runs/ingress_ready_lock.rst`). One case is known
-where the links do not merge: four of twelve draws of a sparse-link pattern
-stay at 0.9485 to 0.9765 beats per cycle (`doc/design_review.rst`, row U6).
+uses the order, and on equal ages the link whose queue held more replies,
+so that links that fell behind by different amounts merge again
+(`doc/plan.rst`, Pipeline; `runs/bank_pick_order.rst`,
+`runs/bank_pick_rank.rst`). `in_ready` asks for one line and one queue
+entry for the next two beats, and each queue admits 65 replies, so that the
+head of a full queue whose link every reply names and the write keep to
+different bank pairs (`runs/ingress_ready_lock.rst`). The throughput
+target after unequal pauses is missed in one known case: one generated draw
+of 500 with masks of every link but 5 locks the write and a full queue's
+head for about 1,300 cycles and gives 0.9981 beats per cycle
+(`doc/design_review.rst`, row W2).
 The hand-off constraints come in one file per mode and corner, each
 with that corner's mean clock arrival (`doc/integration.rst`, Hand-off
 views).
@@ -62,7 +65,7 @@ ECO rounds and the port timing ECO, signed off by `make signoff` at cf90818
 | Target | Limit | Signed-off layout |
 |---|---|---|
 | Sustained ingress throughput | 1.0 beat per cycle | 1.0000 (`test=workload`) |
-| Throughput after unequal link pauses | 1.0 beat per cycle | 1.0000 in every window of `test=merge` at cbd79dd: ten 4,000-cycle windows from 1,000 cycles after the release under uniform, six-to-eight and all-eight masks; four windows from 4,000 to 20,000 cycles after the release under six-to-eight (two hold patterns), uniform and all-eight masks; masks of every link but 5 from 1,000 to 17,000 cycles and all-eight masks from 4,000 to 20,000 cycles after the release; the held-link and sparse-link windows. Outside the testbench, four of twelve sparse-link draws give 0.9485 to 0.9765 (`runs/ingress_ready_lock.rst`, review row U6) |
+| Throughput after unequal link pauses | 1.0 beat per cycle | 1.0000 in every window of `test=merge`: ten 4,000-cycle windows from 1,000 cycles after the release under uniform, six-to-eight and all-eight masks; from 4,000 to 20,000 cycles after the release, four windows under six-to-eight (two hold patterns), uniform and all-eight masks, the all-eight lock window and 25 generated draws (a sparse link after a core reset, every link but 5 with 1% of the replies leaving out one more, a head held past 63 epochs, holds of 20 to 420 cycles on every link), 11 of which fall short on the RTL before the rank; masks of every link but 5 from 1,000 to 17,000 cycles; the held-link and sparse-link windows. Missed in one known draw outside the testbench: 0.9981 (`+test=draw +draw=seven +seed=81`, review row W2) |
 | Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`test=workload`) |
 | Setup with 5% OCV, func, SS / TT / FF | 0 ps | +25.2 / +115.4 / +149.9 ps; outputs +29.5 ps at SS |
 | Hold at SS, TT and FF | 0 ps | +3.54 / +6.30 / +3.43 ps |
