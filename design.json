@@ -36,7 +36,7 @@
     "plusargs": ["+test=workload", "+test=core_reset", "+test=ring", "+test=errors", "+test=merge",
                  "+test=multicast", "+test=random +seed=1", "+test=random +seed=2 +test_mode=1",
                  "+test=model_bypass", "+test=model_resets", "+test=model_ring_reset",
-                 "+test=lines"]
+                 "+test=lines +known_miss"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mfe_ref.py",

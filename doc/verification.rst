@@ -150,11 +150,13 @@ Runs
        other pair, then links 4 to 7 running through the last two lines
        while links 0 to 3 hold 126. The bank pair segments and the last
        part leave a gap before each second beat, so that ``in_ready`` falls
-       while a second beat is due
+       while a second beat is due. With ``+known_miss`` the run goes on
+       with the known shortfall (see below)
 
 ``make bench`` runs them with the project's SRAM and clock-gate models. All
 twelve take about 11 s together, 9.7 s of it in the merge run, of which the
-generated draws take about 6 s. The checks inside the design add under 1%
+generated draws take about 6 s. The known shortfall adds about 0.4 s to the
+lines run. The checks inside the design add under 1%
 of the instructions executed (counted with Valgrind's cachegrind: 0.9% on
 ``slow`` draw 1, 0.5% on the lines run and 0.6% on random seed 1). Times on
 a loaded machine vary by more than that from one run of the same build to
@@ -162,8 +164,10 @@ the next (11.3 to 16.1 s for the merge run).
 
 The sign-off command accepts at most twelve runs, so the test mode run takes
 the second random seed rather than a run of its own. For the same reason the
-unequal pauses and the held links extend the merge run, and the returns on a
-link at limit 0 extend the errors run. The interface defines no behaviour for
+unequal pauses and the held links extend the merge run, the returns on a
+link at limit 0 extend the errors run, and the known shortfall extends the
+lines run. A case file cannot follow another run, because its epochs count
+from power-up, but a draw makes its own. The interface defines no behaviour for
 ``test_mode`` = 1 beyond the bypass of the reset synchronizers.
 The run therefore checks what the bypass implies, and it also expects the rest
 of the engine to behave as in functional mode. Note that the limit load still
@@ -504,11 +508,18 @@ draws 1 to 100 of the first three kinds on commit 7c6831b:
      - 0
      - 1 of 500
 
-One shortfall of this commit's RTL is known and has no run in the testbench,
-because every run must pass for the mutant draw. ``seven`` draw 81 gives
+One shortfall of this commit's RTL is known. ``seven`` draw 81 gives
 0.9981 beats per cycle, and its worst 1,000 cycles, from 4,315 cycles after
 the release, give 0.9700 and hold nearly all of the missing beats. The
-stalls there end about 5,300 cycles after the release. The sparse-link
+stalls there end about 5,300 cycles after the release. Every run must pass
+for the mutant draw, so this window must not fail a run. The lines run
+measures it after its own checks when it is given ``+known_miss``, as
+design.json does, and you can run it alone with ``+test=known_miss``. It
+runs the draw like any other, with the scoreboard and the event counters,
+and prints ``FIGURE known_miss_beats_per_cycle`` instead of failing on the
+rate. The sign-off goal ``bench_known_miss_beats_per_cycle`` (at least 1.0)
+fails on it, and the row of that goal stays in the pending list until the
+window reaches one beat per cycle. The sparse-link
 shortfall of :doc:`design_review`, row U6, which fell on four of twelve
 draws with the RTL of commit 0f6f49d (run record *Ingress ready and the lock
 at half rate*), no longer appears, and the ``sparse_5`` and ``sparse_other``

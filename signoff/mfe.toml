@@ -222,3 +222,8 @@ built = "build/views/mfe_TT.lib"
 [[rebuilt]]
 committed = "views/mfe_FF.lib"
 built = "build/views/mfe_FF.lib"
+
+# rate after unequal pauses on the one drawn pattern that still falls short
+[[goal]]
+figure = "bench_known_miss_beats_per_cycle"
+min = 1.0
