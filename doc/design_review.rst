@@ -410,8 +410,8 @@ went without a winner.
        link (V3). A mend needs a write that can wait or a line choice that
        looks at the fullest head. In a screen of 500 draws of each of the
        five generated kinds it is the only draw below 1.0.
-     - not in the testbench (every run must pass for the mutant draw);
-       ``+test=draw +draw=seven +seed=81`` shows it
+     - ``test=lines`` with ``+known_miss`` measures it, and the sign-off
+       goal on that figure stands open
    * - W3
      - The pipeline model still ranked equal ages by link index.
      - medium

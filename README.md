@@ -65,7 +65,7 @@ ECO rounds and the port timing ECO, signed off by `make signoff` at cf90818
 | Target | Limit | Signed-off layout |
 |---|---|---|
 | Sustained ingress throughput | 1.0 beat per cycle | 1.0000 (`test=workload`) |
-| Throughput after unequal link pauses | 1.0 beat per cycle | 1.0000 in every window of `test=merge`: ten 4,000-cycle windows from 1,000 cycles after the release under uniform, six-to-eight and all-eight masks; from 4,000 to 20,000 cycles after the release, four windows under six-to-eight (two hold patterns), uniform and all-eight masks, the all-eight lock window and 25 generated draws (a sparse link after a core reset, every link but 5 with 1% of the replies leaving out one more, a head held past 63 epochs, holds of 20 to 420 cycles on every link), 11 of which fall short on the RTL before the rank; masks of every link but 5 from 1,000 to 17,000 cycles; the held-link and sparse-link windows. Missed in one known draw outside the testbench: 0.9981 (`+test=draw +draw=seven +seed=81`, review row W2) |
+| Throughput after unequal link pauses | 1.0 beat per cycle | 1.0000 in every window of `test=merge`: ten 4,000-cycle windows from 1,000 cycles after the release under uniform, six-to-eight and all-eight masks; from 4,000 to 20,000 cycles after the release, four windows under six-to-eight (two hold patterns), uniform and all-eight masks, the all-eight lock window and 25 generated draws (a sparse link after a core reset, every link but 5 with 1% of the replies leaving out one more, a head held past 63 epochs, holds of 20 to 420 cycles on every link), 11 of which fall short on the RTL before the rank; masks of every link but 5 from 1,000 to 17,000 cycles; the held-link and sparse-link windows. Missed in one known draw: 0.9981, measured by the lines run (`+known_miss`), its goal open in `signoff/pending` (review row W2) |
 | Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`test=workload`) |
 | Setup with 5% OCV, func, SS / TT / FF | 0 ps | +25.2 / +115.4 / +149.9 ps; outputs +29.5 ps at SS |
 | Hold at SS, TT and FF | 0 ps | +3.54 / +6.30 / +3.43 ps |
