@@ -144,10 +144,11 @@ $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/10_route.odb FORCE
 	$(call input_hash,$(FLOW_BUILD)/10_route.odb $(ECO_INPUTS), $(STAGE_SETTINGS))
 
 # A stop on DRT-1231 (exit 3) names the nets in the round's reroute file, and
-# the round runs again in a new session, at most three times.
+# the round runs again in a new session, at most six times. The first round
+# on the layout of 44026eb stopped three times, each on another pin.
 define eco_round
 	@rm -f $(FLOW_BUILD)/$(2)_reroute.txt
-	$(call run_stage,$(3),(for attempt in 1 2 3; do \
+	$(call run_stage,$(3),(for attempt in 1 2 3 4 5 6; do \
 	  ECO_ROUND=$(1) $(OPENROAD) flow/eco.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; \
 	  echo "flow: attempt $$attempt stopped on DRT-1231"; done; exit 3))
 endef
@@ -182,7 +183,7 @@ $(FLOW_BUILD)/eco_port.hash: $(FLOW_BUILD)/13_eco.odb FORCE
 $(FLOW_BUILD)/14_port.odb: $(FLOW_BUILD)/eco_port.hash
 	@rm -f $(FLOW_BUILD)/eco_port_reroute.txt
 	$(call run_stage,14_port,(ECO_PORT_STEP=choose $(OPENROAD) flow/eco_port_timing.tcl || exit $$?; \
-	  for attempt in 1 2 3; do \
+	  for attempt in 1 2 3 4 5 6; do \
 	  ECO_PORT_STEP=apply $(OPENROAD) flow/eco_port_timing.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; \
 	  echo "flow: attempt $$attempt stopped on DRT-1231"; done; exit 3))
 
