@@ -2587,8 +2587,11 @@ module mfe_tb;
   // Late windows of generated draws. Each starts after a core reset, so that
   // its rate depends on its kind and number alone. Old-head draws 110 to 391
   // and slow draw 265 are those of numbers 1 to 500 that fell short on
-  // commit 7c6831b, taken in order.
+  // commit 7c6831b, taken in order. Sparse draws 11, 49 and 51 are those of
+  // numbers 1 to 90 that fall short when link 5's queue stores its steps
+  // of 2 and 3 as 0 and 1.
   task automatic run_draws();
+    int sparse_other_numbers [] = '{1, 2, 3, 4, 11, 49, 51};
     int old_head_numbers [] = '{1, 2, 110, 192, 361, 391};
     int slow_numbers [] = '{1, 2, 265};
     string shortfalls;
@@ -2597,8 +2600,8 @@ module mfe_tb;
     for (int number = 1; number <= 8; number++) begin
       draw_window(DRAW_SPARSE_5, number, shortfalls);
     end
-    for (int number = 1; number <= 4; number++) begin
-      draw_window(DRAW_SPARSE_OTHER, number, shortfalls);
+    foreach (sparse_other_numbers[item]) begin
+      draw_window(DRAW_SPARSE_OTHER, sparse_other_numbers[item], shortfalls);
     end
     for (int number = 1; number <= 4; number++) begin
       draw_window(DRAW_SEVEN, number, shortfalls);
