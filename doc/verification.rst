@@ -132,7 +132,7 @@ Runs
        flowing, and throughput after unequal pauses under masks of any
        value, of six to eight links, of all eight and of every link but 5,
        in short windows and in late, long ones, with each link held in
-       turn while no mask names it, and in the late windows of 25 draws
+       turn while no mask names it, and in the late windows of 28 draws
        that the testbench generates (see below)
    * - ``test=multicast``
      - exact per-reply delay of 5, all-eight masks at full rate, a low limit
@@ -154,8 +154,11 @@ Runs
 
 ``make bench`` runs them with the project's SRAM and clock-gate models. All
 twelve take about 11 s together, 9.7 s of it in the merge run, of which the
-generated draws take about 6 s. The checks inside the design add under 1%
-of the instructions executed (counted with Valgrind's cachegrind: 0.9% on
+generated draws take about 6 s. The three ``sparse_other`` draws kept for
+mutant 18 add about 1 s to that (each takes 0.42 to 0.47 s when it is run
+alone on a loaded machine, start-up included). In the sign-off run of this
+commit the merge run took 11.5 s and all twelve 12.6 s. The checks inside
+the design add under 1% of the instructions executed (counted with Valgrind's cachegrind: 0.9% on
 ``slow`` draw 1, 0.5% on the lines run and 0.6% on random seed 1). Times on
 a loaded machine vary by more than that from one run of the same build to
 the next (11.3 to 16.1 s for the merge run).
@@ -283,7 +286,7 @@ cycles, and the rate is measured as in a short window (case file
 Late windows of generated draws
 -------------------------------
 
-The merge run ends with 25 more late windows, whose stimulus the testbench
+The merge run ends with 28 more late windows, whose stimulus the testbench
 generates itself, because case files would take about 3.5 MB for each
 window. Each window is one draw of one of the kinds below. The core is
 reset before each draw, so that its rate depends on its kind and number
@@ -341,8 +344,11 @@ run keeps follow a rule that was fixed before any draw was run. It keeps
 number, at most four and three of the draws 1 to 500 that fall short on the
 RTL of commit 7c6831b. That screen found eight old-head draws (110, 192,
 361, 391, 411, 422, 459 and 489) and one slow draw (265), so the run keeps
-old-head draws 1, 2, 110, 192, 361 and 391 and slow draws 1, 2 and 265. You
-can run one draw alone, with the same figure as in the merge run::
+old-head draws 1, 2, 110, 192, 361 and 391 and slow draws 1, 2 and 265.
+It also keeps ``sparse_other`` draws 11, 49 and 51, the three of the draws 1
+to 90 that fall short with mutant 18 of the sign-off draw (see Coverage and
+mutants). You can run one draw alone, with the same figure as in the merge
+run::
 
     build/bench/obj/mfe_tb +test=draw +draw=old_head +seed=110 +period_ns=0.937
 
@@ -405,6 +411,21 @@ such kinds.
      - 1.0000
      - 1.0000
      - 1.0000
+   * - ``sparse_other`` 11
+     - link 0 in 21%, links 0 and 3 held for 329 and 216
+     - 1.0000
+     - not run
+     - not run
+   * - ``sparse_other`` 49
+     - link 3 in 30%, links 3 and 1 held for 581 and 424
+     - 1.0000
+     - not run
+     - not run
+   * - ``sparse_other`` 51
+     - link 6 in 11%, links 6 and 7 held for 614 and 398
+     - 1.0000
+     - not run
+     - not run
    * - ``seven`` 1
      -
      - 1.0000
@@ -472,8 +493,9 @@ such kinds.
      - 0.9880 from 8,299
 
 The worst 1,000 cycles are given in cycles after the release. On this
-commit's RTL the worst 1,000 cycles of every draw are at 1.0000 as well. On
-commit 7c6831b, 11 of the 25 windows fall short and the merge run fails
+commit's RTL the worst 1,000 cycles of every draw are at 1.0000 as well. The
+``sparse_other`` draws 11, 49 and 51 were not run on commit 7c6831b. On
+commit 7c6831b, 11 of the other 25 windows fall short and the merge run fails
 with their list, while every older window of the merge run passes there.
 In ten of these windows the worst 1,000 cycles hold only a small part of
 the missing beats, so the stalls go on through the window. In slow draw 265
@@ -519,30 +541,99 @@ Coverage and mutants
 
 The sign-off command measures coverage and draws mutants. The figures below
 come from ``signoff run signoff/mfe.toml --only
-lock,design,bench,coverage,mutants`` on the RTL and testbench before commit
-44026eb and the generated draws, and have not been taken again since. Every
-run passed. The runs reached 612 of 612 lines and 202
-of 202 branches. The held-link windows of the merge run hold a head past 63
-epochs, so the age saturation and the stop at 0 on a pop are both reached.
-The known fault of the saturation (a head at age 63 that pops at an epoch
-end with a step of 0 reads 0) changes only the pick order, so the checks at
-the ports do not see it. The head-age check inside the design does.
+lock,design,bench,coverage,mutants`` on this commit's RTL and testbench.
+Every run passed. The runs reached 619 of 619 lines and 205 of 206
+branches. The branch not reached is the arm of the age update in
+``mfe_ptr_queue.sv`` that gives 0 when a pop's step is larger than the age.
+The age rule cannot lead there, because a head's age is never below the
+step of the entry behind it. The held-link windows of the merge run hold a
+head past 63 epochs, so the age saturation is reached.
 
 The test mode run reaches both arms of the ``test_mode`` bypass of every
 ``mfe_reset_sync``, so no line or branch is excluded from coverage.
 
-30 of 30 mutants over all modules and 19 of 20 in control logic were
-caught. Two more were set aside by the command's rule, which takes out
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - Testbench
+     - Over all modules
+     - In control logic
+     - Survivors
+   * - commit 2dd3482
+     - 29 of 30
+     - 19 of 20
+     - 18, 97
+   * - this commit
+     - 30 of 30
+     - 19 of 20
+     - 97
+
+Two more mutants were set aside by the command's rule, which takes out
 changes of a RAM's idle pins, unused reads, the order of words or scan mode,
-and redrawn: 16 (an address pin of a queue macro inverted) and 27
-(``win[3]`` stuck at 1 in ``bank_read``). The held-link windows and the
-sparse-link pattern were added for two mutants that survived an earlier run
-of the same draw: link 1 stopped whenever link 4's head is older, even with
-no credit or on another bank (``mfe_alloc.sv``), and bit 1 of link 5's
-``tail_step_q`` stuck at 0, which makes its head read older than it is
-(``mfe_ptr_queue.sv``). One control mutant survived this run: 97 (bank 0's
-``read_sampled_q`` stuck at 1), which an earlier run set aside. Mutants 27
-and 97 change no port in any cycle, so no test at the ports can catch them:
+and redrawn: 16 (an address pin of a queue macro inverted) and 26
+(``win[3]`` stuck at 1 in ``bank_read``).
+
+Mutant 18 holds bit 1 of link 5's ``tail_step_q`` at 0
+(``mfe_ptr_queue.sv``). Every reply that enters link 5's queue behind two
+others then keeps a step of 2 or 3 as 0 or 1, so the head age falls by
+less when the head moves on, and link 5 reads older than it is until its
+queue empties. An earlier run of the same draw was answered by the
+held-link windows and the sparse-link pattern, which no longer catch it on
+this RTL. Under masks of six to eight links at one beat per cycle, link 5
+is named in most replies and its queue seldom empties. The error then
+grows with each reply of link 5 that follows two or more epoch ends, and
+link 5 wins conflicts against links that are older. In three
+``sparse_other`` draws the links behind it stay apart for the whole late
+window. At its end the links have 94 to 130 deliveries waiting, against 2
+to 8 on this RTL, and link 5 has the fewest in two of the three draws. The
+merge run now keeps these three draws, and with the mutant it fails at the
+end of the draws::
+
+    BENCH FAIL: rate in the late windows of the draws; sparse link 0 in 21%
+    (draw 11) masks, links held for 329 0 0 216 0 0 0 0 cycles: 0.9719 beats
+    per cycle from 4000 to 20000 cycles after the release, worst 1000 cycles
+    0.9220 from 18865 after the release; ...
+
+.. list-table:: Beats per cycle in the late windows with mutant 18
+   :header-rows: 1
+
+   * - Draw
+     - This RTL
+     - With mutant 18
+     - Worst 1,000 cycles with mutant 18
+   * - ``sparse_other`` 11
+     - 1.0000
+     - 0.9719
+     - 0.9220 from 18,865
+   * - ``sparse_other`` 49
+     - 1.0000
+     - 0.9371
+     - 0.8960 from 17,666
+   * - ``sparse_other`` 51
+     - 1.0000
+     - 0.9573
+     - 0.8950 from 16,818
+
+The three draws are those of ``sparse_other`` draws 1 to 90 that fall short
+with the mutant, on a copy of the RTL in the build folder in which link 5's
+tail register keeps bit 1 of its step at 0. The same copy gave 1.0000 in every
+``old_head`` draw of 1 to 90 and every ``seven`` draw of 1 to 100, and it
+raised ``seven`` draw 81 from 0.9981 to 1.0000. The sign-off command's own
+mutant build (``+signoff_mutant=18``) fails the merge run with the same
+line.
+
+Windows in which link 5 is named in every 8th to 12th reply, so that its
+steps are 2 or 3, were tried first, in a trial kind of draw that was not
+kept. Link 5 and one other link were held for 100 to 2,000 cycles, and masks
+of six to eight links or of all eight followed. Of 474 such windows, 10
+gave a different rate with the mutant from the release on, 9 of them a
+higher one. The 228 windows that were also measured from 1,000 or 4,000
+cycles after the release gave the same rate with and without it. Link 5
+catches up there within a few hundred cycles and its queue empties, which
+clears the error.
+
+Mutant 97 (bank 0's ``read_sampled_q`` stuck at 1) and mutant 26 change no
+port in any cycle, so no test at the ports can catch them:
 
 - ``mfe_alloc.sv``, ``win[3]`` stuck at 1 in ``bank_read``: bank 1 does an
   extra read whenever link 3's head points at it. The read address still
