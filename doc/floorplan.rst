@@ -39,7 +39,11 @@ die edge.
      - 214.27 x 135.54 um
 
 Scan, taps, tie cells and timing repair then take the utilization of the core
-to 49% after detailed placement.
+to 49% after detailed placement. Later RTL changes grew the synthesized
+cells to 6,121 um2 (commit 44026eb), which fill 46.6% of the same core.
+``check-floorplan`` holds the outline to that of the freeze and the
+utilization at the floorplan to 45.5% to 47%. At 46.6% global route had no
+overflow.
 
 Macro row
 ---------

@@ -65,8 +65,11 @@ set synth_area -1
 set stream [open $build/synth/stat.txt]
 regexp {Chip area for module '\\mfe': ([0-9.]+)} [read $stream] -> synth_area
 close $stream
+# The core keeps the outline sized at RTL freeze, so the utilization follows
+# the netlist. At 46.6% (44026eb) global route had no overflow.
 set utilization [expr {100 * ($synth_area + $macro_area) / ($core_width * $core_height)}]
-check {abs($utilization - 46) <= 0.5} [format "utilization at the floorplan %.2f%% (46%%), %.0f um2 of cells and %.0f um2 of macros" $utilization $synth_area $macro_area]
+check {abs($core_width - 209.952) < 0.001 && abs($core_height - 131.220) < 0.001} [format "core outline %.3f x %.3f um is that of the RTL freeze" $core_width $core_height]
+check {$utilization >= 45.5 && $utilization <= 47.0} [format "utilization at the floorplan %.2f%% (45.5%% to 47%%), %.0f um2 of cells and %.0f um2 of macros" $utilization $synth_area $macro_area]
 
 # Check the macro orientations
 # Banks stand in mirrored pairs, MY on the west and R0 on the east, and
