@@ -321,7 +321,54 @@ set port_wire_ps 9.8
 set name_prefix eco_port
 set port_wires [slow_port_wires]
 
-if {[llength $moves] || [dict size $port_wires]} {
+# Nudge the cell nearest each router marker that the rounds left
+# On the layout of 44026eb one M3 spacing marker between a scan net and a
+# VDD via stack came back after the detailed route and every round, since
+# the router reached the pin the same way each time. The cell whose pin on
+# the marker's net lies nearest the marker moves 8 sites along its row, is
+# legalized, and its nets are routed again.
+set nudged {}
+set marker_report $build/reports/13_eco_markers.rpt
+if {![file exists $marker_report]} {
+  error "eco_port: $marker_report is missing"
+}
+set stream [open $marker_report]
+set marker_text [read $stream]
+close $stream
+set marker_pattern {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+foreach {- sources x0 y0 x1 y1} [regexp -all -inline $marker_pattern $marker_text] {
+  set marker_x [expr {int(($x0 + $x1) * 500)}]
+  set marker_y [expr {int(($y0 + $y1) * 500)}]
+  set nearest ""
+  set nearest_distance 1e12
+  foreach source $sources {
+    if {![regexp {^net:(.+)$} $source -> net_name]} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $marker_x) + abs(([$box yMin] + [$box yMax]) / 2 - $marker_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest [$iterm getInst]
+        set nearest_distance $distance
+      }
+    }
+  }
+  if {$nearest eq "" || [dict exists $nudged [$nearest getName]]} {
+    continue
+  }
+  lassign [$nearest getLocation] x y
+  set site [[[$nearest getMaster] getSite] getWidth]
+  $nearest setLocation [expr {$x + 8 * $site}] $y
+  dict set nudged [$nearest getName] 1
+  puts [format "eco_port: nudged %s by 8 sites, at the marker of %s" [$nearest getName] $sources]
+}
+
+if {[llength $moves] || [dict size $port_wires] || [dict size $nudged]} {
   # Repair the hold that the moves cost, with the ECO rounds' margin
   # Scan enable is freed, so that the shift paths are repaired too.
   remove_fillers
@@ -336,7 +383,8 @@ if {[llength $moves] || [dict size $port_wires]} {
   # Legalize only the new cells
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before [$inst getName]]
+        && ![dict exists $nudged [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -469,6 +469,24 @@ means that the stage reached does not give the figure.
      - 0 router markers, DRC and LVS clean
      - -
      - 52,056
+   * - ``bank_pick_rank_layout``, clean run of 44026eb (rank of equal ages by queue counts), detailed placement
+     - detailed placement
+     - +0.26
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 48,368
+   * - ``bank_pick_rank_layout``, the same run, detailed route
+     - detailed route
+     - +20.6
+     - 0
+     - +19.9 (SS), +10.0 (FF)
+     - 0
+     - 1 router marker
+     - -
+     - 52,067
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.
