@@ -368,6 +368,26 @@ foreach {- sources x0 y0 x1 y1} [regexp -all -inline $marker_pattern $marker_tex
   puts [format "eco_port: nudged %s by 8 sites, at the marker of %s" [$nearest getName] $sources]
 }
 
+# Give each wide net of a nudged cell a copy of its driver
+# On the layout of 44026eb the nudge rerouted the scan enable net of link
+# 2's data flops (84 loads on one BUFx24), whose far loads then read 326 ps
+# at SS and 351 ps at FF. The rounds' split gives the far half of the loads
+# a copy of the driver.
+if {[dict size $nudged]} {
+  source flow/eco_slew.tcl
+  set wide_nets {}
+  foreach name [dict keys $nudged] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] > 16} {
+        dict set wide_nets [$net getName] $net
+      }
+    }
+  }
+  puts "eco_port: [dict size $wide_nets] wide nets on the nudged cells: [dict keys $wide_nets]"
+  split_slew_nets $wide_nets
+}
+
 if {[llength $moves] || [dict size $port_wires] || [dict size $nudged]} {
   # Repair the hold that the moves cost, with the ECO rounds' margin
   # Scan enable is freed, so that the shift paths are repaired too.

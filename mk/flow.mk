@@ -175,7 +175,7 @@ $(FLOW_BUILD)/13_eco.odb: $(FLOW_BUILD)/eco3.hash
 # pin's slew too high, outputs with slow wires to their pins get buffers,
 # and the hold that the moves cost is repaired. The first session chooses
 # the moves, the second makes them and routes.
-ECO_PORT_INPUTS := flow/eco_port_timing.tcl flow/eco_ports.tcl flow/cut_rc.tcl flow/report.tcl $(STAGE_INPUTS)
+ECO_PORT_INPUTS := flow/eco_port_timing.tcl flow/eco_ports.tcl flow/eco_slew.tcl flow/cut_rc.tcl flow/report.tcl $(STAGE_INPUTS)
 
 $(FLOW_BUILD)/eco_port.hash: $(FLOW_BUILD)/13_eco.odb FORCE
 	$(call input_hash,$(FLOW_BUILD)/13_eco.odb $(ECO_PORT_INPUTS), $(STAGE_SETTINGS))
