@@ -11,11 +11,14 @@ ASAP7, with about 52,050 standard cells and 12 SRAM macros, clocked at
 1.067 GHz. Its behaviour at the ports is specified in *Kabale-MFE interface*.
 This page tells you how to place, connect, time and power it in the slice.
 
-The measured figures on this page are those of the signed-off layout: the
-clean run of commit 0f6f49d from an empty build folder, with its three ECO
-rounds and the port timing ECO. Its sign-off, ``make signoff`` at commit
-cf90818 with the committed views and an empty pending list, gives SIGNOFF
-PASS, and the project's own checks pass on it. The
+The clock arrival table on this page is that of the current layout, the
+clean run of commit 44026eb with its three ECO rounds and the port timing
+ECO of 90e7007, measured by ``make port-clock-arrival``. Its sign-off at
+commit b13c604 gives SIGNOFF OPEN (one throughput goal pending), and the
+project's own checks pass on it. The other figures on this page (port
+slack, drop, power, abstract) are still those of the earlier layout of
+0f6f49d and have not been measured again here; the README gives the new
+sign-off figures. The
 list at the end of this page says how each figure is measured.
 
 Hand-off views
@@ -310,58 +313,55 @@ clock, the macros and clock gates left out.
      - FF
    * - ``clk``, mean of all registers, as the functional integration
        constraints of each corner carry it
-     - 335.1
-     - 248.4
-     - 199.7
+     - 307.7
+     - 227.5
+     - 182.7
    * - ingress capture flops (278)
-     - 303.7 to 368.2
-     - 222.8 to 274.6
-     - 177.8 to 222.8
+     - 299.4 to 323.1
+     - 220.7 to 242.6
+     - 176.6 to 197.9
    * - ``in_ready`` flop
-     - 342.0
-     - 251.8
-     - 200.8
+     - 299.7
+     - 221.9
+     - 178.6
    * - ingress reset synchronizer, last stage
-     - 348.2
-     - 257.3
-     - 206.3
+     - 315.3
+     - 233.8
+     - 188.3
    * - credit counters and flags (88)
-     - 330.8 to 354.9
-     - 245.0 to 264.0
-     - 196.4 to 212.8
+     - 286.8 to 318.2
+     - 210.8 to 236.7
+     - 168.2 to 191.1
    * - egress flops, all links (2,160)
-     - 316.7 to 360.7
-     - 230.7 to 269.0
-     - 182.2 to 217.3
+     - 293.5 to 321.7
+     - 216.2 to 240.0
+     - 172.9 to 194.1
    * - egress reset synchronizers, last stage (8)
-     - 345.7 to 361.1
-     - 256.6 to 269.3
-     - 205.2 to 217.6
+     - 312.2 to 321.6
+     - 230.4 to 239.8
+     - 184.6 to 194.0
    * - largest offset of a ``clk`` port register from the mean
-     - 33.1
-     - 26.2
-     - 23.1
+     - 30.3
+     - 30.3
+     - 30.6
    * - ``ring_clk``, mean of all registers, as the functional integration
        constraints of each corner carry it
-     - 216.9
-     - 164.2
-     - 135.2
+     - 211.6
+     - 161.4
+     - 133.5
    * - ring port flops (98)
-     - 212.6 to 218.4
-     - 160.8 to 166.2
-     - 132.4 to 137.6
+     - 205.8 to 211.5
+     - 157.1 to 161.8
+     - 130.0 to 134.2
    * - largest offset of a ``ring_clk`` port register from the mean
-     - 4.3
-     - 3.4
-     - 2.8
+     - 8.1
+     - 5.9
+     - 4.6
 
 The largest offsets are the sign-off figures, which count the scan chain
 ends too. Their limits are 5% of the period, 46.85 ps on ``clk`` and 250 ps
-on ``ring_clk``. On ``clk`` the largest is at ``u_ingress.beat_tag_q[1]``
-at every corner (368.2 ps at SS). The ``in_ready`` flop is 6.9 ps after the
-mean at SS. Each link's data and tag flops sit behind the link's clock
-gate, so they see ``clk`` at 316.7 to 330.0 ps at SS, earlier than the
-valid and last flops at 345.0 to 360.7 ps.
+on ``ring_clk``. On ``clk`` the largest is at
+``g_link[2].u_queue.stored_q[3]`` at every corner (338.0 ps at SS).
 
 The clock tree stage pulls late ingress registers towards the mean. A leaf
 group of them clocked more than 10 ps after the mean gets a clock buffer of
@@ -369,14 +369,14 @@ its own, and a single register still more than 15 ps after it moves to a
 nearby leaf. The port timing ECO (``flow/eco_port_timing.tcl``) moves the
 clock pin of a port register still more than 38 ps from the mean on the
 routed tree to a nearby leaf. On this layout none was, so it moved none.
-The ingress capture flops lie between 31.4 ps before and 33.1 ps after the
+The ingress capture flops lie between 8.3 ps before and 15.4 ps after the
 mean at SS.
 
 The port budgets below count from the clock edge as it arrives at the
 block's mean. For the budgets to hold as given, build the slice tree so that
 the slice registers on these interfaces see the clock at that mean, for
 example by giving the block's ``clk`` pin a sink insertion delay equal to
-the mean in the table (335.1 ps at SS, 248.4 ps at TT and 199.7 ps at FF),
+the mean in the table (307.7 ps at SS, 227.5 ps at TT and 182.7 ps at FF),
 and likewise ``ring_clk``. Any offset between a slice register and the mean
 moves that interface's budget by the same amount. The Liberty arcs already
 include the block's tree, so slice timing through the abstract sees this

@@ -487,6 +487,15 @@ means that the stage reached does not give the figure.
      - 1 router marker
      - -
      - 52,067
+   * - ``bank_pick_rank_layout``, three ECO rounds and the port timing ECO of 90e7007, sign-off at b13c604
+     - sign-off (SIGNOFF OPEN, the known-miss goal pending)
+     - +8.37
+     - 0
+     - +7.55 (SS), +3.30 (FF)
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - -
+     - 52,249
 
 Area is the design area that OpenROAD reports, macros included. Instances are
 placed standard cells, without well taps, end caps and macros.

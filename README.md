@@ -16,11 +16,13 @@ GDS and DEF of the signed-off layout: the SRAM banks and pointer queues, the
 egress fences, the cell density, the pins by edge and the M8 and M9 straps.
 
 The picture, the views in `views/` and the figures in the table below are
-those of the signed-off layout: a clean run of 0f6f49d from an empty build
-folder, with its three ECO rounds and the port timing ECO, signed off by
-`make signoff` at cf90818 with SIGNOFF PASS (29 checks passed, none
-pending) and every own check passed (`runs/ingress_ready_layout.rst`).
-Later commits change records and documents only.
+those of the current layout: a clean run of 44026eb from an empty build
+folder, with its three ECO rounds and the port timing ECO of 90e7007.
+`make signoff` at b13c604 (signoff run and own checks) gives SIGNOFF OPEN:
+28 checks pass, every own check passes, and the one open item is the goal
+on the known throughput miss below, which stands in `signoff/pending`. The
+head is therefore not signed off (`runs/bank_pick_rank_layout.rst`). Later
+commits change records and documents only.
 
 Each bank serves first the link whose queue head holds the oldest reply,
 counted in epochs of four stored replies and compared in the cycle that
@@ -49,35 +51,37 @@ second left. A round before the last may leave up to 10 router markers,
 whose nets the next round routes again. The port timing ECO (`flow/eco_port_timing.tcl`) then moves
 the clock pins of port registers clocked over 38 ps from the mean, and of
 clock pins over 58 ps of slew at SS, to nearby leaves, buffers the outputs
-whose wire takes over 9.8 ps at FF, repairs the hold that the moves cost and
-routes the changed nets.
+whose wire takes over 9.8 ps at FF, moves the cell nearest each router
+marker that the rounds left by 8 sites, gives the wide nets of a moved cell
+a copy of their driver for the far half of their loads, repairs the hold
+that the changes cost and routes the changed nets.
 
 The RTL was frozen at commit e03ce0a. The changes after the freeze and their
 reasons are listed in `doc/plan.rst` (RTL freeze).
 
 ## Targets and results
 
-Figures of the signed-off layout: the clean run of 0f6f49d with its three
-ECO rounds and the port timing ECO, signed off by `make signoff` at cf90818
-(`runs/ingress_ready_layout.rst`, `runs/signoff.csv`). Other layouts are in
-`runs/runs.rst`.
+Figures of the current layout: the clean run of 44026eb with its three ECO
+rounds and the port timing ECO of 90e7007, measured by `make signoff` at
+b13c604 (`runs/bank_pick_rank_layout.rst`, `runs/signoff.csv`). Other
+layouts are in `runs/runs.rst`.
 
-| Target | Limit | Signed-off layout |
+| Target | Limit | Layout of 44026eb (b13c604) |
 |---|---|---|
 | Sustained ingress throughput | 1.0 beat per cycle | 1.0000 (`test=workload`) |
 | Throughput after unequal link pauses | 1.0 beat per cycle | 1.0000 in every window of `test=merge`: ten 4,000-cycle windows from 1,000 cycles after the release under uniform, six-to-eight and all-eight masks; from 4,000 to 20,000 cycles after the release, four windows under six-to-eight (two hold patterns), uniform and all-eight masks, the all-eight lock window and 25 generated draws (a sparse link after a core reset, every link but 5 with 1% of the replies leaving out one more, a head held past 63 epochs, holds of 20 to 420 cycles on every link), 11 of which fall short on the RTL before the rank; masks of every link but 5 from 1,000 to 17,000 cycles; the held-link and sparse-link windows. Missed in one known draw: 0.9981, measured by the lines run (`+known_miss`), its goal open in `signoff/pending` (review row W2) |
 | Latency, ingress beat to first egress beat | 8 cycles | 5 cycles (`test=workload`) |
-| Setup with 5% OCV, func, SS / TT / FF | 0 ps | +25.2 / +115.4 / +149.9 ps; outputs +29.5 ps at SS |
-| Hold at SS, TT and FF | 0 ps | +3.54 / +6.30 / +3.43 ps |
-| Slew | 320 ps | 0 pins over; worst 314.1 ps at SS |
-| Clock pin slew at TT | 60 ps | 37.6 ps |
-| Port registers' clock offset from the mean | 46.85 ps | 33.1 / 26.2 / 23.1 ps at SS / TT / FF |
+| Setup with 5% OCV, func, SS / TT / FF | 0 ps | +8.37 / +100.6 / +140.4 ps; worst path the output eg_valid[2] at SS |
+| Hold at SS, TT and FF | 0 ps | +7.55 / +8.39 / +3.30 ps (shift +3.10 ps at FF) |
+| Slew | 320 ps | 0 pins over; worst 319.1 ps at SS |
+| Clock pin slew at TT | 60 ps | 29.1 ps |
+| Port registers' clock offset from the mean | 46.85 ps | 30.3 / 30.3 / 30.6 ps at SS / TT / FF |
 | DRC, LVS, routing | clean | pass (258 rules); 0 router markers |
-| Placed instances | about 48,000 (within 10%) | 52,056 (+8.4%) |
-| Static IR drop (estimate) | 3% per rail | VDD 1.909%, VSS 1.474% |
+| Placed instances | about 48,000 (within 10%) | 52,249 (+8.9%) |
+| Static IR drop (estimate) | 3% per rail | VDD 1.904%, VSS 1.472% |
 | Die area | 29,100 um2 | 29,042 um2 (214.272 x 135.54 um) |
-| Workload power at TT (estimate) | no limit | 85.04 mW, 55.04 mW of it the macros' |
-| Timing abstract against flat timing | 1% or 2 ps | worst 2.41 / 2.24 / 2.17 ps at SS / TT / FF |
+| Workload power at TT (estimate) | no limit | 85.14 mW, 55.03 mW of it the macros' |
+| Timing abstract against flat timing | 1% or 2 ps | worst 2.39 / 2.14 / 2.01 ps at SS / TT / FF |
 
 The figures that rest on the SRAMs' typical-only timing views or on the
 macros' stated power are estimates.
